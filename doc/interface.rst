@@ -141,8 +141,9 @@ An access to an address that is not listed below completes with
 and a write to a read-only register is ignored without an error. An access
 whose request meets the core domain in reset completes with ``apb_pslverr``,
 returns 0 and has no effect. An access already in flight when ``rst_core_n``
-falls completes with ``apb_pslverr``, and a write in flight may or may not
-have taken effect, including its address increment.
+falls completes normally if the core domain answered it before the reset, and
+with ``apb_pslverr`` otherwise. A write in flight may or may not have taken
+effect, including its address increment.
 
 4.2 Register map
 ----------------
@@ -189,6 +190,8 @@ Offset     Name             Access Fields
                                    taken for slices 0 to 3, recorded with ``WIN_START``
 ``0x064``  ``SMP_RESUME``   RO     [31:0] sample number of the first sample broadcast after the
                                    last sample reset; reset 0
+``0x068``  ``LOADED``       RW     [3:0] code memory of each slice loaded; [4] assistance
+                                   table loaded; set and cleared by software only; reset 0
 ========== ================ ====== ===========================================================
 
 ``EVENT`` bits are set by hardware and cleared by writing 1. When hardware
@@ -241,6 +244,15 @@ the entry. An APB access to the table waits while such a fetch is in
 progress, so a window uses an entry's words either all from before or all
 from after a software write. Which comes first is free.
 
+An entry is written while its pending bit is clear. A write of ``TAB_HI``
+to a word of entry ``TAB_ADDR[7:3]`` while that entry's pending bit is set
+completes with ``apb_pslverr`` and has no effect, ``TAB_ADDR`` included.
+Software therefore updates an entry over several words and then writes
+``START``, so the scheduler never takes an entry that is half written. A
+refused write leaves the words written before it, and software must cancel
+the entry (``PENDING``) before it writes the rest, because a sample reset can
+set the pending bit again (section 8.2).
+
 5. Assistance table entries
 ===========================
 
@@ -279,10 +291,10 @@ both L5 and E5a.
 5.2 Window start
 ----------------
 
-The scheduler serves pending entries when ``CTRL.run`` and ``ref_valid`` are
-set, ``mbist_en`` is low, and memory BIST has not run since the last core
-reset. It takes the lowest-numbered pending entry
-whose slice is idle, not held and ready for a command. It clears the pending
+The scheduler serves pending entries when ``CTRL.run``, ``ref_valid`` and
+``LOADED[4]`` are set, ``mbist_en`` is low, and memory BIST has not run since
+the last core reset. It takes the lowest-numbered pending entry whose slice
+is idle, not held, marked in ``LOADED[3:0]`` and ready for a command. It clears the pending
 bit, fetches the entry and sets the window's start sample
 ``S = SAMPLE_COUNT + 256``, where ``SAMPLE_COUNT`` is read in the cycle the
 entry is taken. It advances the entry's phases to ``S``:
@@ -375,10 +387,14 @@ Column ``j`` starts a symbol in chunk ``c >= 1`` when
 Each slot holds coherent sums ``(PIc, PQc)`` and ``(DIc, DQc)``, 16 bits
 signed each, and a noncoherent sum ``U``, 32 bits unsigned.
 
-**Coherent add.** In chunk ``c`` each chunk sum ``X`` is shifted
-arithmetically, ``X >> coh_shift`` (rounding toward minus infinity), and
-multiplied by its channel's secondary chip (pilot chip for ``PI``, ``PQ``;
-data chip for ``DI``, ``DQ``). In chunk 0, and in a chunk where the slot
+**Coherent add.** In chunk ``c`` each chunk sum ``X`` is divided by
+``2^coh_shift`` and rounded to the nearest integer, ties to the even one,
+and then multiplied by its channel's secondary chip (pilot chip for ``PI``,
+``PQ``; data chip for ``DI``, ``DQ``). For example, with ``coh_shift = 2``
+the sums 5, 6, 10 and -6 give 1, 2, 2 and -2. Rounding down instead would add
+-0.44 a chunk on average at ``coh_shift = 3`` to noise that has no offset, and
+over a 10 ms L5 symbol that offset exceeds the noise and hides a weak
+signal. In chunk 0, and in a chunk where the slot
 dumps, the shifted sums replace the coherent sums. Otherwise they are added,
 saturating at -32768 and 32767.
 
@@ -473,19 +489,33 @@ free.
 
 Each reset is asserted asynchronously and released synchronously to its own
 clock through a two-stage synchronizer. In ``test_mode`` the synchronizers
-are bypassed. The table below gives what each reset clears and its minimum
-length, which covers two cycles of the slowest clock that it must clear.
+are bypassed. Within a clock domain every register with a reset is cleared by
+that domain's one synchronized reset, so a reset of another domain never
+changes a register between two edges of the clock that it runs on. A reset
+reaches another domain only as a level through a two-stage synchronizer, and
+that domain then clears its own side on its own clock. The sample FIFO's write
+side is the one exception: both ``rst_smp_n`` and ``rst_core_n`` clear all of
+it at once, so its registers never disagree.
+
+The table below gives what each reset clears and its minimum length, which
+covers the cycles of every clock that must act on it.
 
 =============== ========================================================= ===========
 Reset           Clears                                                    Minimum
 =============== ========================================================= ===========
-``rst_core_n``  all core-domain logic and registers, the slices, both     100 ns
-                sides of the sample FIFO with both pointer synchronizers,
-                the APB handshake
-``rst_smp_n``   the sample FIFO's write side, both of its pointers and    100 ns
-                both pointer synchronizers
+``rst_core_n``  all core-domain logic and registers, the slices, the      150 ns
+                sample FIFO's write side; the APB side ends its access
+                in flight within four ``clk_apb`` cycles
+``rst_smp_n``   the sample FIFO's write side; the core side stops reading 100 ns
+                and clears its read pointer within four ``clk_core``
+                cycles
 ``rst_apb_n``   the APB slave and its side of the handshake                50 ns
 =============== ========================================================= ===========
+
+The 150 ns of ``rst_core_n`` cover the four ``clk_apb`` cycles in which the
+APB side sees the reset and withdraws its request, and two ``clk_core`` cycles
+of release, so that the core domain never takes a request from before the
+reset. The 100 ns of ``rst_smp_n`` cover two ``clk_smp`` cycles.
 
 8.2 Behaviour
 -------------
@@ -512,9 +542,14 @@ write, may or may not take effect, with its side effects. No other state
 changes. ``apb_irq`` is low while the APB domain is in reset.
 
 A core reset alone returns every core register to its reset value, clears the
-pending bits and ends running windows without a report. The table and code
-memories keep their contents. After memory BIST the contents are test
-patterns, and software must reload them.
+pending bits and ends running windows without a report. A core reset that meets
+a write to the assistance table or a code memory can store a wrong word at
+any address, so the contents of the table and of every code memory are
+undefined after a core reset. The reset clears ``LOADED``, and the scheduler
+starts no window until software has reloaded the table and the codes of the
+slice concerned and set the bits again. After memory BIST the contents are
+test patterns, and the core reset that must follow clears ``LOADED`` as
+well.
 
 An access may come in the first cycle after a reset is released at the port.
 An APB access after ``rst_apb_n`` rises waits until the APB slave is out of

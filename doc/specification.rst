@@ -125,6 +125,12 @@ eight slots (the interface specification rejects fewer than eight columns),
 so a slot is read again no earlier than eight cycles after its write, and no
 bypass is needed.
 
+The chunk sums are divided by ``2^coh_shift`` and rounded to nearest, ties to
+even, in the stage before the add, where the sign and the shift have a cycle
+of their own. Rounding down would give noise an offset of about -0.44 a
+chunk at a shift of 3, the same in every slot, which over a long symbol
+outweighs the noise and can cancel a weak signal.
+
 3.4 Dump and noncoherent grid
 -----------------------------
 
@@ -189,6 +195,21 @@ reset synchronizers  one per clock, with a test-mode bypass
 ==================== ===============================================================
 
 With the slices' 16 macros the block holds 17.
+
+Every register with a reset is cleared by the one synchronized reset of its
+own clock domain. A reset crosses into another domain only as a level through
+a synchronizer, and that domain acts on it on its own clock: the core side of
+the sample FIFO stops reading and clears its read pointer when it sees a
+sample reset, and the APB side ends its access in flight when it sees the
+core go down. The data words that cross with the APB handshake have no reset,
+so a reset on one side never changes them under the other side's clock. A
+project script checks the rule on the synthesized netlists of both levels.
+
+A core reset can meet a write to the assistance table or a code memory, and
+the macro can then store a wrong word, because the address and enable
+registers clear at slightly different times. Every core reset therefore
+clears the ``LOADED`` flags, and the scheduler starts no window until
+software has reloaded the memories and set the flags again.
 
 5. Floorplan
 ============

@@ -10,7 +10,7 @@ PYTHON   ?= python3
 include mk/flow.mk
 
 .PHONY: all test ci function bench width53 checks early-all signoff signoff-slice \
-        signoff-top own-checks flat-timing scan-sim reset-sim em lint clean
+        signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em lint clean
 
 all: handoff
 
@@ -20,8 +20,9 @@ all: handoff
 # The README's test command. The testbench with coverage and mutants through
 # sign-off, the odd-width run, the slice's flow through global placement with
 # the equivalence proof of its netlist, the early constraint check of both
-# levels, the floorplan and scan rules, and the four-state reset check.
-test ci: function width53 ci-flow early checks reset-sim
+# levels, the floorplan and scan rules, the four-state reset check and the
+# reset domains of both synthesized levels.
+test ci: function width53 ci-flow early checks reset-sim reset-domains
 
 function:
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
@@ -53,6 +54,10 @@ checks: build/acq_slice/placed.def
 reset-sim:
 	scripts/check_reset_x.sh
 
+# Every register of a clock domain is reset from the same ports.
+reset-domains: build/acq_top/synth.v
+	sta -no_splash -exit scripts/check_reset_domains.tcl
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -66,7 +71,7 @@ signoff-slice: slice slice-eco
 signoff-top: top top-eco
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS)
 
-own-checks: flat-timing scan-sim reset-sim em
+own-checks: flat-timing scan-sim reset-sim reset-domains em
 	$(PYTHON) scripts/check_floorplan.py acq_slice
 	$(PYTHON) scripts/check_floorplan.py acq_top
 

@@ -93,10 +93,16 @@ interface specification, section 8.
 5. Software sequence
 ====================
 
-After a core reset, software loads each slice's codes under its hold bit
+After every core reset, software loads each slice's codes under its hold bit
 (``CTRL.hold``, then ``CODE_ADDR``, ``CODE_LO``, ``CODE_HI`` for each word),
 writes the assistance entries through ``TAB_ADDR``, ``TAB_LO`` and
-``TAB_HI``, writes ``CODE_LEN``, ``IF_FREQ`` and ``REF_SAMPLE``, clears the
-hold bits, sets ``CTRL.run`` and starts entries through ``START``. Results
-arrive on ``res_*``. After memory BIST every memory holds test patterns, so a
-core reset and a full reload must follow.
+``TAB_HI``, sets ``LOADED``, writes ``CODE_LEN``, ``IF_FREQ`` and
+``REF_SAMPLE``, clears the hold bits, sets ``CTRL.run`` and starts entries
+through ``START``. Results arrive on ``res_*``. A core reset leaves the
+memories' contents undefined and clears ``LOADED``, so the reload is needed
+after each one, and after memory BIST, which must be followed by a core
+reset.
+
+An entry is updated only while it is not pending: software writes all its
+words and then writes ``START``. A write to a pending entry is refused with
+``apb_pslverr``.

@@ -76,7 +76,7 @@ clock insertion split, and the derivations of 1.6% drop and 56% of the
 electromigration limit.
 
 3. Review of the interface specification
-=======================================
+========================================
 
 The interface specification adds detail to the plan and one change: a lower
 bound of eight code phases per row, so that the carrier lanes of the next row
@@ -127,7 +127,7 @@ together, overrun behaviour and two wrong cross-references) were fixed in the
 text.
 
 4. Review of the floorplan as built
-==================================
+===================================
 
 The floorplan and grid changed during implementation: a larger slice and
 die, a 480 um spine, supply bars on TopMetal1 beyond the slices' outer ends,
@@ -161,3 +161,63 @@ Found sound: the 30 um channels against the 40 um limit, the die's aspect of
 1.43, the APB and result pins against the north edge over the spine, the
 tracks beside the assistance table, the clock insertion against its split,
 and the routing layers.
+
+5. Second review of the plan
+============================
+
+A second reading of the plan worked six cases through it by hand, without
+running anything. Each was then run against the design as it stood: a
+directed test, an assertion or a check was added, and the design was changed
+where the case failed. The table gives each case that held for the plan,
+with its cover. The last two rows are faults of the same kind that were found
+while the cases were worked.
+
+==== =============================================== ======== ========================================= ===================================
+ID   Failing case                                    Severity Fix                                       Test or run
+==== =============================================== ======== ========================================= ===================================
+S1   The chunk sums were shifted by rounding down,   high     Each shifted chunk sum is rounded to      ``symbols``: a weak signal against
+     which adds about -0.44 a chunk at a shift of             nearest, ties to even, in the stage       the offset that rounding down would
+     3 to noise without offset, the same in every             before the grid's add (interface          give, over 1,023-chunk symbols, must
+     slot. Over a 10 ms L5 symbol the offset                  specification 6.4)                        be the best peak; the model's
+     exceeds the noise, and a weak signal in the                                                        coherent sums of a noise-only window
+     opposite phase falls below the empty slots.                                                        must have zero mean
+S2   The plan had no rule for a slot's partial first high     None needed: the specification already    ``symbols``: a
+     symbol or for the window's end, so slots could           discards each column's partial first
+     integrate different numbers of symbols.                  symbol, and the window ends one chunk     one-symbol window of 348 columns
+     Already settled by F1 and F2.                            after column 0, the last to reach its     with the middle column's symbol at
+                                                              final symbol, so late dumps fall inside   the start, signals 15 and 150
+                                                              it (interface specification 6.4, 6.5)     samples later, and a slot whose
+                                                                                                        final dump waits for parity in the
+                                                                                                        last chunk
+S3   Edge bars of both nets on TopMetal2 would short high     The bars are on TopMetal1 in a margin     DRC and LVS of the top's sign-off
+     to the other net's straps, and over the slices           beyond the slices' outer ends, joined to  run; its drop and electromigration
+     TopMetal1 is taken by the slices' straps.                the TopMetal2 straps by TopVia2 arrays    runs, which include the bars; the
+     Already settled in the layout (B1).                      (specification 7)                         flow check that finds four bars
+S4   A sample reset cleared the core side of the     high     The read side is reset by the core reset  ``check_reset_domains``, which failed
+     sample FIFO asynchronously. Its empty flag               alone, sees a sample reset through a      on the earlier netlist (16 clk_core
+     then changed between clk_core edges and fed              synchronizer, clears its read pointer on  registers reset from two ports);
+     the sample counter and the broadcast valid,              clk_core and takes the write pointer one  ``resets``
+     which that reset does not clear.                         stage later (interface specification 8.1)
+S5   A core reset that meets a code or table write   medium   A core reset clears ``LOADED``, and the   ``resets``: a core reset during a
+     can store a wrong word, since the address and            scheduler starts no window until          code write, and no window until
+     enable registers clear at different times, and           software has reloaded the memories and    ``LOADED`` is set; ``two_slices``:
+     software took the memories as kept.                      set it (interface specification 4.2,      each ``LOADED`` bit holds its slice
+                                                              8.2)
+S6   The scheduler could take an entry between two   medium   A ``TAB_HI`` write to a pending entry is  ``apb``: refused writes to pending
+     of the APB writes that update it, and run a              refused with an error, so software        entries leave the words and
+     window with a new code phase and an old                  writes an entry and then starts it        ``TAB_ADDR`` unchanged
+     secondary-code phase.                                    (interface specification 4.5)
+S7   As S4, in the APB domain: a core reset cleared  medium   The APB side is reset by ``rst_apb_n``    ``check_reset_domains``, which failed
+     the APB side of the register link                        alone, sees a core reset through its      on the earlier netlist (48 clk_apb
+     asynchronously, and the words that cross the             synchronizer, and the crossing words      registers reset from two ports);
+     link were cleared by a reset under the other             have no reset. ``rst_core_n`` lasts at    ``resets``
+     side's clock.                                            least 150 ns (interface specification
+                                                              8.1)
+S8   The ``CODE_LEN`` range check (F5) and           medium   Both built as specified                   ``apb``, ``resets``
+     ``SMP_RESUME`` (F9) were specified but not
+     built, and no test read them.
+==== =============================================== ======== ========================================= ===================================
+
+The plan's fix for S6 was a hold bit for table updates. A hold bit belongs to
+a slice, and an update can change the slice that an entry names, so the
+refusal is tied to the entry's pending bit instead.

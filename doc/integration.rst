@@ -2,9 +2,9 @@
 .. integration.rst : notes for placing Bingen-ACQ in the chip top
 .. ---------------------------------------------------------------------------
 
-==========================
+============================
 Bingen-ACQ integration notes
-==========================
+============================
 
 1. Deliverables
 ===============
@@ -22,8 +22,8 @@ View                            Content
 ``acq_top_{slow,typ,fast}.lib`` timing views, one session per corner
 ``acq_top.v``                   routed netlist
 ``acq_top.spef``                parasitics from the flow's extraction, nominal RC
-``acq_top.{func,scan_shift,     constraints per mode, as the views were written
-mbist}.sdc``
+``acq_top.MODE.sdc``            constraints of each mode (``func``, ``scan_shift``,
+                                ``mbist``), as the views were written
 ``acq_slice.*``                 the same views of the partition
 =============================== =================================================
 

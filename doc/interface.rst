@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and results of Bingen-ACQ
 .. ---------------------------------------------------------------------------
 
-=====================================
+==================================
 Bingen-ACQ interface specification
-=====================================
+==================================
 
 1. Overview
 ===========

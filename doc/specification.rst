@@ -2,9 +2,9 @@
 .. specification.rst : design plan of Bingen-ACQ
 .. ---------------------------------------------------------------------------
 
-==============================
+===============================
 Bingen-ACQ design specification
-==============================
+===============================
 
 1. Design
 =========
@@ -225,7 +225,8 @@ and every macro faces a band.
 Row, north to south Content                                           Orientation
 =================== ================================================= ============================
 1, north edge       ``u_code`` at the east end                        R0, pins south into band A
-band A              sample buffer, NCO, wipe-off, replica, adder trees
+band A              sample buffer, NCO, wipe-off, replica, adder
+                    trees
 2                   ``u_coh_data`` at the east end; the west 500 um   R0, pins south into band B
                     is a logic bridge between the bands
 band B              coherent update, dump, noncoherent update, peak

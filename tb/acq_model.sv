@@ -60,6 +60,14 @@ package acq_model_pkg;
     bit [31:0]   data_code;
   } window_t;
 
+  // coherent sums of one slot
+  typedef struct {
+    int pi;
+    int pq;
+    int di;
+    int dq;
+  } sums_t;
+
   // two peaks of one window
   typedef struct {
     longint unsigned best_power;
@@ -86,9 +94,23 @@ package acq_model_pkg;
   bit           trace_minus [$];
   int           trace_symbol[$];
 
+  // coherent sums of the traced slot at each dump, the chunks they hold, and the chunk of the dump
+  sums_t        trace_sums  [$];
+  int           trace_held  [$];
+  int           trace_chunk [$];
+
   // dumps taken in the chunk of the symbol start and one chunk late
   int           dumps_on_time;
   int           dumps_late;
+
+  // coherent sums taken by every dump of the last window, and the shifted chunk sums added
+  longint       dump_sum_total;
+  longint       dump_chunk_total;
+  real          shifted_square_total;
+  longint       shifted_count;
+
+  // Rounding down instead of to nearest, set only to show what a check would see with it.
+  bit           shift_rounds_down = 0;
 
   // ==========================================================================
   // Model
@@ -150,6 +172,37 @@ package acq_model_pkg;
       if (value < -32768)
         return -32768;
       return value;
+    endfunction
+
+    // X / 2^shift rounded to nearest, ties to even
+    static function automatic int shift_round(int value, int unsigned shift);
+      int quotient;
+      int rest;
+      int half;
+      quotient = value >>> shift;
+      if (shift == 0 || shift_rounds_down)
+        return quotient;
+      rest = value - (quotient << shift);
+      half = 1 << (shift - 1);
+      if (rest > half || (rest == half && (quotient & 1) != 0))
+        quotient++;
+      return quotient;
+    endfunction
+
+    // Mean of the coherent sums at the dumps, per chunk that they hold, and a bound for noise alone. The
+    // shifted chunk sums are independent between chunks and uncorrelated between the four channels.
+    // Neighbouring columns share half a chip, which doubles the variance of the total, and a random
+    // code's autocorrelation at larger column offsets adds little, so the variance is taken as four
+    // times that of independent sums. The bound is five deviations of the mean.
+    static function automatic void dump_bias(output real mean, output real bound);
+      real variance;
+      mean  = 0.0;
+      bound = 0.0;
+      if (dump_chunk_total == 0 || shifted_count == 0)
+        return;
+      variance = shifted_square_total / real'(shifted_count);
+      mean     = real'(dump_sum_total) / real'(dump_chunk_total);
+      bound    = 5.0 * $sqrt(4.0 * variance / real'(dump_chunk_total));
     endfunction
 
     static function automatic int slot_limit(int unsigned width);
@@ -253,8 +306,9 @@ package acq_model_pkg;
       return floor_div(longint'(w.kd0) + epoch(w, column, chunk), longint'(w.data_len));
     endfunction
 
+    // symbols since the start, counted from column 0
     static function automatic int sigma(window_t w, int column, longint chunk);
-      return int'(symbol_number(w, column, chunk) - symbol_number(w, column, 0));
+      return int'(symbol_number(w, column, chunk) - symbol_number(w, 0, 0));
     endfunction
 
     // search of one window
@@ -271,6 +325,7 @@ package acq_model_pkg;
       int          pqc          [512];
       int          dic          [512];
       int          dqc          [512];
+      int          held         [512];
       longint      power        [512];
       int          sigma_now    [512];
       int          sigma_before [512];
@@ -306,6 +361,13 @@ package acq_model_pkg;
       trace_pilot.delete();
       trace_minus.delete();
       trace_symbol.delete();
+      trace_sums.delete();
+      trace_held.delete();
+      trace_chunk.delete();
+      dump_sum_total       = 0;
+      dump_chunk_total     = 0;
+      shifted_square_total = 0.0;
+      shifted_count        = 0;
 
       // end of the window, set by column 0
       last_chunk = 1;
@@ -317,10 +379,11 @@ package acq_model_pkg;
       foreach (power[h])
         power[h] = 0;
       foreach (pic[h]) begin
-        pic[h] = 0;
-        pqc[h] = 0;
-        dic[h] = 0;
-        dqc[h] = 0;
+        pic[h]  = 0;
+        pqc[h]  = 0;
+        dic[h]  = 0;
+        dqc[h]  = 0;
+        held[h] = 0;
       end
       foreach (sigma_now[j]) begin
         sigma_now[j] = 0;
@@ -437,12 +500,18 @@ package acq_model_pkg;
               else
                 dumps_late++;
 
+              dump_sum_total   += longint'(pic[h]) + pqc[h] + dic[h] + dqc[h];
+              dump_chunk_total += 4 * held[h];
+
               if (h == trace_slot) begin
                 trace_index.push_back(index);
                 trace_full.push_back(gain);
                 trace_pilot.push_back((longint'(pic[h]) * pic[h] + longint'(pqc[h]) * pqc[h]) >> w.pow_shift);
                 trace_minus.push_back(full_b > full_a);
                 trace_symbol.push_back(int'(symbol_number(w, j, chunk)) - 1);
+                trace_sums.push_back('{pic[h], pqc[h], dic[h], dqc[h]});
+                trace_held.push_back(held[h]);
+                trace_chunk.push_back(chunk);
               end
 
               if (index == 1)
@@ -479,21 +548,25 @@ package acq_model_pkg;
               int add_pq;
               int add_di;
               int add_dq;
-              add_pi = (sum_pi >>> w.coh_shift) * pilot_sign;
-              add_pq = (sum_pq >>> w.coh_shift) * pilot_sign;
-              add_di = (sum_di >>> w.coh_shift) * data_sign;
-              add_dq = (sum_dq >>> w.coh_shift) * data_sign;
+              add_pi = shift_round(sum_pi, w.coh_shift) * pilot_sign;
+              add_pq = shift_round(sum_pq, w.coh_shift) * pilot_sign;
+              add_di = shift_round(sum_di, w.coh_shift) * data_sign;
+              add_dq = shift_round(sum_dq, w.coh_shift) * data_sign;
+              shifted_square_total += real'(add_pi * add_pi + add_pq * add_pq + add_di * add_di + add_dq * add_dq);
+              shifted_count        += 4;
               if (chunk == 0 || dump) begin
-                pic[h] = add_pi;
-                pqc[h] = add_pq;
-                dic[h] = add_di;
-                dqc[h] = add_dq;
+                pic[h]  = add_pi;
+                pqc[h]  = add_pq;
+                dic[h]  = add_di;
+                dqc[h]  = add_dq;
+                held[h] = 1;
               end
               else begin
-                pic[h] = saturate16(pic[h] + add_pi);
-                pqc[h] = saturate16(pqc[h] + add_pq);
-                dic[h] = saturate16(dic[h] + add_di);
-                dqc[h] = saturate16(dqc[h] + add_dq);
+                pic[h]  = saturate16(pic[h] + add_pi);
+                pqc[h]  = saturate16(pqc[h] + add_pq);
+                dic[h]  = saturate16(dic[h] + add_di);
+                dqc[h]  = saturate16(dqc[h] + add_dq);
+                held[h] = held[h] + 1;
               end
             end
           end

@@ -90,6 +90,8 @@ module acq_tb;
   localparam logic [11:0] REG_CONFIG       = 12'h04C;
   localparam logic [11:0] REG_WIN_START0   = 12'h050;
   localparam logic [11:0] REG_WIN_ENTRY    = 12'h060;
+  localparam logic [11:0] REG_SMP_RESUME   = 12'h064;
+  localparam logic [11:0] REG_LOADED       = 12'h068;
 
   localparam logic [31:0] ID_VALUE         = 32'h4143_5131;
 
@@ -503,6 +505,7 @@ module acq_tb;
   logic [31:0] apb_response_rdata;
   bit          apb_response_error;
   bit          apb_response_done;
+  realtime     apb_setup_ns;
   event        apb_request;
   event        apb_response;
 
@@ -515,6 +518,7 @@ module acq_tb;
       apb_response_error = 0;
       apb_response_done  = 0;
       @(negedge clk_apb);
+      apb_setup_ns = $realtime;
       apb_psel    = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite  = apb_request_write;
@@ -593,6 +597,47 @@ module acq_tb;
   endtask
 
   // ==========================================================================
+  // Accesses after a core reset
+  // ==========================================================================
+
+  realtime core_release_ns;
+  int      release_refused;
+  int      release_answered;
+
+  initial begin
+    core_release_ns  = 0;
+    release_refused  = 0;
+    release_answered = 0;
+  end
+
+  always @(posedge rst_core_n)
+    core_release_ns = $realtime;
+
+  // A read that begins within four clk_apb cycles after rst_core_n rises may be refused, and then
+  // returns 0. A later one must be answered. Both must end, and an answer must carry the expected value.
+  task automatic read_after_core_release(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    real         offset;
+    apb_xfer(1'b0, addr, '0, rdata, error, done);
+    offset = apb_setup_ns - core_release_ns;
+    if (offset < 4.0 * period_apb) begin
+      if (error)
+        release_refused++;
+      else
+        release_answered++;
+      bench_log::check(done && (error ? rdata == 0 : rdata == expected),
+            $sformatf("%s, beginning %.2f ns after rst_core_n rose: done %0b error %0b read %h at %h, expected %h",
+                      what, offset, done, error, rdata, addr, expected));
+    end
+    else
+      bench_log::check(done && !error && rdata == expected,
+            $sformatf("%s, beginning %.2f ns after rst_core_n rose: done %0b error %0b read %h at %h, expected %h",
+                      what, offset, done, error, rdata, addr, expected));
+  endtask
+
+  // ==========================================================================
   // Software state
   // ==========================================================================
 
@@ -603,11 +648,18 @@ module acq_tb;
   int unsigned ref_sample;
   bit          ctrl_run;
   bit [3:0]    ctrl_hold;
+  bit [4:0]    loaded;
   entry_t      entries [32];
   bit [63:0]   table_words [256];
 
   task automatic write_ctrl();
     apb_write(REG_CTRL, {24'd0, ctrl_hold, 3'd0, ctrl_run});
+  endtask
+
+  // code memories in bits 3:0, the table in bit 4
+  task automatic set_loaded(bit [4:0] bits);
+    loaded = bits;
+    apb_write(REG_LOADED, {27'd0, bits});
   endtask
 
   task automatic read_sample_count(output int unsigned count);
@@ -895,12 +947,15 @@ module acq_tb;
   // hold the sample reset while the count is read, so numbering is exact afterwards
   task automatic resync_samples();
     int unsigned count;
+    int unsigned again;
     logic [31:0] status;
     rst_smp_n = 1'b0;
     #(200.0);
     apb_read(REG_STATUS, status);
     bench_log::check(status[7], $sformatf("STATUS[7] clear during a sample reset: %h", status));
     read_sample_count(count);
+    read_sample_count(again);
+    bench_log::check(again == count, $sformatf("SAMPLE_COUNT went from %0d to %0d during a sample reset", count, again));
     if (sync_valid) begin
       longint delta;
       longint taken;
@@ -914,6 +969,10 @@ module acq_tb;
     sync_resets = 0;
     sync_valid  = 1;
     release_sample_reset(count);
+
+    // numbering resumes at the count held during the reset
+    #(500.0);
+    apb_expect(REG_SMP_RESUME, count, '1, "SMP_RESUME after a sample reset");
   endtask
 
   task automatic read_config();
@@ -936,6 +995,7 @@ module acq_tb;
     mbist_en    = 1'b0;
     ctrl_run    = 0;
     ctrl_hold   = '0;
+    loaded      = '0;
     code_len    = 10230;
     if_freq     = 0;
     ref_sample  = 0;
@@ -950,6 +1010,7 @@ module acq_tb;
     sync_resets = 0;
     sync_valid  = 1;
     release_sample_reset(0);
+    read_after_core_release(REG_ID, ID_VALUE, "first access after power-on reset");
     read_config();
     $display("%t correlator width %0d, slot limit %0d", $realtime, width, limit);
   endtask
@@ -961,6 +1022,7 @@ module acq_tb;
     for (int s = 0; s < 4; s++)
       if (slices[s])
         load_code(s, length);
+    set_loaded(loaded | {1'b1, slices});
     apb_write(REG_EVENT, 32'hFFF);
     ctrl_run = 1;
     write_ctrl();
@@ -1003,6 +1065,8 @@ module acq_tb;
     apb_expect(REG_PENDING, 0, '1, "PENDING reset");
     apb_expect(REG_CODE_ADDR, 0, '1, "CODE_ADDR reset");
     apb_expect(REG_TAB_ADDR, 0, '1, "TAB_ADDR reset");
+    apb_expect(REG_LOADED, 0, '1, "LOADED reset");
+    apb_expect(REG_SMP_RESUME, 0, '1, "SMP_RESUME reset");
     apb_expect(REG_START, 0, '1, "START reads 0");
     apb_expect(REG_CODE_HI, 0, '1, "CODE_HI reads 0");
     bench_log::check(apb_irq === 1'b0, "apb_irq high after reset");
@@ -1035,6 +1099,7 @@ module acq_tb;
     repeat (5) @(posedge clk_apb);
     bench_log::check(apb_irq === 1'b0, "apb_irq high after window_done was cleared");
     apb_expect(REG_EVENT, 0, 32'h1, "EVENT after clearing");
+    apb_expect(REG_LOADED, loaded, '1, "LOADED after a window");
     wait_idle(20000.0);
   endtask
 
@@ -1146,6 +1211,7 @@ module acq_tb;
     real         full;
     real         pilot;
     int          signs;
+    int          latency;
 
     // odd column counts alternate the slot parity by row, and an odd code length moves symbol ends over chunk parity
     prepare(4'b1111, 1023);
@@ -1171,6 +1237,7 @@ module acq_tb;
       start_entry(2 * s + 3);
     for (int s = 0; s < 4; s++)
       take_window(2 * s + 3, run_index[s]);
+    latency = int'(runs[run_index[0]].win.start - 256 - ref_sample);
     begin
       real longest;
       longest = 0.0;
@@ -1215,6 +1282,284 @@ module acq_tb;
     end
     else
       bench_log::fail("no pilot power at the satellite's slot");
+
+    one_symbol_windows(latency);
+  endtask
+
+  // Gaussian distribution function, through the rational approximation of erfc
+  function automatic real normal_cdf(real x);
+    real z;
+    real t;
+    real tail;
+    z    = ((x < 0.0) ? -x : x) / 1.4142135623730951;
+    t    = 1.0 / (1.0 + 0.3275911 * z);
+    tail = t * (0.254829592 + t * (-0.284496736 + t * (1.421413741 + t * (-1.453152027 + t * 1.061405429))));
+    tail = 0.5 * tail * $exp(-z * z);
+    return (x < 0.0) ? tail : 1.0 - tail;
+  endfunction
+
+  // mean 2-bit level of a component s in Gaussian noise
+  function automatic real level_mean(real s, real sigma);
+    real top;
+    real zero;
+    real bottom;
+    top    = normal_cdf((threshold - s) / sigma);
+    zero   = normal_cdf(-s / sigma);
+    bottom = normal_cdf((-threshold - s) / sigma);
+    return 3.0 * (1.0 - top) + (top - zero) - (zero - bottom) - 3.0 * bottom;
+  endfunction
+
+  // gain from a satellite's amplitude to the part of the quantized samples in step with it
+  function automatic real quantizer_gain(real amplitude, real sigma);
+    real radius;
+    real sum;
+    radius = 1.4142135623730951 * amplitude;
+    sum    = 0.0;
+    for (int k = 0; k < 64; k++) begin
+      real angle;
+      angle = 6.283185307179586 * (real'(k) + 0.5) / 64.0;
+      sum  += level_mean(radius * $cos(angle), sigma) * $cos(angle);
+    end
+    return 2.0 * sum / 64.0 / radius;
+  endfunction
+
+  // mean rotation of the wipe-off table over a uniform carrier phase
+  function automatic real wipe_gain();
+    int  cp [8];
+    int  sp [8];
+    real re;
+    real im;
+    cp = '{2, 1, -1, -2, -2, -1, 1, 2};
+    sp = '{1, 2, 2, 1, -1, -2, -2, -1};
+    re = 0.0;
+    im = 0.0;
+    for (int p = 0; p < 8; p++) begin
+      real low;
+      real high;
+      real sector_re;
+      real sector_im;
+      low       = 0.7853981633974483 * real'(p);
+      high      = low + 0.7853981633974483;
+      sector_re = $sin(high) - $sin(low);
+      sector_im = $cos(low) - $cos(high);
+      re       += sector_re * real'(cp[p]) + sector_im * real'(sp[p]);
+      im       += sector_im * real'(cp[p]) - sector_re * real'(sp[p]);
+    end
+    return $sqrt(re * re + im * im) / 6.283185307179586;
+  endfunction
+
+  // noise deviation with every other satellite counted as noise
+  function automatic real background_sigma(int except);
+    real variance;
+    variance = noise_sigma * noise_sigma;
+    foreach (sat_on[s])
+      if (sat_on[s] && s != except)
+        variance += sat_amp[s] * sat_amp[s];
+    return $sqrt(variance);
+  endfunction
+
+  // A + jD of one symbol at the satellite's slot is twice the pilot's sum, plus the noise of four
+  // channels of chunk sums.
+  function automatic real symbol_power(int satellite, window_t w);
+    real sigma;
+    real samples;
+    real coherent;
+    real level_square;
+    real chunk_variance;
+    sigma          = background_sigma(satellite);
+    samples        = real'(w.data_len) * 2.0 * real'(w.code_len);
+    coherent       = 2.0 * samples * sat_amp[satellite] * quantizer_gain(sat_amp[satellite], sigma) * wipe_gain() /
+                     real'(1 << w.coh_shift);
+    level_square   = 1.0 + 16.0 * (1.0 - normal_cdf(threshold / sigma));
+    chunk_variance = real'(w.width) * 5.0 * level_square / real'(1 << (2 * w.coh_shift)) + 1.0 / 12.0;
+    return (coherent * coherent + 4.0 * samples / real'(w.width) * chunk_variance) / real'(1 << w.pow_shift);
+  endfunction
+
+  // final dump of a satellite's slot: one symbol's chunks, and within 20% of a whole symbol's power
+  task automatic check_whole_symbol(int run_index, int satellite, int slot, longint unsigned power, string what);
+    window_t w;
+    real     samples;
+    real     expected;
+    int      last;
+    w    = runs[run_index].win;
+    void'(acq_model::run_window(w, slot));
+    last = -1;
+    foreach (trace_index[k])
+      if (trace_index[k] == int'(w.symbols) + 1)
+        last = k;
+    if (last < 0) begin
+      bench_log::fail($sformatf("%s: no final dump at slot %0d", what, slot));
+      return;
+    end
+    samples  = real'(w.data_len) * 2.0 * real'(w.code_len);
+    expected = symbol_power(satellite, w);
+    $display("%t %s: slot %0d dumps in chunk %0d of %0d with %0d chunks, power %0d, %.3f of a whole symbol's %.0f",
+             $realtime, what, slot, trace_chunk[last], runs[run_index].peaks.last_chunk, trace_held[last], power,
+             real'(power) / expected, expected);
+    bench_log::check(real'(trace_held[last]) >= $floor(samples / real'(w.width)) - 1.0 &&
+                     real'(trace_held[last]) <= $ceil(samples / real'(w.width)) + 1.0,
+          $sformatf("%s: final dump holds %0d chunks for a symbol of %.0f samples", what, trace_held[last], samples));
+    bench_log::check(real'(power) > 0.8 * expected && real'(power) < 1.2 * expected,
+          $sformatf("%s: power %0d against %.0f for a whole symbol", what, power, expected));
+  endtask
+
+  // one-symbol windows at the symbol edges, and the rounding of the coherent add
+  task automatic one_symbol_windows(int latency);
+    int          run_edge;
+    int          run_odd;
+    int          run_weak;
+    int          run_noise;
+    int          boundary;
+    int          near;
+    int          far;
+    int          weak_column;
+    int          last;
+    int          column;
+    int          row;
+    int          slot;
+    real         bias;
+    real         amplitude;
+    real         mean;
+    real         bound;
+    real         floor_mean;
+    real         floor_bound;
+    longint      turn;
+    window_t     w;
+    entry_t      e;
+    peaks_t      floor_peaks;
+    sums_t       sums;
+
+    foreach (sat_on[s])
+      sat_on[s] = 0;
+    ready_percent = 100;
+
+    // one row at the slot limit, the period of the middle column starting a symbol at S
+    e            = make_entry(0, limit, 1, 1, 3, 0, 10, 20, 0, 0);
+    e.code_phase = acq_model::floor_mod(2 * code_len - limit / 2 - 256 - latency, 2 * code_len);
+    e.data_phase = 9;
+    write_entry(12, e);
+
+    // odd columns over three rows, so that a row puts the last symbol end on an odd h + c
+    e            = make_entry(1, 11, 3, 1, 3, 0, 10, 20, 0, code_len);
+    e.data_phase = 9;
+    write_entry(13, e);
+
+    // A weak satellite, then noise alone, over one symbol of 32 periods (1023 chunks at W = 64). Every
+    // secondary chip is +1, so that rounding down would add the same offset in every chunk.
+    for (int k = 0; k < 2; k++) begin
+      e            = make_entry(2 + k, 64 * (k + 1), 1, 1, 3, 0, 32, 100, 0, 0);
+      e.code_phase = acq_model::floor_mod(2 * code_len - 100 - 256 - latency, 2 * code_len);
+      e.data_phase = 31;
+      e.pilot_code = '0;
+      e.data_code  = '0;
+      write_entry(14 + k, e);
+    end
+
+    set_reference();
+    for (int k = 12; k < 16; k++)
+      start_entry(k);
+
+    // Each satellite is placed after its window's take, before the window's first sample, where
+    // the column or phase that the case needs is known.
+    take_window(12, run_edge);
+    w        = runs[run_edge].win;
+    boundary = int'(acq_model::floor_mod(-longint'(w.q0), 2 * longint'(code_len)));
+    near     = boundary - int'($floor(150.0 / 204600.0 * real'(w.data_len) * 2.0 * real'(code_len) + 0.5));
+    far      = (boundary - 150 >= 2) ? boundary - 150 : 2;
+    $display("%t symbol start at S in column %0d of %0d, satellites at columns %0d and %0d", $realtime, boundary,
+             w.columns, near, far);
+    bench_log::check(boundary >= int'(limit / 2) - 8 && boundary <= int'(limit / 2) + 8 &&
+                     (w.kd0 + 1) % w.data_len == 0,
+          $sformatf("symbol start at S in column %0d with kd0 %0d, not in the middle column", boundary, w.kd0));
+    place_satellite(0, entries[12], near, 0, 0.25, 0);
+    place_satellite(1, entries[12], far, 0, 0.22, 0);
+
+    take_window(13, run_odd);
+    w    = runs[run_odd].win;
+    last = 1;
+    while (acq_model::sigma(w, 0, last) < int'(w.symbols) + 1)
+      last++;
+    column = -1;
+    for (int j = int'(w.columns) - 2; j >= 1 && column < 0; j--)
+      if (truth_in_window(w, j) && acq_model::sigma(w, j, last) > acq_model::sigma(w, j, last - 1))
+        column = j;
+    bench_log::check(column > 0, $sformatf("no column besides column 0 ends its symbol in chunk %0d", last));
+    row = (column + last + 1) % 2;
+    place_satellite(2, entries[13], column, row, 0.25, 0);
+
+    // The weak satellite's sums in PQ and DI are 1.75 times the offset that rounding down adds to
+    // every channel (-3/8 a chunk for the even chunk sums of an even W, -1/2 for an odd W), and of the
+    // opposite sign, so rounding down cuts its slot below the offset that every other slot shows.
+    take_window(14, run_weak);
+    w           = runs[run_weak].win;
+    weak_column = 24;
+    bias        = (w.width % 2 == 1) ? 0.5 : 0.5 - 1.0 / real'(1 << w.coh_shift);
+    amplitude   = 1.75 * bias * real'(1 << w.coh_shift) /
+                  (real'(w.width) * quantizer_gain(0.02, background_sigma(3)) * wipe_gain());
+    place_satellite(3, entries[14], weak_column, 0, amplitude, 0);
+
+    // data bits +1, carrier phase 0 at S
+    for (int k = 0; k < 4096; k++)
+      sat_bits[3][k] = 0;
+    turn         = acq_model::floor_mod(sat_freq[3] * longint'(w.start - ref_sample), 64'h100_0000);
+    sat_phase[3] = 1.0 - real'(turn) / 16777216.0;
+    $display("%t weak satellite of amplitude %.4f against a floor offset of %.3f a chunk", $realtime, amplitude, -bias);
+    take_window(15, run_noise);
+
+    // whole symbols in the one-symbol windows
+    finish_window(run_edge, 20000.0);
+    finish_window(run_odd, 20000.0);
+    bench_log::check(runs[run_edge].first.data[40:32] == near && runs[run_edge].second.data[40:32] == far,
+          $sformatf("one-symbol window: peaks at slots %0d and %0d, satellites at %0d and %0d",
+                    runs[run_edge].first.data[40:32], runs[run_edge].second.data[40:32], near, far));
+    check_whole_symbol(run_edge, 0, near, runs[run_edge].first.data[31:0],
+                       $sformatf("symbol starting %0d samples after S", boundary - near));
+    check_whole_symbol(run_edge, 1, far, runs[run_edge].second.data[31:0],
+                       $sformatf("symbol starting %0d samples after S", boundary - far));
+    slot = row * int'(runs[run_odd].win.columns) + column;
+    bench_log::check(runs[run_odd].first.data[40:32] == slot,
+          $sformatf("deferred last dump: best slot %0d, satellite at %0d", runs[run_odd].first.data[40:32], slot));
+    check_whole_symbol(run_odd, 2, slot, runs[run_odd].first.data[31:0], "symbol dumped in the last chunk");
+    bench_log::check(trace_chunk.size() > 0 && trace_chunk[trace_chunk.size() - 1] == runs[run_odd].peaks.last_chunk,
+          $sformatf("slot %0d did not dump in the last chunk %0d", slot, runs[run_odd].peaks.last_chunk));
+    for (int s = 0; s < 3; s++)
+      sat_on[s] = 0;
+
+    // noise alone: the model last ran this window
+    finish_window(run_weak, 20000.0);
+    finish_window(run_noise, 20000.0);
+    acq_model::dump_bias(mean, bound);
+    shift_rounds_down = 1;
+    void'(acq_model::run_window(runs[run_noise].win));
+    acq_model::dump_bias(floor_mean, floor_bound);
+    shift_rounds_down = 0;
+    $display("%t coherent sums at the dumps of noise alone: %.4f a chunk, bound %.4f; %.4f when rounding down",
+             $realtime, mean, bound, floor_mean);
+    bench_log::check(bound > 0.0 && mean <= bound && mean >= -bound,
+          $sformatf("coherent sums of noise alone average %.4f a chunk, bound %.4f", mean, bound));
+    bench_log::check(floor_mean > bound || floor_mean < -bound,
+          $sformatf("rounding down gives %.4f a chunk, inside the bound %.4f", floor_mean, bound));
+
+    // the weak satellite is found with rounding to nearest and hidden by rounding down
+    w = runs[run_weak].win;
+    bench_log::check(runs[run_weak].first.data[40:32] == weak_column,
+          $sformatf("weak satellite at slot %0d, best slot %0d", weak_column, runs[run_weak].first.data[40:32]));
+    void'(acq_model::run_window(w, weak_column));
+    if (trace_sums.size() == 0) begin
+      bench_log::fail($sformatf("no dump at the weak satellite's slot %0d", weak_column));
+      return;
+    end
+    sums = trace_sums[trace_sums.size() - 1];
+    $display("%t weak satellite, sums of its last symbol over %0d chunks: PI %0d PQ %0d DI %0d DQ %0d", $realtime,
+             trace_held[trace_held.size() - 1], sums.pi, sums.pq, sums.di, sums.dq);
+    shift_rounds_down = 1;
+    floor_peaks = acq_model::run_window(w, weak_column);
+    shift_rounds_down = 0;
+    sums = trace_sums[trace_sums.size() - 1];
+    $display("%t rounding down: PI %0d PQ %0d DI %0d DQ %0d, best %0d at %0d", $realtime, sums.pi, sums.pq, sums.di,
+             sums.dq, floor_peaks.best_power, floor_peaks.best_slot);
+    bench_log::check(floor_peaks.best_slot != weak_column,
+          "rounding down finds the weak satellite as well, so the case shows nothing");
   endtask
 
   // ==========================================================================
@@ -1281,6 +1626,7 @@ module acq_tb;
     // slices 0 and 2 follow the code drift and slice 1 has none; slice 3 searches slice 0's satellite without it
     prepare(4'b0111, 512);
     load_code(3, 512, 0);
+    set_loaded(loaded | 5'b01000);
     drift = '{900000, 0, -900000, 900000};
     for (int s = 0; s < 3; s++) begin
       e = make_entry(s, 16, 3, 6, 2, 6, 2, 4, drift[s], 300);
@@ -1327,6 +1673,7 @@ module acq_tb;
     int          run_short;
     int          run_held;
     int          run_kept;
+    int          run_again;
     logic [31:0] pending;
     logic [31:0] status;
     entry_t      e;
@@ -1352,6 +1699,7 @@ module acq_tb;
 
     // code load under hold on an idle slice
     load_code(1, 512);
+    set_loaded(loaded | 5'b00010);
 
     // no hold: refused and nothing changes
     ctrl_hold = 4'b0000;
@@ -1389,10 +1737,28 @@ module acq_tb;
     finish_window(run_long, 20000.0);
     bench_log::check(runs[run_short].first.order < runs[run_long].first.order, "the later, shorter window did not report first");
 
-    // the refused loads left slice 3 as it was
+    // LOADED[4] clear keeps the scheduler off every slice
+    set_loaded(loaded & 5'b01111);
+    start_entry(2);
     start_entry(17);
+    #(5000.0);
+    apb_read(REG_PENDING, pending);
+    apb_read(REG_STATUS, status);
+    bench_log::check(pending[2] && pending[17] && status[3:0] == 0,
+          $sformatf("window started with LOADED[4] clear: PENDING %h STATUS %h", pending, status));
+
+    // LOADED[2] clear keeps it off slice 2 alone; the refused loads left slice 3 as it was
+    set_loaded((loaded | 5'b10000) & 5'b11011);
     take_window(17, run_kept);
+    #(5000.0);
+    apb_read(REG_PENDING, pending);
+    apb_read(REG_STATUS, status);
+    bench_log::check(pending[2] && !status[2],
+          $sformatf("slice 2 took a window with LOADED[2] clear: PENDING %h STATUS %h", pending, status));
+    set_loaded(loaded | 5'b00100);
+    take_window(2, run_again);
     finish_window(run_kept, 20000.0);
+    finish_window(run_again, 20000.0);
   endtask
 
   // ==========================================================================
@@ -1454,21 +1820,25 @@ module acq_tb;
     join
   endtask
 
-  // core reset of the minimum length, asserted cycles into a transfer
-  task automatic core_reset_in_transfer(int cycles, input logic [11:0] addr, output bit done, output bit error);
-    logic [31:0] rdata;
+  // core reset of the minimum length, asserted cycles and a delay into a transfer
+  task automatic core_reset_in_transfer(int cycles, real delay_ns, input bit write, input logic [11:0] addr,
+                                        input logic [31:0] wdata, output logic [31:0] rdata, output bit done,
+                                        output bit error);
+    // Start between clock edges. Called on a falling edge, the reset could count from that edge and
+    // the transfer from the next.
+    @(posedge clk_apb);
     fork
-      apb_xfer(1'b0, addr, '0, rdata, error, done);
+      apb_xfer(write, addr, wdata, rdata, error, done);
       begin
         @(negedge clk_apb);
         repeat (cycles) @(negedge clk_apb);
-        #(real'($urandom_range(100, 2400)) / 100.0);
+        #(delay_ns);
         rst_core_n = 1'b0;
-        #(100.0);
+        #(150.0);
         rst_core_n = 1'b1;
       end
     join
-    if (done && error)
+    if (done && error && !write)
       bench_log::check(rdata == 0, $sformatf("read during core reset returned %h", rdata));
   endtask
 
@@ -1483,10 +1853,13 @@ module acq_tb;
     apb_expect(REG_CODE_ADDR, 0, '1, {"CODE_ADDR ", when});
     apb_expect(REG_TAB_ADDR, 0, '1, {"TAB_ADDR ", when});
     apb_expect(REG_EVENT, 0, '1, {"EVENT ", when});
+    apb_expect(REG_LOADED, 0, '1, {"LOADED ", when});
+    apb_expect(REG_SMP_RESUME, 0, '1, {"SMP_RESUME ", when});
     apb_read(REG_STATUS, status);
     bench_log::check(status[4:0] == 0, $sformatf("STATUS %s: %h", when, status));
     ctrl_run   = 0;
     ctrl_hold  = '0;
+    loaded     = '0;
     code_len   = 10230;
     if_freq    = 0;
     ref_sample = 0;
@@ -1561,13 +1934,18 @@ module acq_tb;
     bit          error;
     logic [31:0] rdata;
     logic [31:0] value;
+    logic [31:0] resume;
     logic [31:0] status;
     logic [31:0] event_word;
     int unsigned count_before;
     int unsigned count_after;
+    real         first_past_window;
+    real         last_past_window;
 
     prepare(4'b1111, 512);
     ready_percent = 50;
+    first_past_window = -1.0;
+    last_past_window  = -1.0;
 
     // APB reset alone, in every cycle of a transfer, with windows running
     start_pair(0, 1, 0, 2, run_a, run_b);
@@ -1587,6 +1965,7 @@ module acq_tb;
     end
     apb_expect(REG_CODE_LEN, code_len, '1, "CODE_LEN after APB resets");
     apb_expect(REG_IF_FREQ, if_freq, '1, "IF_FREQ after APB resets");
+    apb_expect(REG_LOADED, loaded, '1, "LOADED after APB resets");
     finish_window(run_a, 20000.0);
     finish_window(run_b, 20000.0);
 
@@ -1608,11 +1987,15 @@ module acq_tb;
     bench_log::check(event_word[1], $sformatf("EVENT.smp_reset clear after a sample reset: %h", event_word));
     repeat (5) @(negedge clk_apb);
     bench_log::check(apb_irq === 1'b1, "apb_irq low with smp_reset enabled");
+    apb_read(REG_SMP_RESUME, resume);
     read_sample_count(count_after);
     bench_log::check(count_after >= count_before, $sformatf("SAMPLE_COUNT went from %0d to %0d", count_before, count_after));
+    bench_log::check(resume >= count_before && resume < count_after,
+          $sformatf("SMP_RESUME %0d outside the counts %0d and %0d around a sample reset", resume, count_before, count_after));
     apb_expect(REG_CTRL, {24'd0, ctrl_hold, 3'd0, ctrl_run}, '1, "CTRL after a sample reset");
     apb_expect(REG_CODE_LEN, code_len, '1, "CODE_LEN after a sample reset");
     apb_expect(REG_REF_SAMPLE, ref_sample, '1, "REF_SAMPLE after a sample reset");
+    apb_expect(REG_LOADED, loaded, '1, "LOADED after a sample reset");
     check_entry_words(4);
 
     // no window until the reference is written again
@@ -1623,14 +2006,21 @@ module acq_tb;
     apb_read(REG_STATUS, status);
     bench_log::check(rdata[8] && status[3:0] == 0, $sformatf("window started without a reference: PENDING %h STATUS %h", rdata, status));
 
-    // sample resets over the cycles of a FIFO transfer
+    // sample resets over the cycles of a FIFO transfer; numbering resumes between the counts around each
     for (int k = 0; k < 8; k++) begin
+      read_sample_count(count_before);
       @(posedge clk_smp);
       #(real'(k) * period_smp / 8.0 + real'($urandom_range(1, 300)) / 100.0);
       rst_smp_n = 1'b0;
       #(100.0);
       rst_smp_n = 1'b1;
       #(real'($urandom_range(200, 1500)));
+      #(300.0);
+      apb_read(REG_SMP_RESUME, resume);
+      read_sample_count(count_after);
+      bench_log::check(resume >= count_before && resume < count_after,
+            $sformatf("SMP_RESUME %0d outside the counts %0d and %0d around sample reset %0d", resume, count_before,
+                      count_after, k));
     end
     resync_samples();
 
@@ -1660,24 +2050,88 @@ module acq_tb;
 
     // core reset alone, mid-window, in every cycle of a transfer
     start_pair(3, 0, 12, 2, run_c, run_d);
+    apb_expect(REG_CTRL, 32'h1, '1, "CTRL before the core resets");
     #(20000.0);
     runs[run_c].checked = 1;
     runs[run_d].checked = 1;
     for (int k = 0; k < 12; k++) begin
-      core_reset_in_transfer(k, REG_CTRL, done, error);
+      real delay;
+      delay = real'($urandom_range(100, 2400)) / 100.0;
+      core_reset_in_transfer(k, delay, 1'b0, REG_CTRL, '0, rdata, done, error);
       bench_log::check(done, $sformatf("transfer with a core reset in cycle %0d did not end", k));
-      apb_xfer(1'b0, REG_CTRL, '0, rdata, error, done);
-      bench_log::check(done && !error && rdata == 0,
-            $sformatf("first access after a core reset (cycle %0d): done %0b error %0b CTRL %h", k, done, error, rdata));
+      bench_log::check(error || rdata == 32'h1,
+            $sformatf("read with a core reset %.2f ns into cycle %0d ended without pslverr and returned CTRL %h, not 1",
+                      delay, k, rdata));
+      read_after_core_release(REG_CTRL, 0, $sformatf("first access after a core reset (cycle %0d)", k));
+
+      // a second reset, and a read on the first falling clk_apb edge past the four cycles
+      begin
+        real phase;
+        real offset;
+        phase = real'($urandom_range(1, 2498)) / 100.0;
+        if (phase >= 12.5)
+          phase += 0.01;
+        @(posedge clk_apb);
+        #(phase);
+        rst_core_n = 1'b0;
+        #(150.0);
+        rst_core_n = 1'b1;
+        #(4.0 * period_apb);
+        apb_xfer(1'b0, REG_CTRL, '0, rdata, error, done);
+        offset = apb_setup_ns - core_release_ns;
+        bench_log::check(done && !error && rdata == 0,
+              $sformatf("access just after the four cycles that follow a core reset (%.2f ns): done %0b error %0b CTRL %h",
+                        offset, done, error, rdata));
+        first_past_window = (first_past_window < 0 || offset < first_past_window) ? offset : first_past_window;
+        last_past_window  = (offset > last_past_window) ? offset : last_past_window;
+      end
       apb_write(REG_CTRL, 32'h1);
       apb_write(REG_IRQ_EN, 32'h3);
     end
-    core_reset_in_transfer(0, REG_CTRL, done, error);
+    $display("%t reads within four cycles of a core release so far: %0d refused, %0d answered", $realtime,
+             release_refused, release_answered);
+    $display("%t accesses past the four cycles begin %.2f to %.2f ns after the release", $realtime, first_past_window,
+             last_past_window);
+
+    // a reset before the setup phase is sampled meets the request before the core can answer it
+    begin
+      real delay;
+      apb_write(REG_CTRL, 32'h1);
+      delay = real'($urandom_range(100, 1100)) / 100.0;
+      core_reset_in_transfer(0, delay, 1'b0, REG_CTRL, '0, rdata, done, error);
+      bench_log::check(done && error, $sformatf("read with a core reset %.2f ns into its setup phase: done %0b error %0b CTRL %h",
+                                                delay, done, error, rdata));
+      read_after_core_release(REG_CTRL, 0, "first access after a core reset in a setup phase");
+    end
+
+    // an access that begins just after the core reset falls, before the APB side can have seen it
+    begin
+      real delay;
+      apb_write(REG_CTRL, 32'h1);
+      delay = real'($urandom_range(100, 1100)) / 100.0;
+      @(posedge clk_apb);
+      fork
+        begin
+          @(negedge clk_apb);
+          @(negedge clk_apb);
+          apb_xfer(1'b0, REG_CTRL, '0, rdata, error, done);
+        end
+        begin
+          @(negedge clk_apb);
+          #(delay);
+          rst_core_n = 1'b0;
+          #(150.0);
+          rst_core_n = 1'b1;
+        end
+      join
+      bench_log::check(done && error && rdata == 0,
+            $sformatf("read beginning %.2f ns after rst_core_n fell: done %0b error %0b CTRL %h", 2.0 * period_apb - delay,
+                      done, error, rdata));
+      read_after_core_release(REG_CTRL, 0, "first access after a core reset met by a read");
+    end
     expect_core_reset_values("after a core reset");
     #(20000.0);
     bench_log::check(beats_of(3) == 0 && beats_of(0) == 0, "a window ended by a core reset reported");
-    check_entry_words(12);
-    check_entry_words(13);
 
     // long core reset: refused accesses
     rst_core_n = 1'b0;
@@ -1688,10 +2142,11 @@ module acq_tb;
     bench_log::check(done && error, $sformatf("write in core reset: done %0b error %0b", done, error));
     #(real'($urandom_range(0, 50)));
     rst_core_n = 1'b1;
+    read_after_core_release(REG_CTRL, 0, "first access after a long core reset");
     apb_expect(REG_CTRL, 0, '1, "CTRL written during core reset");
 
     // all three at their minimum lengths, from running traffic
-    prepare(4'b0000, 512);
+    prepare(4'b1010, 512);
     resync_samples();
     start_pair(1, 3, 14, 2, run_a, run_b);
     #(real'($urandom_range(5000, 30000)));
@@ -1710,19 +2165,33 @@ module acq_tb;
         #(50.0);
         rst_apb_n = 1'b1;
         #(50.0);
+        rst_smp_n = 1'b1;
+        #(50.0);
         rst_core_n = 1'b1;
-        rst_smp_n  = 1'b1;
       end
     join
-    apb_xfer(1'b0, REG_ID, '0, rdata, error, done);
-    bench_log::check(done && !error && rdata == ID_VALUE,
-          $sformatf("first access after all resets: done %0b error %0b ID %h", done, error, rdata));
+    read_after_core_release(REG_ID, ID_VALUE, "first access after all resets");
     expect_core_reset_values("after all resets");
 
-    // codes and table survive: windows on the old entries with exact samples
+    // core reset in a code write
+    ctrl_hold = 4'b0010;
+    write_ctrl();
+    apb_write(REG_CODE_ADDR, (1 << 12) | 9);
+    apb_write(REG_CODE_LO, $urandom);
+    core_reset_in_transfer($urandom_range(0, 5), real'($urandom_range(100, 2400)) / 100.0, 1'b1, REG_CODE_HI,
+                           $urandom, rdata, done, error);
+    bench_log::check(done, "code write with a core reset did not end");
+    read_after_core_release(REG_CTRL, 0, "first access after a core reset in a code write");
+    expect_core_reset_values("after a core reset in a code write");
+
+    // codes and table reloaded, run, reference and pending set: nothing starts until LOADED is set
     resync_samples();
     set_code_len(512);
     set_if_freq($urandom);
+    load_code(1, 512);
+    load_code(3, 512);
+    write_entry(14, entries[14]);
+    write_entry(15, entries[15]);
     apb_write(REG_EVENT, 32'hFFF);
     ctrl_run = 1;
     write_ctrl();
@@ -1731,6 +2200,12 @@ module acq_tb;
     place_satellite(3, entries[15], 5, 2, 0.4, 0);
     start_entry(14);
     start_entry(15);
+    #(5000.0);
+    apb_read(REG_PENDING, rdata);
+    apb_read(REG_STATUS, status);
+    bench_log::check(rdata[14] && rdata[15] && status[3:0] == 0 && status[4],
+          $sformatf("LOADED clear after a core reset: PENDING %h STATUS %h", rdata, status));
+    set_loaded(5'b11010);
     take_window(14, run_a);
     take_window(15, run_b);
     finish_window(run_a, 20000.0);
@@ -1806,15 +2281,19 @@ module acq_tb;
     bench_log::check(mbist_done === 1'b1 && mbist_fail === 1'b0, "mbist_done or mbist_fail changed before a core reset");
     apb_read(REG_STATUS, status);
     bench_log::check(status[3:0] == 0, $sformatf("a window started after memory BIST: STATUS %h", status));
+    apb_expect(REG_LOADED, loaded, '1, "LOADED after memory BIST");
     rst_core_n = 1'b0;
-    #(100.0);
+    #(150.0);
     rst_core_n = 1'b1;
     repeat (4) @(posedge clk_core);
     bench_log::check(mbist_done === 1'b0, "mbist_done high after a core reset");
+    read_after_core_release(REG_LOADED, 0, "first access after the core reset that follows memory BIST");
+    apb_expect(REG_LOADED, 0, '1, "LOADED after the core reset that follows memory BIST");
 
     // reload codes and table, then search again
     ctrl_run  = 0;
     ctrl_hold = '0;
+    loaded    = '0;
     resync_samples();
     prepare((4'b0001 << busy) | (4'b0001 << other), 512);
     write_entry(7, entries[7]);
@@ -1847,6 +2326,7 @@ module acq_tb;
     bit          error;
     bit          done;
     int          unmapped [10];
+    int          lengths  [4];
     int          run_first;
     int          run_second;
     int          run_third;
@@ -1856,14 +2336,27 @@ module acq_tb;
     for (int k = 0; k < 4; k++)
       apb_expect(REG_ID | k, ID_VALUE, '1, "ID at an unaligned address");
 
-    // read and write registers
+    // read and write registers; code lengths outside 512 to 10230 refused
+    lengths = '{0, 511, 10231, 16383};
     check_rw(REG_IRQ_EN, 32'h3, "IRQ_EN");
-    check_rw(REG_CODE_LEN, 32'h3FFF, "CODE_LEN");
+    apb_write(REG_CODE_LEN, 512);
+    apb_expect(REG_CODE_LEN, 512, '1, "CODE_LEN at its minimum");
+    apb_write(REG_CODE_LEN, 10230);
+    apb_expect(REG_CODE_LEN, 10230, '1, "CODE_LEN at its maximum");
+    rdata = $urandom_range(512, 10230);
+    apb_write(REG_CODE_LEN, rdata);
+    apb_expect(REG_CODE_LEN, rdata, '1, "CODE_LEN in range");
+    foreach (lengths[k]) begin
+      apb_write_error(REG_CODE_LEN, lengths[k], $sformatf("CODE_LEN %0d", lengths[k]));
+      apb_expect(REG_CODE_LEN, rdata, '1, "CODE_LEN after a write out of range");
+    end
     check_rw(REG_IF_FREQ, 32'hFF_FFFF, "IF_FREQ");
     check_rw(REG_REF_SAMPLE, 32'hFFFF_FFFF, "REF_SAMPLE");
     check_rw(REG_CODE_ADDR, 32'h31FF, "CODE_ADDR");
     check_rw(REG_CODE_LO, 32'hFFFF_FFFF, "CODE_LO");
     check_rw(REG_TAB_ADDR, 32'hFF, "TAB_ADDR");
+    check_rw(REG_LOADED, 32'h1F, "LOADED");
+    set_loaded('0);
     apb_write(REG_CTRL, 32'hFFFF_FFF0);
     apb_expect(REG_CTRL, 32'hF0, '1, "CTRL hold bits");
     apb_write(REG_CTRL, 32'h0);
@@ -1881,7 +2374,7 @@ module acq_tb;
     apb_expect(REG_CODE_HI, 0, '1, "CODE_HI read");
 
     // unmapped addresses
-    unmapped = '{12'h02C, 12'h03C, 12'h064, 12'h068, 12'h07C, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    unmapped = '{12'h02C, 12'h03C, 12'h06C, 12'h070, 12'h07C, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
     apb_write(REG_IF_FREQ, 32'h00ABCDEF);
     foreach (unmapped[k]) begin
       apb_xfer(1'b0, unmapped[k], '0, rdata, error, done);
@@ -1940,6 +2433,25 @@ module acq_tb;
     apb_expect(REG_PENDING, (1 << 3) | (1 << 5) | (1 << 9) | (1 << 12), '1, "PENDING after four starts");
     apb_write(REG_PENDING, 1 << 12);
     apb_expect(REG_PENDING, (1 << 3) | (1 << 5) | (1 << 9), '1, "PENDING after a cancel");
+
+    // table words of a pending entry are refused, the unused ones too
+    apb_write(REG_TAB_ADDR, 8 * 3 + 1);
+    apb_write(REG_TAB_LO, 32'h0BAD_F00D);
+    apb_write_error(REG_TAB_HI, 32'h600D_CAFE, "table write to pending entry 3");
+    apb_expect(REG_TAB_ADDR, 8 * 3 + 1, '1, "TAB_ADDR after a refused table write");
+    apb_write(REG_TAB_ADDR, 8 * 5 + 7);
+    apb_write_error(REG_TAB_HI, 32'h600D_CAFE, "table write to an unused word of pending entry 5");
+    apb_expect(REG_TAB_ADDR, 8 * 5 + 7, '1, "TAB_ADDR after a refused table write");
+    check_entry_words(3);
+    check_entry_words(5);
+
+    // the cancelled entry takes writes again
+    apb_write(REG_TAB_ADDR, 8 * 12 + 6);
+    apb_write(REG_TAB_LO, 32'h0BAD_F00D);
+    apb_write(REG_TAB_HI, 32'h600D_CAFE);
+    table_words[8 * 12 + 6] = 64'h600D_CAFE_0BAD_F00D;
+    apb_expect(REG_TAB_ADDR, 8 * 12 + 7, '1, "TAB_ADDR after a write to a cancelled entry");
+    check_entry_words(12);
     set_reference();
     ctrl_run = 1;
     write_ctrl();
@@ -2079,6 +2591,7 @@ module acq_tb;
     case (test_name)
       "smoke":    watchdog_ns = 3.0e6;
       "workload": watchdog_ns = 6.0e6;
+      "symbols":  watchdog_ns = 8.0e6;
       default:    watchdog_ns = 6.0e6;
     endcase
     init();

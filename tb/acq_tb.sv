@@ -2319,6 +2319,19 @@ module acq_tb;
     end
   endtask
 
+  // the write follows the refused access with no other access between them
+  task automatic write_after_refusal(input bit refused_write, input logic [11:0] refused_addr,
+                                     input logic [11:0] addr, input logic [31:0] wdata, input string what);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    apb_xfer(refused_write, refused_addr, '1, rdata, error, done);
+    bench_log::check(done && error, $sformatf("%s: access to %h gave no pslverr", what, refused_addr));
+    apb_xfer(1'b1, addr, wdata, rdata, error, done);
+    bench_log::check(done && !error,
+          $sformatf("%s: write %h to %h ended with error=%0b done=%0b", what, wdata, addr, error, done));
+  endtask
+
   task automatic run_apb();
     logic [31:0] rdata;
     logic [31:0] low;
@@ -2330,6 +2343,8 @@ module acq_tb;
     int          run_first;
     int          run_second;
     int          run_third;
+    int          attempts;
+    realtime     deadline;
     entry_t      e;
 
     // byte lanes ignored
@@ -2404,6 +2419,25 @@ module acq_tb;
     table_words[255] = 64'h600D_CAFE_0BAD_F00D;
     apb_expect(REG_TAB_ADDR, 0, '1, "TAB_ADDR wrap");
 
+    // table writes right after refused accesses
+    write_entry(20, make_entry(1, 8, 1, 1, 0, 0, 1, 1, 0, 0));
+    apb_write(REG_CODE_ADDR, (1 << 12) | 7);
+    apb_write(REG_TAB_ADDR, 8 * 20);
+    for (int k = 0; k < 3; k++) begin
+      bit [63:0] word;
+      word = {$urandom, $urandom};
+      table_words[8 * 20 + k] = word;
+      apb_write(REG_TAB_LO, word[31:0]);
+      case (k)
+        0: write_after_refusal(1'b1, 12'h06C, REG_TAB_HI, word[63:32], "TAB_HI after an unmapped write");
+        1: write_after_refusal(1'b0, 12'h800, REG_TAB_HI, word[63:32], "TAB_HI after an unmapped read");
+        default: write_after_refusal(1'b1, REG_CODE_HI, REG_TAB_HI, word[63:32], "TAB_HI after CODE_HI without hold");
+      endcase
+    end
+    apb_expect(REG_TAB_ADDR, 8 * 20 + 3, '1, "TAB_ADDR after table writes that followed refused accesses");
+    apb_expect(REG_CODE_ADDR, (1 << 12) | 7, '1, "CODE_ADDR after CODE_HI without hold");
+    check_entry_words(20);
+
     // code address increments under hold
     ctrl_hold = 4'b0100;
     write_ctrl();
@@ -2413,6 +2447,18 @@ module acq_tb;
       apb_write(REG_CODE_HI, $urandom);
     end
     apb_expect(REG_CODE_ADDR, (2 << 12) | 320, '1, "CODE_ADDR increments");
+
+    // code writes right after refused accesses
+    apb_read(REG_CODE_LEN, rdata);
+    apb_write(REG_CODE_ADDR, (2 << 12) | 100);
+    apb_write(REG_CODE_LO, $urandom);
+    write_after_refusal(1'b1, 12'h06C, REG_CODE_HI, $urandom, "CODE_HI after an unmapped write");
+    apb_write(REG_CODE_LO, $urandom);
+    write_after_refusal(1'b0, 12'h800, REG_CODE_HI, $urandom, "CODE_HI after an unmapped read");
+    apb_write(REG_CODE_LO, $urandom);
+    write_after_refusal(1'b1, REG_CODE_LEN, REG_CODE_HI, $urandom, "CODE_HI after CODE_LEN out of range");
+    apb_expect(REG_CODE_ADDR, (2 << 12) | 103, '1, "CODE_ADDR after code writes that followed refused accesses");
+    apb_expect(REG_CODE_LEN, rdata, '1, "CODE_LEN after a write out of range");
     ctrl_hold = 4'b0000;
     write_ctrl();
 
@@ -2442,6 +2488,18 @@ module acq_tb;
     apb_write(REG_TAB_ADDR, 8 * 5 + 7);
     apb_write_error(REG_TAB_HI, 32'h600D_CAFE, "table write to an unused word of pending entry 5");
     apb_expect(REG_TAB_ADDR, 8 * 5 + 7, '1, "TAB_ADDR after a refused table write");
+
+    // a code write right after a refused table write
+    ctrl_hold = 4'b1000;
+    write_ctrl();
+    apb_write(REG_CODE_ADDR, (3 << 12) | 40);
+    apb_write(REG_CODE_LO, $urandom);
+    apb_write(REG_TAB_ADDR, 8 * 3 + 1);
+    write_after_refusal(1'b1, REG_TAB_HI, REG_CODE_HI, $urandom, "CODE_HI after a table write to pending entry 3");
+    apb_expect(REG_CODE_ADDR, (3 << 12) | 41, '1, "CODE_ADDR after a code write that followed a refused table write");
+    apb_expect(REG_TAB_ADDR, 8 * 3 + 1, '1, "TAB_ADDR after a refused table write");
+    ctrl_hold = 4'b0000;
+    write_ctrl();
     check_entry_words(3);
     check_entry_words(5);
 
@@ -2458,6 +2516,28 @@ module acq_tb;
     take_window(3, run_first);
     take_window(9, run_second);
     apb_expect(REG_PENDING, 1 << 5, '1, "PENDING while entry 5 waits for its slice");
+
+    // Writes to a word of entry 5 follow each other with no other access until the scheduler takes the
+    // entry, so the first accepted one comes right after a refused one.
+    apb_write(REG_TAB_ADDR, 8 * 5 + 7);
+    apb_write(REG_TAB_LO, 32'h1234_5678);
+    deadline = $realtime + window_span_ns(runs[run_first].win) + 20000.0;
+    attempts = 0;
+    do begin
+      apb_xfer(1'b1, REG_TAB_HI, 32'h5A00_0000 | attempts, rdata, error, done);
+      bench_log::check(done, "table write to entry 5 aborted");
+      attempts++;
+    end while (error && $realtime < deadline);
+    bench_log::check(attempts > 1, "table write to entry 5 accepted before a refused one, case not exercised");
+    bench_log::check(!error, $sformatf("table write to entry 5 after a refused one: pslverr on attempt %0d", attempts));
+    table_words[8 * 5 + 7] = {32'h5A00_0000 | (attempts - 1), 32'h1234_5678};
+    $display("%t table write to entry 5 accepted on attempt %0d", $realtime, attempts);
+    apb_expect(REG_TAB_ADDR, 8 * 6, '1, "TAB_ADDR after the write that followed a refused one");
+    apb_write(REG_TAB_ADDR, 8 * 5 + 7);
+    apb_read(REG_TAB_LO, low);
+    apb_read(REG_TAB_HI, high);
+    bench_log::check({high, low} === table_words[8 * 5 + 7],
+          $sformatf("table word %0d reads %h, written %h", 8 * 5 + 7, {high, low}, table_words[8 * 5 + 7]));
     finish_window(run_first, 20000.0);
     take_window(5, run_third);
     finish_window(run_second, 20000.0);

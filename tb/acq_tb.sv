@@ -1767,9 +1767,12 @@ module acq_tb;
 
   task automatic run_reject();
     int     run_index;
-    int     columns [6];
-    int     rows    [6];
-    int     symbols [6];
+    int     columns     [6];
+    int     rows        [6];
+    int     symbols     [6];
+    int     wrap_run    [4];
+    int     wrap_column [4];
+    int     wrap_row    [4];
     entry_t e;
 
     prepare(4'b1111, 512);
@@ -1794,6 +1797,38 @@ module acq_tb;
               $sformatf("case %0d: rejected report took %.0f ns", k, runs[run_index].second.stamp - taken));
       apb_expect(REG_EVENT, 1, 1, "window_done after the report");
     end
+
+    // code of 600 chips on every slice, its last word 18 only part used
+    wait_idle(20000.0);
+    foreach (sat_on[s])
+      sat_on[s] = 0;
+    set_code_len(600);
+
+    // A longer code is loaded first, so that words past 18 hold other chips.
+    for (int s = 0; s < 4; s++) begin
+      load_code(s, 1023);
+      load_code(s, 600);
+    end
+
+    // four symbols of one code period each, so every column wraps the code at least four times
+    for (int s = 0; s < 4; s++) begin
+      e = make_entry(s, 16, 3, 4, 2, 6, 1, 4, 0, $urandom_range(100, 1000));
+      write_entry(8 + s, e);
+    end
+    set_reference();
+    for (int s = 0; s < 4; s++) begin
+      wrap_column[s] = $urandom_range(2, 13);
+      wrap_row[s]    = $urandom_range(0, 2);
+      place_satellite(s, entries[8 + s], wrap_column[s], wrap_row[s], 0.4, 0);
+    end
+    for (int s = 0; s < 4; s++)
+      start_entry(8 + s);
+    for (int s = 0; s < 4; s++)
+      take_window(8 + s, wrap_run[s]);
+    for (int s = 0; s < 4; s++)
+      finish_window(wrap_run[s], 20000.0);
+    for (int s = 0; s < 4; s++)
+      check_truth(runs[wrap_run[s]], wrap_column[s], wrap_row[s]);
   endtask
 
   // ==========================================================================

@@ -244,9 +244,11 @@ class Index:
     def __init__(self):
         self.tiles = {}
 
+    # A rectangle joins every tile within reach of it, so that a point just
+    # across a tile edge still finds it.
     def add(self, key, rect, item):
-        for tx in range(int(rect[0] // TILE_UM), int(rect[2] // TILE_UM) + 1):
-            for ty in range(int(rect[1] // TILE_UM), int(rect[3] // TILE_UM) + 1):
+        for tx in range(int((rect[0] - VIA_REACH_UM) // TILE_UM), int((rect[2] + VIA_REACH_UM) // TILE_UM) + 1):
+            for ty in range(int((rect[1] - VIA_REACH_UM) // TILE_UM), int((rect[3] + VIA_REACH_UM) // TILE_UM) + 1):
                 self.tiles.setdefault((key, tx, ty), []).append((rect, item))
 
     def near(self, key, point):

@@ -42,7 +42,7 @@ slices placed.
 2. Outline and pins
 ===================
 
-The block is a rectangle of 3,180 by 2,230 um. The pins sit on the edges as
+The block is a rectangle of 3,180 by 2,237.8 um. The pins sit on the edges as
 follows.
 
 =========================== ===================================================

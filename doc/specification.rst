@@ -26,6 +26,11 @@ northwest, ``u_slice2`` southeast, ``u_slice3`` northeast). The top
 ``acq_top`` holds the shared logic, the assistance table and the four slice
 instances.
 
+The RTL is frozen at commit ``e5b88b8``. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, given in
+its commit. The die outline (3,180 by 2,237.8 um, section 5.2) and the tap
+heights (section 7) are recorded at the freeze.
+
 2. Clocks and modes
 ===================
 
@@ -217,7 +222,7 @@ software has reloaded the memories and set the flags again.
 5.1 Slice
 ---------
 
-The slice is 1,320 um wide and 1,069.7 um high. Three macro rows span it,
+The slice is 1,320 um wide and 1,073.5 um high. Three macro rows span it,
 with two logic bands between them. The macros' pins all lie on one long edge,
 and every macro faces a band.
 
@@ -242,7 +247,7 @@ edge.
 5.2 Top
 -------
 
-The die is 3,180 by 2,230 um, an aspect of 1.43. The east column holds
+The die is 3,180 by 2,237.8 um, an aspect of 1.42. The east column holds
 ``u_slice2`` and ``u_slice3`` in R0 and the west column holds ``u_slice0`` and
 ``u_slice1`` mirrored (MY), so that every slice faces the spine with its pin
 edge. The spine, 480 um wide, holds the top logic and ``u_assist`` rotated R90
@@ -279,12 +284,12 @@ RM_IHPSG13_1P_256x64_c2_bm_bist (top)   784.48 x 118.78     0.093
 The slice's core is its standard-cell area over 0.52 plus its macros and
 halos. At the planned 16,000 cells of about 20 um2 this was 0.62 mm2 of logic
 area and 0.53 mm2 of macros, about 1.19 mm2 in all. Synthesis with scan flops
-gives about 21,300 cells at W = 64, a third over the plan, of which the four
+gives about 21,450 cells at W = 64, a third over the plan, of which the four
 adder trees, the wipe-off and the carrier lanes are about 10,000; the slice
 is therefore 1.41 mm2. Its width of 1,320 um is set by the top's aspect,
 and the 52% start sets its height. The three macro rows take
-about 666 um of the 1,069.7 um height with their halos, which leaves about
-222 um for band A and 182 um for band B. The spine was planned as the top's cell area over 0.50 plus ``u_assist`` and
+about 666 um of the 1,073.5 um height with their halos, which leaves about
+224 um for band A and 183 um for band B. The spine was planned as the top's cell area over 0.50 plus ``u_assist`` and
 its halo, about 0.58 mm2 at 12,000 cells; routing sets it instead (5.2). Utilization is
 standard-cell area over the core less macros and halos, measured by the
 project's own floorplan check.

@@ -58,15 +58,44 @@ BIST idle ignoring ``code_ready`` (slice 109)   differs only while a sample rese
                                                 starts one cycle earlier and overwrites the memory anyway
 carrier NCO ``load_q`` never reset (slice 106), a legal reset spans many clock edges, and each of these flops
 ``win_valid_q``, ``smp_valid``, ``delay_q``,    loads its cleared source's value at the first of them
-``done_q`` never reset (top 16, 25, 97, 109)
+``done_q`` never reset (top 25, 98, 110)
 noncoherent grid clock inverted (slice 9)       in zero-delay simulation a read is never followed by another
                                                 read in the next cycle, so results do not change
 functional enable not held in BIST (slice 10)   each controller starts only when its slice is idle, so the
                                                 enable is already low
 BIST read enable or write enable stuck at 1     extra BIST reads are never compared, and a read that becomes a
 (top 20, 26)                                    write of the expected value changes nothing in a good memory
-row counter bit 6 stuck at 0 (top 101)          at most 43 rows fit in 348 slots of at least 8 columns
-noncoherent pipeline flush constant (top 91)    a stale entry repeats a value already seen and is never
+row counter bit 6 stuck at 0 (top 102)          at most 43 rows fit in 348 slots of at least 8 columns
+noncoherent pipeline flush constant (top 92)    a stale entry repeats a value already seen and is never
                                                 strictly larger; a stray done pulse in the report state is
                                                 ignored
+APB request drop on the acknowledge or on a     the request then falls one ``clk_apb`` cycle later, when the
+core seen down stuck at 0 (top 12)              access leaves its wait state; the specification bounds only
+                                                the access time (32 cycles), and after a core reset the
+                                                request still falls before the core's 150 ns minimum reset
+                                                and release are over
 =============================================== ===============================================================
+
+4 After the review-case changes
+===============================
+
+The RTL changes for the second plan review moved the draw. Top mutant 91 (the
+error flag of a completed table write left as the access before had set it)
+survived; the ``apb`` run now follows every kind of refused access with an
+accepted write, and caught it (checked also with the mutant applied by hand
+to a copy of the RTL). Slice mutant 30 holds bit 2 of ``last_word_q`` at 1.
+That register keeps the code word read last, so that the replica does not
+read the same word twice. The stuck bit can only make a fetch of word
+``w + 4`` right after word ``w`` look like a repeat, and no fetch jumps forward
+by four words: a chunk advances at most 28 chips, a row start goes back, and
+the wrap from the last word to word 0 would need a code under 256 chips.
+The ``reject`` run gained a window of 600 chips (last word 18, partly used,
+with other chips loaded beyond it) on all four slices, which passes with
+and without the mutant. A monitor of such false repeats, added to a copy of
+the RTL, saw none in the twelve runs and in 48 more windows of 600 to 1,023
+chips with the largest drift either way. It is listed here by that
+reasoning, not by a proof. The whole runs of the design of this record
+give::
+
+   acq_slice  all 27 of 30 caught (1 proved equivalent), control 16 of 20
+   acq_top    all 26 of 30 caught (2 proved equivalent), control 16 of 20

@@ -1958,6 +1958,25 @@ module acq_tb;
     end
   endtask
 
+  // slice 0 reloaded after a core reset and one short window checked against the model
+  task automatic reload_and_check(int index, string when);
+    int run_index;
+    resync_samples();
+    set_code_len(512);
+    set_if_freq($urandom);
+    load_code(0, 512);
+    write_entry(index, make_entry(0, 8, 1, 1, 2, 6, 1, 4, 0, $urandom_range(300, 600)));
+    ctrl_run = 1;
+    write_ctrl();
+    set_loaded(5'b10001);
+    bench_log::check(beats_of(0) == 0, $sformatf("%0d results of slice 0 reported %s", beats_of(0), when));
+    set_reference();
+    place_satellite(0, entries[index], $urandom_range(0, 7), 0, 0.4, 0);
+    start_entry(index);
+    take_window(index, run_index);
+    finish_window(run_index, 20000.0);
+  endtask
+
   task automatic run_resets();
     int          repended;
     int          run_a;
@@ -2245,6 +2264,27 @@ module acq_tb;
     take_window(15, run_b);
     finish_window(run_a, 20000.0);
     finish_window(run_b, 20000.0);
+    wait_idle(20000.0);
+
+    // core resets over the take, fetch and command of a slice 0 entry
+    // Steps of four cycles keep the run short, and still meet every run of six command beats.
+    sat_on[1] = 0;
+    sat_on[3] = 0;
+    load_code(0, 512);
+    write_entry(16, make_entry(0, 8, 1, 1, 2, 6, 1, 4, 0, $urandom_range(300, 600)));
+    set_loaded(5'b10001);
+    for (int k = 0; k <= 40; k += 4) begin
+      set_reference();
+      start_entry(16);
+      repeat (k) @(posedge clk_core);
+      #(real'($urandom_range(50, 800)) / 100.0);
+      rst_core_n = 1'b0;
+      #(150.0);
+      rst_core_n = 1'b1;
+      read_after_core_release(REG_CTRL, 0, $sformatf("first access after a core reset %0d core cycles after START", k));
+      expect_core_reset_values($sformatf("after a core reset %0d core cycles after START", k));
+      reload_and_check(16, $sformatf("after a core reset %0d core cycles after START", k));
+    end
     wait_idle(20000.0);
   endtask
 

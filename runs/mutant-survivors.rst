@@ -94,8 +94,20 @@ with other chips loaded beyond it) on all four slices, which passes with
 and without the mutant. A monitor of such false repeats, added to a copy of
 the RTL, saw none in the twelve runs and in 48 more windows of 600 to 1,023
 chips with the largest drift either way. It is listed here by that
-reasoning, not by a proof. The whole runs of the design of this record
-give::
+reasoning, not by a proof.
+
+Top mutant 16 (the slice's registered command valid kept through reset) was
+caught in two whole runs and survived in the next one and in CI, both on the
+same RTL. The logs of the runs that caught it were not kept. Where it
+survived, its symbols run took 14.6 s against 6.4 s without it, so the
+catches may have been time-outs; that was not confirmed. The ``resets`` run gained core resets swept over a command
+transfer to slice 0, each followed by a reload and a window compared with the
+model; they pass with the mutant applied by hand as well. With top 12, which
+moves the request's fall by one ``clk_apb`` cycle, the top's draw now has
+five survivors that no check within the specification shows, and the bar of
+26 is missed::
 
    acq_slice  all 27 of 30 caught (1 proved equivalent), control 16 of 20
-   acq_top    all 26 of 30 caught (2 proved equivalent), control 16 of 20
+   acq_top    all 25 of 30 caught (1 proved equivalent), control 16 of 20
+
+The top's item stands in ``signoff/pending``.

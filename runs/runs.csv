@@ -21,3 +21,7 @@ top-assist-north-480,6_groute,0.725,0.000,0.104,24,-,7092036
 top-edge-bars,9_eco,1.036,0.000,0.100,1,0,7092036
 signoff-slice-final,signoff,0.763,0.000,0.100,-,0,1412057
 signoff-top-final,signoff,1.111,0.000,0.099,-,0,7092036
+slice-review-cases,9_eco,0.749,0.000,0.101,6,0,1417046
+top-review-cases,9_eco,0.737,0.000,0.101,8,0,7092000
+signoff-slice-review-cases,signoff,0.767,0.000,0.096,-,0,1417046
+signoff-top-review-cases,signoff,0.767,0.000,0.097,-,0,7092000

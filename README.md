@@ -20,34 +20,45 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.763 ns, top +1.111 ns, flat +0.746 ns | sign-off, flat timing |
-| Hold at slow and fast | 0 ns | slice +0.100 ns, top +0.099 ns, flat +0.087 ns | sign-off, flat timing |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.767 ns, top +0.767 ns, flat +0.626 ns | sign-off, flat timing |
+| Hold at slow and fast | 0 ns | slice +0.096 ns, top +0.097 ns, flat +0.086 ns | sign-off, flat timing |
 | Port budgets: samples, APB, results | 22, 11, 4.3 ns | met in func and mbist | top sign-off (sdc, slack) |
-| Core clock insertion, flat, at slow | 5.1 ns | 2.33 ns | flat timing |
-| Core clock skew, flat | 0.6 ns | 0.21 ns slow, 0.11 ns fast | flat timing |
-| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.91% VDD, 0.97% VSS; slice 0.08% | sign-off ir, memory estimates added |
-| Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 35.8% (top TopMetal2 at a tap) | own check on sign-off currents |
+| Core clock insertion, flat, at slow | 5.1 ns | 2.40 ns | flat timing |
+| Core clock skew, flat | 0.6 ns | 0.16 ns slow, 0.12 ns fast | flat timing |
+| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.95% VDD, 0.97% VSS; slice 0.09% | sign-off ir, memory estimates added |
+| Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 36.0% (top TopMetal2 at a tap) | own check on sign-off currents |
 | Hypotheses in real time per sample of width | 21.6 | 21.75 (1,392 at W = 64) | testbench workload |
 | Hypotheses in real time at the narrowest width | 1,037 | 1,392 at W = 64; 1,152 at W = 53 | testbench workload |
-| Slice cells (planned) | 16,000 | 21,307 synthesized; scan swaps flops one for one | sign-off size |
-| Top cells (planned) | 12,000 | 10,674 synthesized | sign-off size |
+| Slice cells (planned) | 16,000 | 21,446 synthesized; scan swaps flops one for one | sign-off size |
+| Top cells (planned) | 12,000 | 10,802 synthesized | sign-off size |
 | Starting utilization, slice / top | 52% / 50% | 54% / 22% (top missed) | own floorplan check |
-| Aspect, channels | 1.2 to 1.5, 40 um | 1.43, 30 um | own floorplan check |
+| Aspect, channels | 1.2 to 1.5, 40 um | 1.42, 29.8 um | own floorplan check |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Scan chains | 4 a slice, 4 at the top | 20 chains shift clean | own scan shift simulation |
 
 ## Status
 
-The design is not signed off. The sign-off command gives SIGNOFF PASS at
-both levels, `acq_slice` and `acq_top`, in whole runs on the design of
-commit `b4d360b` (excerpts in [runs/signoff/](runs/signoff/)). Of the project's own checks,
-flat timing, electromigration, the scan shift simulation, the four-state reset
-simulation and the slice's floorplan rules pass; the top's floorplan check
+The design is not signed off. The layout, RTL and flow of commit `f11bc53`
+are those of the figures in the table. On them the sign-off command gives
+SIGNOFF PASS for `acq_slice` (whole run, repeated on the testbench of commit
+`b681518`). For `acq_top` every check of the whole run at `f11bc53` passes
+but the mutant bar: 25 of 30 drawn mutants are caught against 26. Which
+mutants are set aside depends on whether the command's own analysis of one
+survivor finishes, so a later run gave 26 of 30; that run is not counted,
+because it ran beside the slice's and read a partial slice report. The item
+stands in [signoff/pending](signoff/pending), and the survivors and their
+reasons are in [runs/mutant-survivors.rst](runs/mutant-survivors.rst).
+Excerpts of the reports are in [runs/signoff/](runs/signoff/).
+
+Of the project's own checks, flat timing, electromigration, the scan shift
+simulation, the four-state reset simulation, the reset-domain check and the
+slice's floorplan rules pass (runs at `f11bc53`). The top's floorplan check
 fails on utilization, 0.22 against the 0.50 start, which four floorplan
 attempts missed because the spine's width is set by the roughly 700 nets
-that cross it, not by its cells. That item stands in
-[signoff/pending](signoff/pending). All figures in the table come from the
-runs at commit `b4d360b`.
+that cross it, not by its cells. That item stands in signoff/pending too.
+
+The RTL is frozen at commit `e5b88b8`. From then on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test.
 
 ## Known weaknesses
 
@@ -55,17 +66,26 @@ These were found by tests, reviews or reasoning, and are not fixed:
 
 - The top's utilization target is missed (see Status); the spine is sized by
   routing, not by its cells.
-- The slice has 21,307 cells against the planned 16,000 at the planned
+- The top's mutant bar is missed by one mutant in runs where one survivor's
+  analysis does not finish (see Status).
+- The slice has 21,446 cells against the planned 16,000 at the planned
   correlator width; the adder trees, wipe-off and carrier lanes are most of it.
 - The scheduler floors the code drift at a window's start and the slice's
   drift fraction starts at zero, so the replica can trail the code by up to
   one sample; with negative drift the peak comes one column late. The drift
   runs stayed within 1 dB of the drift-free case.
-- The testbench skips its check of the peak's position (not the comparison
-  with the model, which runs in every window) when the satellite's column
-  counts symbols one ahead of column 0 at the window's start. By reasoning on
-  the specification such a column still makes its final dump, but no run
-  shows it: seeds 1 to 8 of seven runs never placed a satellite there.
+- In its general windows the testbench skips the check of the peak's
+  position (not the comparison with the model, which runs in every window)
+  when the satellite's column counts symbols one ahead of column 0 at the
+  window's start. The one-symbol windows of the symbols run place satellites
+  on both sides of the window's start and check their positions and powers.
+- The zero-mean check of the coherent sums runs on the reference model's
+  sums, because the testbench may not reach inside the design; the design is
+  held to the model through the peaks of every window.
+- That the core never takes an APB request from before its own reset rests
+  on timing: the APB side withdraws the request within four `clk_apb` cycles
+  of seeing the core down, inside the core reset's 150 ns minimum and its
+  release. No simulation shows the margin.
 - Mutants that no legal port stimulus can show are listed with their reasons
   in [runs/mutant-survivors.rst](runs/mutant-survivors.rst).
 - The memory wrappers' access-rule assertions can fire on random register
@@ -88,7 +108,7 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command (CI): testbench, coverage and mutants through sign-off, the odd-width testbench run, the slice's flow through global placement with the equivalence proof of its netlist, the early constraint check of both levels, the floorplan and scan rules, and the four-state reset check |
+| `make test` | The test command (CI): testbench, coverage and mutants through sign-off, the odd-width testbench run, the slice's flow through global placement with the equivalence proof of its netlist, the early constraint check of both levels, the floorplan and scan rules, the four-state reset check and the reset-domain check |
 | `make slice`, `make top` | Each level from RTL to GDS, the ECO round included |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
 | `make signoff` | Every level from a clean checkout, then sign-off of each level and the project's own checks |

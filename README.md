@@ -68,8 +68,8 @@ These were found by tests, reviews or reasoning, and are not fixed:
   routing, not by its cells.
 - The top's mutant bar is missed by one mutant in runs where the sign-off
   command's analysis of one survivor does not finish (see Status). Of eight
-  runs of the mutant check on this RTL, six ended at 25 of 30 and two at 26;
-  in the latter the pending row for the item matches nothing and that run,
+  runs of the mutant check on this RTL, four ended at 25 of 30 and four at
+  26; in the latter the pending row for the item matches nothing and that run,
   CI included, fails on the stale row. A longer time-out for the command
   (three times) did not change the result at 14 threads.
 - The slice has 21,446 cells against the planned 16,000 at the planned

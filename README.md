@@ -48,7 +48,9 @@ survivor finishes, so a later run gave 26 of 30; that run is not counted,
 because it ran beside the slice's and read a partial slice report. The item
 stands in [signoff/pending](signoff/pending), and the survivors and their
 reasons are in [runs/mutant-survivors.rst](runs/mutant-survivors.rst).
-Excerpts of the reports are in [runs/signoff/](runs/signoff/).
+A whole run of `acq_top` on commit `244fd5d`, with that item pending,
+gives SIGNOFF OPEN: 30 checks passed and the mutant bar open. Excerpts of
+the reports are in [runs/signoff/](runs/signoff/).
 
 Of the project's own checks, flat timing, electromigration, the scan shift
 simulation, the four-state reset simulation, the reset-domain check and the

@@ -136,6 +136,21 @@ The APB slave follows the AMBA 3 APB protocol with wait states. Every access
 is carried into the core domain by a request and acknowledge handshake, so
 the access phase has wait states. ``apb_pready`` rises at most 32 ``clk_apb``
 cycles after the access phase begins. Accesses are 32 bits wide and ``apb_paddr[1:0]`` is ignored.
+
+At the nominal clock frequencies, with the core domain out of reset, every
+access other than a read of ``TAB_LO`` and a write of ``TAB_HI`` or
+``CODE_HI`` (which wait for the table or a code memory) has ``apb_pready``
+rise four or five ``clk_apb`` cycles after its access phase begins. This
+holds for an access to an unlisted address too, and for one whose setup phase
+follows the previous access's last cycle at once. The request takes two
+``clk_core`` synchronizer stages and one cycle to be answered, and the
+acknowledge two ``clk_apb`` stages and one cycle to complete the access; an
+access that follows another at once also waits for the previous handshake's
+request and acknowledge to fall, which the APB side starts in the cycle in
+which it completes the previous access. The count holds while
+4 x T\ :sub:`apb` stays at least 3 x T\ :sub:`core` - T\ :sub:`apb` away from
+every multiple of T\ :sub:`core` (T being the clock periods), which leaves
+3.2 ns at the nominal periods.
 An access to an address that is not listed below completes with
 ``apb_pslverr`` and has no effect. A read of a write-only register returns 0,
 and a write to a read-only register is ignored without an error. An access

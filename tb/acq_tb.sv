@@ -487,6 +487,7 @@ module acq_tb;
 
   int apb_accesses;
   int apb_max_wait;
+  bit apb_chain;
 
   initial begin
     apb_psel     = 1'b0;
@@ -496,6 +497,7 @@ module acq_tb;
     apb_pwdata   = '0;
     apb_accesses = 0;
     apb_max_wait = 0;
+    apb_chain    = 0;
   end
 
   // One process drives every transfer, so that the many call sites stay small when tasks are inlined.
@@ -505,19 +507,25 @@ module acq_tb;
   logic [31:0] apb_response_rdata;
   bit          apb_response_error;
   bit          apb_response_done;
+  int          apb_response_cycles;
   realtime     apb_setup_ns;
   event        apb_request;
   event        apb_response;
 
   // transfer driven and sampled on the falling edge; done is clear when an APB reset aborted it
+  // With apb_chain set, the setup phase starts on the falling edge of the request itself, so that an
+  // access can follow the previous one with no idle cycle. The response cycles are the access cycles
+  // before the first one with pready high.
   initial begin
     int waits;
     forever begin
       @(apb_request);
-      apb_response_rdata = '0;
-      apb_response_error = 0;
-      apb_response_done  = 0;
-      @(negedge clk_apb);
+      apb_response_rdata  = '0;
+      apb_response_error  = 0;
+      apb_response_done   = 0;
+      apb_response_cycles = -1;
+      if (!apb_chain)
+        @(negedge clk_apb);
       apb_setup_ns = $realtime;
       apb_psel    = 1'b1;
       apb_penable = 1'b0;
@@ -526,6 +534,8 @@ module acq_tb;
       apb_pwdata  = apb_request_wdata;
       @(negedge clk_apb);
       apb_penable = 1'b1;
+      if (apb_pready === 1'b1)
+        apb_response_cycles = 0;
       waits = 0;
       forever begin
         @(negedge clk_apb);
@@ -535,6 +545,8 @@ module acq_tb;
           apb_response_rdata = apb_prdata;
           apb_response_error = apb_pslverr;
           apb_response_done  = 1;
+          if (apb_response_cycles < 0)
+            apb_response_cycles = waits + 1;
           @(negedge clk_apb);
           break;
         end
@@ -2407,6 +2419,154 @@ module acq_tb;
           $sformatf("%s: write %h to %h ended with error=%0b done=%0b", what, wdata, addr, error, done));
   endtask
 
+  // Ordinary accesses, most of them back to back, each answered four or five cycles into its access phase.
+  // IRQ_EN, IF_FREQ, CODE_LEN and CODE_LO are restored at the end.
+  task automatic access_time_burst(input int count);
+    logic [31:0] rdata;
+    logic [31:0] wdata;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [11:0] addr;
+    logic [31:0] irq_enable;
+    logic [31:0] frequency;
+    logic [31:0] length;
+    logic [31:0] staged;
+    logic [31:0] saved_irq_enable;
+    logic [31:0] saved_frequency;
+    logic [31:0] saved_length;
+    logic [31:0] saved_staged;
+    logic [11:0] unmapped [4];
+    bit          write;
+    bit          refuse;
+    bit          error;
+    bit          done;
+    string       access;
+    int          idle;
+    int          back_to_back;
+    int          seen [int];
+    string       summary;
+
+    unmapped = '{12'h02C, 12'h06C, 12'h400, 12'hFFC};
+    apb_read(REG_IRQ_EN, saved_irq_enable);
+    apb_read(REG_IF_FREQ, saved_frequency);
+    apb_read(REG_CODE_LEN, saved_length);
+    apb_read(REG_CODE_LO, saved_staged);
+    irq_enable   = saved_irq_enable;
+    frequency    = saved_frequency;
+    length       = saved_length;
+    staged       = saved_staged;
+    back_to_back = 0;
+
+    // each request is made on a falling edge, right after the previous access or after idle cycles
+    apb_chain = 1;
+    for (int n = 0; n < count; n++) begin
+      idle = ($urandom_range(1, 12) == 1) ? $urandom_range(1, 3) : 0;
+      if (idle == 0)
+        back_to_back++;
+      repeat (idle)
+        @(negedge clk_apb);
+      write    = 0;
+      refuse   = 0;
+      wdata    = $urandom;
+      expected = '0;
+      mask     = '1;
+      case ($urandom_range(0, 14))
+        0: begin
+          addr     = REG_ID;
+          expected = ID_VALUE;
+        end
+        1: begin
+          addr = REG_STATUS;
+          mask = '0;
+        end
+        2: begin
+          addr = REG_SAMPLE_COUNT;
+          mask = '0;
+        end
+        3: begin
+          write      = 1;
+          addr       = REG_IRQ_EN;
+          irq_enable = wdata & 32'h3;
+        end
+        4: begin
+          addr     = REG_IRQ_EN;
+          expected = irq_enable;
+        end
+        5: begin
+          write     = 1;
+          addr      = REG_IF_FREQ;
+          frequency = wdata & 32'hFF_FFFF;
+        end
+        6: begin
+          addr     = REG_IF_FREQ;
+          expected = frequency;
+        end
+        7: begin
+          write  = 1;
+          addr   = REG_CODE_LEN;
+          wdata  = $urandom_range(512, 10230);
+          length = wdata;
+        end
+        8: begin
+          write  = 1;
+          refuse = 1;
+          addr   = REG_CODE_LEN;
+          wdata  = $urandom_range(0, 1) ? $urandom_range(0, 511) : $urandom_range(10231, 16383);
+        end
+        9: begin
+          addr     = REG_CODE_LEN;
+          expected = length;
+        end
+        10: begin
+          write  = $urandom_range(0, 1);
+          refuse = 1;
+          addr   = unmapped[$urandom_range(0, 3)];
+        end
+        11: begin
+          write  = 1;
+          addr   = REG_CODE_LO;
+          staged = wdata;
+        end
+        12: begin
+          addr     = REG_CODE_LO;
+          expected = staged;
+        end
+        13: begin
+          write = $urandom_range(0, 1);
+          addr  = REG_ID;
+          if (!write)
+            expected = ID_VALUE;
+        end
+        default: begin
+          addr = REG_CODE_HI;
+        end
+      endcase
+
+      apb_xfer(write, addr, wdata, rdata, error, done);
+      access = write ? "write" : "read";
+      access = $sformatf("%s of %h after %0d idle cycles", access, addr, idle);
+      seen[apb_response_cycles]++;
+      bench_log::check(apb_response_cycles inside {[4:5]},
+            $sformatf("%s: pready high %0d cycles after the access phase began", access, apb_response_cycles));
+      bench_log::check(done && error == refuse, $sformatf("%s: error %0b, done %0b", access, error, done));
+      if (!write)
+        bench_log::check((rdata & mask) == (expected & mask),
+              $sformatf("%s: read %h, expected %h under mask %h", access, rdata, expected, mask));
+    end
+    apb_chain = 0;
+
+    summary = "";
+    foreach (seen[cycles])
+      summary = {summary, $sformatf(", %0d cycles %0d", cycles, seen[cycles])};
+    $display("%t access time of %0d accesses, %0d back to back%s", $realtime, count, back_to_back, summary);
+
+    // restore
+    apb_write(REG_IRQ_EN, saved_irq_enable);
+    apb_write(REG_IF_FREQ, saved_frequency);
+    apb_write(REG_CODE_LEN, saved_length);
+    apb_write(REG_CODE_LO, saved_staged);
+  endtask
+
   task automatic run_apb();
     logic [31:0] rdata;
     logic [31:0] low;
@@ -2633,6 +2793,7 @@ module acq_tb;
     bench_log::check(apb_irq === 1'b0, "apb_irq high with its enable clear");
     apb_write(REG_EVENT, 32'h1);
     apb_expect(REG_EVENT, 0, 1, "window_done after writing 1");
+    access_time_burst(320);
     $display("%t %0d accesses, longest wait %0d cycles", $realtime, apb_accesses, apb_max_wait);
   endtask
 

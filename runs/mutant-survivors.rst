@@ -111,3 +111,26 @@ five survivors that no check within the specification shows, and the bar of
    acq_top    all 25 of 30 caught (1 proved equivalent), control 16 of 20
 
 The top's item stands in ``signoff/pending``.
+
+5 Access time of the register interface
+=======================================
+
+Top mutant 12 holds the link request high for one more ``clk_apb`` cycle after
+each completed access, so that the handshake returns a cycle late. The
+specification had bounded an access only at 32 cycles. Section 4.1 of the
+interface now gives the access time of every ordinary register at the nominal
+clocks, four or five cycles, which follows from the two synchronizer stages
+each way and holds with 3.2 ns of phase to spare. The ``apb`` run gained a
+burst of 320 accesses, 294 of them back to back, each timed against it::
+
+   RTL:        access time of 320 accesses, 294 back to back, 4 cycles 201, 5 cycles 119
+   mutant 12:  check failed: read of 038 after 0 idle cycles: pready high 6 cycles after the access phase began
+               4 cycles 19, 5 cycles 16, 6 cycles 285
+
+The mutant was applied by hand to a copy of the RTL. The RTL did not change.
+
+Whether the top's draw reached its bar had depended on the sign-off command's
+own analysis of survivors 16 and 20, which is stopped after a time that the
+machine's load decides: of eight runs on one RTL, four gave 25 of 30 and four
+26. With mutant 12 caught, every draw in which those analyses stop still
+reaches 26.

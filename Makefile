@@ -10,7 +10,7 @@ PYTHON   ?= python3
 include mk/flow.mk
 
 .PHONY: all test ci function bench width53 checks early-all signoff signoff-slice \
-        signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em lint clean
+        signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean
 
 all: handoff
 
@@ -71,7 +71,7 @@ signoff-slice: slice slice-eco
 signoff-top: top top-eco
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS)
 
-own-checks: flat-timing scan-sim reset-sim reset-domains em
+own-checks: flat-timing scan-sim reset-sim reset-domains em antenna-strict
 	$(PYTHON) scripts/check_floorplan.py acq_slice
 	$(PYTHON) scripts/check_floorplan.py acq_top
 
@@ -84,6 +84,11 @@ scan-sim:
 em:
 	$(PYTHON) scripts/check_em.py acq_slice
 	$(PYTHON) scripts/check_em.py acq_top
+
+# The top's layout, slices included, under antenna rules that count a diode
+# only from the layer that joins it (about 12 minutes on 4 threads).
+antenna-strict: build/acq_top/final.gds
+	scripts/check_antenna_strict.sh acq_top
 
 # ------------------------------------------------------------------------------
 # Helpers

@@ -26,3 +26,4 @@ top-review-cases,9_eco,0.737,0.000,0.101,8,0,7092000
 signoff-slice-review-cases,signoff,0.767,0.000,0.096,-,0,1417046
 signoff-top-review-cases,signoff,0.767,0.000,0.097,-,0,7092000
 signoff-top-access-time,signoff,0.767,0.000,0.097,-,0,7092000
+signoff-slice-access-time,signoff,0.767,0.000,0.096,-,0,1417046

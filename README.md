@@ -126,7 +126,7 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | Every level from a clean checkout, then sign-off of each level and the project's own checks |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took about 16 minutes on 8 cores from an empty
+the repository. `make test` took about 13 minutes on 8 cores (CI run at commit `3f728b4`) from an empty
 build folder; `make slice top` takes about a minute and a half.
 
 ## Documents

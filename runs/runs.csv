@@ -27,3 +27,5 @@ signoff-slice-review-cases,signoff,0.767,0.000,0.096,-,0,1417046
 signoff-top-review-cases,signoff,0.767,0.000,0.097,-,0,7092000
 signoff-top-access-time,signoff,0.767,0.000,0.097,-,0,7092000
 signoff-slice-access-time,signoff,0.767,0.000,0.096,-,0,1417046
+signoff-slice-clean-checkout,signoff,0.767,0.000,0.096,-,0,1417046
+signoff-top-clean-checkout,signoff,0.767,0.000,0.097,-,0,7092000

@@ -16,6 +16,9 @@ export FLOW_HOOKS = tools/hooks
 # Four-state simulation for the reset check
 SIM_FOUR_STATE = poppy sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED)
 
+# Reference model driver on the test cases
+SIM_MODEL      = poppy sim -f $(MODEL_FILES) --top acq_model_cases --seed 1 --threads 1
+
 # Four-state gate-level simulation for the scan shift check
 SIM_THREADS    ?= 2
 SIM_GATE_LEVEL  = $(SIM_FOUR_STATE) --threads $(SIM_THREADS)

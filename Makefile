@@ -10,7 +10,8 @@ PYTHON   ?= python3
 include mk/flow.mk
 
 .PHONY: all test ci function bench width53 checks early-all signoff signoff-slice \
-        signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean
+        signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
+        model model-expected
 
 all: handoff
 
@@ -20,9 +21,9 @@ all: handoff
 # The README's test command. The testbench with coverage and mutants through
 # sign-off, the odd-width run, the slice's flow through global placement with
 # the equivalence proof of its netlist, the early constraint check of both
-# levels, the floorplan and scan rules, the four-state reset check and the
-# reset domains of both synthesized levels.
-test ci: function width53 ci-flow early checks reset-sim reset-domains
+# levels, the floorplan and scan rules, the four-state reset check, the
+# reset domains of both synthesized levels and the reference model's cases.
+test ci: function width53 ci-flow early checks reset-sim reset-domains model
 
 function:
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
@@ -57,6 +58,60 @@ reset-sim:
 # Every register of a clock domain is reset from the same ports.
 reset-domains: build/acq_top/synth.v
 	sta -no_splash -exit scripts/check_reset_domains.tcl
+
+# ------------------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------------------
+# The model driver runs every case of tests/cases, and its results must equal
+# the committed expectations.
+MODEL_DIR      := build/model
+MODEL_FILES    := $(MODEL_DIR)/files.f
+MODEL_SOURCES  := model/acq_model.sv model/acq_case.sv model/acq_model_cases.sv
+MODEL_CASES    := $(sort $(basename $(notdir $(wildcard tests/cases/*.case))))
+MODEL_EXPECTED ?= tests/cases
+
+# One case, named by the shell variable name. A run counts only with a clean
+# exit, the driver's closing line, its summary, two beats and two grids a window.
+model_run = out=$(MODEL_DIR)/$$name; rm -rf $$out; mkdir -p $$out; \
+  $(SIM_MODEL) +case=tests/cases/$$name.case +out=$$out > $$out/sim.log 2>&1 \
+  && grep -qx 'MODEL DONE' $$out/sim.log && [ -s $$out/$$name.expected ] \
+  && windows=$$(grep -c '^window ' $$out/$$name.expected) && [ $$windows -gt 0 ] \
+  && [ $$(grep -c . $$out/beats.hex) -eq $$((2 * windows)) ] \
+  && [ $$(ls $$out/window*.noncoherent $$out/window*.coherent | wc -l) -eq $$((2 * windows)) ]
+
+$(MODEL_FILES): $(MODEL_SOURCES)
+	mkdir -p $(@D)
+	printf '%s\n' $^ > $@
+
+model: $(MODEL_FILES)
+	@[ -n "$(MODEL_CASES)" ] || { echo "model: no case in tests/cases"; exit 1; }
+	@failed=0; \
+	for name in $(MODEL_CASES); do \
+	  expected=$(MODEL_EXPECTED)/$$name.expected; \
+	  if ! { $(model_run); }; then \
+	    echo "model: $$name FAILED, no complete result ($$(grep -m 1 -i 'fatal\|error' $$out/sim.log))"; failed=1; \
+	  elif [ ! -f $$expected ]; then \
+	    echo "model: $$name FAILED, $$expected is missing"; failed=1; \
+	  elif ! cmp -s $$expected $$out/$$name.expected; then \
+	    echo "model: $$name FAILED, differs from $$expected: $$(diff $$expected $$out/$$name.expected | grep '^[<>]' | head -n 2 | tr '\n' ' ')"; \
+	    failed=1; \
+	  else \
+	    echo "model: $$name passed, $$windows window(s)"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Rewrites the committed expectations, after a change of a case or the model.
+model-expected: $(MODEL_FILES)
+	@[ -n "$(MODEL_CASES)" ] || { echo "model-expected: no case in tests/cases"; exit 1; }
+	@for name in $(MODEL_CASES); do \
+	  if { $(model_run); }; then \
+	    cp $$out/$$name.expected tests/cases/$$name.expected; \
+	    echo "model-expected: tests/cases/$$name.expected written"; \
+	  else \
+	    echo "model-expected: $$name FAILED (log $$out/sim.log)"; exit 1; \
+	  fi; \
+	done
 
 # ------------------------------------------------------------------------------
 # Sign-off

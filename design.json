@@ -68,11 +68,15 @@
   "bench": {
     "top": "acq_tb",
     "files": [
-      "tb/acq_model.sv",
+      "model/acq_model.sv",
+      "model/acq_case.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/smoke.case",
+      "tests/cases/smoke.expected"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=smoke",
@@ -90,7 +94,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/acq_model.sv",
+  "model": "model/acq_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",

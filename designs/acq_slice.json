@@ -46,10 +46,15 @@
       "rtl/acq_scheduler.sv",
       "rtl/acq_peak_sorter.sv",
       "rtl/acq_top.sv",
-      "tb/acq_model.sv",
+      "model/acq_model.sv",
+      "model/acq_case.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases/smoke.case",
+      "tests/cases/smoke.expected"
+    ],
     "instance": "dut.u_slice0",
     "seconds": 40,
     "plusargs": [
@@ -68,7 +73,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/acq_model.sv",
+  "model": "model/acq_model.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_512x32_c2_bm_bist",

@@ -180,7 +180,8 @@ S1   The chunk sums were shifted by rounding down,   high     Each shifted chunk
      3 to noise without offset, the same in every             before the grid's add (interface          give, over 1,023-chunk symbols, must
      slot. Over a 10 ms L5 symbol the offset                  specification 6.4)                        be the best peak; the model's
      exceeds the noise, and a weak signal in the                                                        coherent sums of a noise-only window
-     opposite phase falls below the empty slots.                                                        must have zero mean
+     opposite phase falls below the empty slots.                                                        must have zero mean; model case
+                                                                                                        ``weak_rounding``
 S2   The plan had no rule for a slot's partial first high     None needed: the specification already    ``symbols``: a
      symbol or for the window's end, so slots could           discards each column's partial first
      integrate different numbers of symbols.                  symbol, and the window ends one chunk     one-symbol window of 348 columns
@@ -188,7 +189,8 @@ S2   The plan had no rule for a slot's partial first high     None needed: the s
                                                               final symbol, so late dumps fall inside   the start, signals 15 and 150
                                                               it (interface specification 6.4, 6.5)     samples later, and a slot whose
                                                                                                         final dump waits for parity in the
-                                                                                                        last chunk
+                                                                                                        last chunk; model case
+                                                                                                        ``one_symbol_offset``
 S3   Edge bars of both nets on TopMetal2 would short high     The bars are on TopMetal1 in a margin     DRC and LVS of the top's sign-off
      to the other net's straps, and over the slices           beyond the slices' outer ends, joined to  run; its drop and electromigration
      TopMetal1 is taken by the slices' straps.                the TopMetal2 straps by TopVia2 arrays    runs, which include the bars; the

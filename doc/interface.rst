@@ -101,7 +101,9 @@ Ports                               Modes                   Budget
 ----------
 
 One complex sample is taken on every rising edge of ``clk_smp``. Each
-component is two bits, sign and magnitude.
+component is two bits, sign and magnitude. The sample clock may stop at
+either level and start again. Samples are counted by rising edges, so a stop
+only delays the sample numbers that the windows refer to.
 
 ======== ========
 Bits     Value

@@ -64,6 +64,7 @@ endpackage
 module acq_tb;
 
   import acq_model_pkg::*;
+  import acq_case_pkg::*;
   import acq_bench_pkg::*;
 
   // ==========================================================================
@@ -162,6 +163,7 @@ module acq_tb;
   // ==========================================================================
 
   string       test_name;
+  string       case_folder;
   int          seed;
   real         period_core;
   real         period_smp;
@@ -188,6 +190,8 @@ module acq_tb;
       test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
     if (!$value$plusargs("period_ns=%f", period_core))
       period_core = 8.695;
     period_smp = 48.87;
@@ -199,17 +203,25 @@ module acq_tb;
   // Clocks, with a random phase of the asynchronous ones
   // ==========================================================================
 
+  bit smp_clock_held;
+
   initial begin
     clk_core = 1'b0;
     #1;
     forever #(period_core / 2.0) clk_core = ~clk_core;
   end
 
+  // A held sample clock stops high, so that the sample driven at the last falling edge is taken.
   initial begin
-    clk_smp = 1'b0;
+    clk_smp        = 1'b0;
+    smp_clock_held = 0;
     #1;
     #(real'($urandom_range(0, 4886)) / 100.0);
-    forever #(period_smp / 2.0) clk_smp = ~clk_smp;
+    forever begin
+      #(period_smp / 2.0);
+      if (!smp_clock_held || clk_smp !== 1'b1)
+        clk_smp = ~clk_smp;
+    end
   end
 
   initial begin
@@ -269,6 +281,11 @@ module acq_tb;
   longint      smp_taken;
   bit          gauss_have;
   real         gauss_keep;
+
+  // samples of a case file, counted from its reference sample
+  acq_case     case_data;
+  bit          case_samples;
+  int unsigned case_reference;
 
   function automatic real uniform_open();
     return (real'($urandom) + 1.0) / 4294967297.0;
@@ -356,14 +373,18 @@ module acq_tb;
     smp_next    = 0;
     smp_synced  = 0;
     smp_taken   = 0;
-    gauss_have  = 0;
-    noise_sigma = 1.0;
+    gauss_have   = 0;
+    case_samples = 0;
+    noise_sigma  = 1.0;
     threshold   = 1.0;
     foreach (sat_on[s])
       sat_on[s] = 0;
     forever begin
       @(negedge clk_smp);
-      iq    = make_sample(smp_next);
+      if (case_samples)
+        iq = case_data.sample(longint'(smp_next) - longint'(case_reference));
+      else
+        iq = make_sample(smp_next);
       smp_i = iq[1:0];
       smp_q = iq[3:2];
       taken = (rst_smp_n === 1'b1) && (rst_core_n === 1'b1) && (smp_edges + 1 >= 3);
@@ -723,6 +744,27 @@ module acq_tb;
     write_ctrl();
   endtask
 
+  // primary codes of a case window, from its code generator
+  task automatic load_case_code(int slice, int length, bit [63:0] code_seed);
+    int       words;
+    bit [3:0] hold_before;
+    words       = (length + 31) / 32;
+    hold_before = ctrl_hold;
+    ctrl_hold[slice] = 1'b1;
+    write_ctrl();
+    apb_write(REG_CODE_ADDR, slice << 12);
+    for (int w = 0; w < words; w++) begin
+      bit [63:0] chips;
+      chips = acq_case::code_word(code_seed, w);
+      acq_model::store_code_word(slice, w, chips[31:0], chips[63:32]);
+      apb_write(REG_CODE_LO, chips[31:0]);
+      apb_write(REG_CODE_HI, chips[63:32]);
+    end
+    apb_expect(REG_CODE_ADDR, (slice << 12) | words, 32'h0000_31FF, "CODE_ADDR after the case code load");
+    ctrl_hold = hold_before;
+    write_ctrl();
+  endtask
+
   task automatic write_entry(int index, entry_t e);
     entries[index] = e;
     apb_write(REG_TAB_ADDR, 8 * index);
@@ -1052,6 +1094,79 @@ module acq_tb;
   endtask
 
   // ==========================================================================
+  // Case window
+  // ==========================================================================
+
+  // The window of a one-window case file, against the live model and the committed expectations.
+  // It starts with the sample clock stopped, so that the window's start and the reference sample
+  // fall exactly where the case puts them, whatever the random choices before it.
+  task automatic run_case_window(string name);
+    acq_case     c;
+    entry_t      e;
+    int          index;
+    int          run_index;
+    int unsigned count;
+
+    c = new();
+    if (!c.read({case_folder, "/", name, ".case"})) begin
+      bench_log::fail(c.message);
+      return;
+    end
+    if (!c.read_expected({case_folder, "/", name, ".expected"})) begin
+      bench_log::fail(c.message);
+      return;
+    end
+    if (c.windows != 1 || c.expected_windows != 1) begin
+      bench_log::fail($sformatf("case %s has %0d windows and %0d expected, the bench runs one", name, c.windows,
+                                c.expected_windows));
+      return;
+    end
+    e     = c.window[0].fields;
+    index = int'(c.window[0].entry);
+
+    // codes, registers and the entry
+    foreach (sat_on[s])
+      sat_on[s] = 0;
+    set_code_len(c.code_len);
+    set_if_freq(c.if_freq);
+    load_case_code(int'(e.slice), int'(c.code_len), c.window[0].code_seed);
+    set_loaded(loaded | 5'b10000 | (5'b00001 << e.slice));
+    write_entry(index, e);
+
+    // sample clock stopped, FIFO drained, reference sample at S less the case's start
+    smp_clock_held = 1;
+    #(period_smp + 200.0);
+    read_sample_count(count);
+    bench_log::check(count == smp_next,
+          $sformatf("SAMPLE_COUNT %0d with the sample clock stopped, %0d samples taken", count, smp_next));
+    ref_sample = count + 256 - int'(c.window[0].start);
+    apb_write(REG_REF_SAMPLE, ref_sample);
+    case_data      = c;
+    case_reference = ref_sample;
+    case_samples   = 1;
+    start_entry(index);
+    take_window(index, run_index);
+    bench_log::check(runs[run_index].win.start == count + 256,
+          $sformatf("case %s window starts at sample %0d, expected %0d", name, runs[run_index].win.start, count + 256));
+    smp_clock_held = 0;
+
+    // live model, then the expectations where the case's width is the design's
+    finish_window(run_index, 20000.0);
+    case_samples = 0;
+    if (width != c.width) begin
+      $display("%t case %s applies at W = %0d, so its window was checked against the live model only", $realtime,
+               name, c.width);
+      return;
+    end
+    bench_log::check(runs[run_index].first.data === c.expected_beat[0][0],
+          $sformatf("case %s best beat %h, expected %h", name, runs[run_index].first.data, c.expected_beat[0][0]));
+    bench_log::check(runs[run_index].second.data === c.expected_beat[0][1],
+          $sformatf("case %s second beat %h, expected %h", name, runs[run_index].second.data, c.expected_beat[0][1]));
+    $display("%t case %s: beats %h %h, expected %h %h", $realtime, name, runs[run_index].first.data,
+             runs[run_index].second.data, c.expected_beat[0][0], c.expected_beat[0][1]);
+  endtask
+
+  // ==========================================================================
   // Run: smoke
   // ==========================================================================
 
@@ -1112,6 +1227,9 @@ module acq_tb;
     bench_log::check(apb_irq === 1'b0, "apb_irq high after window_done was cleared");
     apb_expect(REG_EVENT, 0, 32'h1, "EVENT after clearing");
     apb_expect(REG_LOADED, loaded, '1, "LOADED after a window");
+    wait_idle(20000.0);
+
+    run_case_window("smoke");
     wait_idle(20000.0);
   endtask
 

@@ -99,6 +99,11 @@ package acq_model_pkg;
   int           trace_held  [$];
   int           trace_chunk [$];
 
+  // noncoherent grid at the window end, and the coherent sums that each slot's final dump took
+  longint       grid_power  [512];
+  sums_t        grid_final  [512];
+  bit           grid_dumped [512];
+
   // dumps taken in the chunk of the symbol start and one chunk late
   int           dumps_on_time;
   int           dumps_late;
@@ -376,8 +381,11 @@ package acq_model_pkg;
       last_chunk = last_chunk + 1;
       result.last_chunk = last_chunk;
 
-      foreach (power[h])
-        power[h] = 0;
+      foreach (power[h]) begin
+        power[h]       = 0;
+        grid_final[h]  = '{0, 0, 0, 0};
+        grid_dumped[h] = 0;
+      end
       foreach (pic[h]) begin
         pic[h]  = 0;
         pqc[h]  = 0;
@@ -527,6 +535,8 @@ package acq_model_pkg;
 
               // peak search over final dumps
               if (index == int'(w.symbols) + 1) begin
+                grid_final[h]  = '{pic[h], pqc[h], dic[h], dqc[h]};
+                grid_dumped[h] = 1;
                 if (power[h] > result.best_power) begin
                   result.second_power   = result.best_power;
                   result.second_slot    = result.best_slot;
@@ -572,6 +582,7 @@ package acq_model_pkg;
           end
         end
       end
+      grid_power = power;
       return result;
     endfunction
 

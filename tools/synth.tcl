@@ -44,7 +44,14 @@ if {[info exists ::env(FLOW_BLACKBOX)]} {
     read_rtl -blackbox $module
   }
 }
-read_rtl -top $top {*}$rtl
+# Defines from the caller, as NAME=VALUE words (the sizing runs set the width)
+set defines {}
+if {[info exists ::env(FLOW_DEFINES)]} {
+  foreach define $::env(FLOW_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$rtl
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 

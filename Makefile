@@ -9,9 +9,9 @@ PYTHON   ?= python3
 
 include mk/flow.mk
 
-.PHONY: all test ci function bench width53 checks early-all signoff signoff-slice \
+.PHONY: all test ci function bench widths checks early-all signoff signoff-slice \
         signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
-        model model-expected
+        model model-expected width-study
 
 all: handoff
 
@@ -19,11 +19,12 @@ all: handoff
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The README's test command. The testbench with coverage and mutants through
-# sign-off, the odd-width run, the slice's flow through global placement with
-# the equivalence proof of its netlist, the early constraint check of both
-# levels, the floorplan and scan rules, the four-state reset check, the
-# reset domains of both synthesized levels and the reference model's cases.
-test ci: function width53 ci-flow early checks reset-sim reset-domains model
+# sign-off, its runs at widths 53 and 64, the slice's flow through global
+# placement with the equivalence proof of its netlist, the early constraint
+# check of both levels, the floorplan and scan rules, the four-state reset
+# check, the reset domains of both synthesized levels and the reference
+# model's cases.
+test ci: function widths ci-flow early checks reset-sim reset-domains model
 
 function:
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
@@ -33,21 +34,25 @@ bench:
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench \
 	  --out build/signoff/bench
 
-# The symbol-parity cases again at an odd correlator width (design review R1).
-WIDTH53_DIR := build/width53
-width53:
-	mkdir -p $(WIDTH53_DIR)
+# The testbench's symbol-parity, smoke and workload runs at an odd width
+# (design review R1) and at the planned width of 64, beside the built 48.
+OTHER_WIDTHS := 53 64
+widths: $(addprefix width,$(OTHER_WIDTHS))
+
+width%:
+	mkdir -p build/$@
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
-	  -DACQ_CORR_WIDTH=53 -DFUNCTIONAL -DUNIT_DELAY= --top-module acq_tb \
-	  -Mdir $(WIDTH53_DIR)/obj -o acq_tb_w53 -MAKEFLAGS "-j $(JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -DACQ_CORR_WIDTH=$* -DFUNCTIONAL -DUNIT_DELAY= --top-module acq_tb \
+	  -Mdir build/$@/obj -o acq_tb_w$* -MAKEFLAGS "-j $(JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(shell $(PYTHON) -c "import json;d=json.load(open('design.json'));print(' '.join(d['files']+d['bench']['files']))") \
-	  $(SRAM_MODELS) $(CELL_MODELS) > $(WIDTH53_DIR)/build.log 2>&1
+	  $(SRAM_MODELS) $(CELL_MODELS) > build/$@/build.log 2>&1
 	for test in symbols smoke workload; do \
-	  $(WIDTH53_DIR)/obj/acq_tb_w53 +test=$$test +seed=3 +period_ns=8.695 > $(WIDTH53_DIR)/$$test.log 2>&1; \
-	  grep -q '^BENCH PASS' $(WIDTH53_DIR)/$$test.log && ! grep -q 'BENCH FAIL' $(WIDTH53_DIR)/$$test.log \
-	    && echo "width53: $$test passed" || { echo "width53: $$test FAILED"; tail -n 5 $(WIDTH53_DIR)/$$test.log; exit 1; }; \
+	  build/$@/obj/acq_tb_w$* +test=$$test +seed=3 +period_ns=8.695 > build/$@/$$test.log 2>&1; \
+	  grep -q '^BENCH PASS' build/$@/$$test.log && ! grep -q 'BENCH FAIL' build/$@/$$test.log \
+	    && echo "$@: $$test passed" || { echo "$@: $$test FAILED"; tail -n 5 build/$@/$$test.log; exit 1; }; \
 	done
+	grep -h '^FIGURE realtime_hypotheses' build/$@/workload.log
 
 checks: build/acq_slice/placed.def
 	$(PYTHON) scripts/check_floorplan.py acq_slice
@@ -58,6 +63,23 @@ reset-sim:
 # Every register of a clock domain is reset from the same ports.
 reset-domains: build/acq_top/synth.v
 	sta -no_splash -exit scripts/check_reset_domains.tcl
+
+# ------------------------------------------------------------------------------
+# Sizing
+# ------------------------------------------------------------------------------
+# The slice synthesized at each accepted correlator width, for the choice of
+# CORR_WIDTH nearest the planned cell count. Cells are counted in the netlist.
+WIDTH_STUDY := 48 52 56 60 64
+width-study:
+	@for width in $(WIDTH_STUDY); do \
+	  dir=build/width-study/w$$width; rm -rf $$dir; mkdir -p $$dir/reports $$dir/stages; \
+	  FLOW_BLOCK=acq_slice FLOW_BUILD=$$dir FLOW_SDC=$(acq_slice_SDC) FLOW_RTL="$(acq_slice_RTL)" \
+	    FLOW_MACROS="$(acq_slice_MACROS)" FLOW_DEFINES=ACQ_CORR_WIDTH=$$width $(SYNTHESIS) > $$dir/synth.log 2>&1 \
+	    || { echo "width-study: W = $$width, synthesis failed"; exit 1; }; \
+	  cells=$$(grep -c '^ *sg13g2_' $$dir/1_synth.v); macros=$$(grep -c '^ *RM_IHPSG13_' $$dir/1_synth.v); \
+	  [ "$$cells" -gt 0 ] && [ "$$macros" -eq 4 ] || { echo "width-study: W = $$width, netlist unreadable"; exit 1; }; \
+	  echo "width-study: W = $$width  $$cells cells  $$macros macros"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Reference model

@@ -163,7 +163,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # ------------------------------------------------------------------------------
 
 # The twelve supply taps on TopMetal2, three of each net on the east and west
-# edges of the 3,180 by 2,230 um die, at the heights that the top's grid script
+# edges of the 3,060 by 2,170 um die, at the heights that the top's grid script
 # uses (flow/acq_top/setup.tcl). Each source point lies on its tap's wire.
 [power]
 workload = "test=workload"
@@ -176,12 +176,12 @@ to_ns    = "workload_end_ns"
 macro_mw."RM_IHPSG13_1P_256x64_c2_bm_bist" = 7.2
 
 sources.VDD = [
-    ["TopMetal2",    5.0,  350.0], ["TopMetal2",    5.0, 1130.0], ["TopMetal2",    5.0, 1850.0],
-    ["TopMetal2", 3175.0,  350.0], ["TopMetal2", 3175.0, 1130.0], ["TopMetal2", 3175.0, 1850.0],
+    ["TopMetal2",    5.0,  350.0], ["TopMetal2",    5.0, 1070.0], ["TopMetal2",    5.0, 1790.0],
+    ["TopMetal2", 3055.0,  350.0], ["TopMetal2", 3055.0, 1070.0], ["TopMetal2", 3055.0, 1790.0],
 ]
 sources.VSS = [
-    ["TopMetal2",    5.0,  380.0], ["TopMetal2",    5.0, 1100.0], ["TopMetal2",    5.0, 1880.0],
-    ["TopMetal2", 3175.0,  380.0], ["TopMetal2", 3175.0, 1100.0], ["TopMetal2", 3175.0, 1880.0],
+    ["TopMetal2",    5.0,  380.0], ["TopMetal2",    5.0, 1100.0], ["TopMetal2",    5.0, 1820.0],
+    ["TopMetal2", 3055.0,  380.0], ["TopMetal2", 3055.0, 1100.0], ["TopMetal2", 3055.0, 1820.0],
 ]
 
 

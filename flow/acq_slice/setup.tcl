@@ -14,10 +14,10 @@ set dont_use_cells       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfr
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# A slice 1,320 um wide and about 1,070 um high gives the top, two slices
-# across and two high around the spine, an aspect of about 1.3.
+# A slice 1,260 um wide and about 1,040 um high gives the top, two slices
+# across and two high around the spine, an aspect of about 1.4.
 set core_utilization     0.52
-set core_width           1320.0
+set core_width           1260.0
 set site_name            CoreSite
 set row_height           3.78
 set site_width           0.48

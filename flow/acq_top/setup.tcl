@@ -91,8 +91,8 @@ set pdn_bar_inset        {VDD 10.0 VSS 22.0}
 # Supply taps, the same on the east and west edges: centres of TopMetal2
 # straps, in um from the south edge of the die, one pair of nets near each of
 # 1/6, 1/2 and 5/6 of its height.
-set pdn_taps_vdd         {350.0 1130.0 1850.0}
-set pdn_taps_vss         {380.0 1100.0 1880.0}
+set pdn_taps_vdd         {350.0 1070.0 1790.0}
+set pdn_taps_vss         {380.0 1100.0 1820.0}
 
 # ------------------------------------------------------------------------------
 # Placement

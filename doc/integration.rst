@@ -42,7 +42,7 @@ slices placed.
 2. Outline and pins
 ===================
 
-The block is a rectangle of 3,180 by 2,237.8 um. The pins sit on the edges as
+The block is a rectangle of 3,060 by 2,169.7 um. The pins sit on the edges as
 follows.
 
 =========================== ===================================================
@@ -72,8 +72,8 @@ must join every tap.
 ====== ======================
 Net    Tap heights (um)
 ====== ======================
-VDD    350, 1,130, 1,850
-VSS    380, 1,100, 1,880
+VDD    350, 1,070, 1,790
+VSS    380, 1,100, 1,820
 ====== ======================
 
 The static drop limit of 2% at 1.25 times the workload's power is shared as

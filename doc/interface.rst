@@ -341,8 +341,8 @@ slot ``h = r * C + j``. Column ``j`` is the hypothesis that the received
 code sample index at sample ``S`` is ``q0 + j`` (modulo 2L).
 
 A window is rejected when ``C`` is less than 8, when ``N`` is more than 512,
-when ``N`` is more than the real-time limit ``floor(5.45 * W)`` (348 at the
-planned correlator width ``W = 64``, 261 at 48), or when ``symbols`` is 0.
+when ``N`` is more than the real-time limit ``floor(5.45 * W)`` (261 at the
+built correlator width ``W = 48``, 348 at 64), or when ``symbols`` is 0.
 ``W`` is the design's ``CORR_WIDTH``, read from the ``CONFIG`` register. A rejected window reports
 two peaks with the ``rejected`` flag, power 0 and slot 0, at once.
 

@@ -28,8 +28,10 @@ instances.
 
 The RTL is frozen at commit ``e5b88b8``. From then on an RTL change needs a
 reason from a sign-off report, a review finding or a failing test, given in
-its commit. The die outline (3,180 by 2,237.8 um, section 5.2) and the tap
-heights (section 7) are recorded at the freeze.
+its commit. The correlator width was set to 48 after the freeze, at commit
+``d49e197``, because that width comes nearest the planned cell count
+(section 5.3). The die outline (3,060 by 2,169.7 um, section 5.2) and the tap
+heights (section 7) are recorded as of that commit.
 
 2. Clocks and modes
 ===================
@@ -70,15 +72,15 @@ and 4.3 ns for the result stream.
 3.1 Data flow
 -------------
 
-A slice works on chunks of ``W = CORR_WIDTH`` consecutive samples (64
-planned). For each chunk it runs once through every hypothesis of its window,
+A slice works on chunks of ``W = CORR_WIDTH`` consecutive samples (48 as
+built, 64 planned, 48 to 64 accepted). For each chunk it runs once through every hypothesis of its window,
 one hypothesis per cycle, and adds the chunk's correlation into that
 hypothesis's coherent sums. The units are listed in data-flow order.
 
 ==================== =============================================================
 Unit                 Function
 ==================== =============================================================
-sample buffer        a ring of two 2W-sample segments (128 samples at W = 64),
+sample buffer        a ring of two 2W-sample segments (96 samples at W = 48),
                      written as samples arrive; chunk ``c`` lies in quarter
                      ``c mod 4`` and is read W samples at a time
 slot sequencer       chunk start rule, slot loop, code periods, secondary chips,
@@ -108,13 +110,13 @@ advances during the chunk to the next chunk's start.
 --------------------
 
 There are 115 / 20.46 = 5.621 core cycles per sample, so a chunk of W samples
-lasts 5.621 W cycles (359.7 at W = 64). A window is accepted when its slot
-count is at most ``floor(5.45 W)``, which is 348 at W = 64 and 261 at W = 48.
-The remaining 0.17 W cycles (11 at W = 64) cover the FIFO synchronizer's
+lasts 5.621 W cycles (269.8 at W = 48). A window is accepted when its slot
+count is at most ``floor(5.45 W)``, which is 261 at W = 48 and 348 at W = 64.
+The remaining 0.17 W cycles (8 at W = 48) cover the FIFO synchronizer's
 jitter of up to three cycles, the start of each chunk on an even cycle and the
 four idle cycles between chunks. The four slices together hold
-4 x 5.45 = 21.8 hypotheses per sample of width in real time, 1,392 at
-W = 64.
+4 x 5.45 = 21.8 hypotheses per sample of width in real time, 1,044 at
+W = 48 and 1,392 at W = 64.
 
 3.3 Coherent read-modify-write
 ------------------------------
@@ -222,7 +224,7 @@ software has reloaded the memories and set the flags again.
 5.1 Slice
 ---------
 
-The slice is 1,320 um wide and 1,073.5 um high. Three macro rows span it,
+The slice is 1,260 um wide and 1,039.5 um high. Three macro rows span it,
 with two logic bands between them. The macros' pins all lie on one long edge,
 and every macro faces a band.
 
@@ -232,7 +234,7 @@ Row, north to south Content                                           Orientatio
 1, north edge       ``u_code`` at the east end                        R0, pins south into band A
 band A              sample buffer, NCO, wipe-off, replica, adder
                     trees
-2                   ``u_coh_data`` at the east end; the west 500 um   R0, pins south into band B
+2                   ``u_coh_data`` at the east end; the west 569 um   R0, pins south into band B
                     is a logic bridge between the bands
 band B              coherent update, dump, noncoherent update, peak
                     search
@@ -247,7 +249,7 @@ edge.
 5.2 Top
 -------
 
-The die is 3,180 by 2,237.8 um, an aspect of 1.42. The east column holds
+The die is 3,060 by 2,169.7 um, an aspect of 1.41. The east column holds
 ``u_slice2`` and ``u_slice3`` in R0 and the west column holds ``u_slice0`` and
 ``u_slice1`` mirrored (MY), so that every slice faces the spine with its pin
 edge. The spine, 480 um wide, holds the top logic and ``u_assist`` rotated R90
@@ -283,13 +285,14 @@ RM_IHPSG13_1P_256x64_c2_bm_bist (top)   784.48 x 118.78     0.093
 
 The slice's core is its standard-cell area over 0.52 plus its macros and
 halos. At the planned 16,000 cells of about 20 um2 this was 0.62 mm2 of logic
-area and 0.53 mm2 of macros, about 1.19 mm2 in all. Synthesis with scan flops
-gives about 21,450 cells at W = 64, a third over the plan, of which the four
-adder trees, the wipe-off and the carrier lanes are about 10,000; the slice
-is therefore 1.41 mm2. Its width of 1,320 um is set by the top's aspect,
-and the 52% start sets its height. The three macro rows take
-about 666 um of the 1,073.5 um height with their halos, which leaves about
-224 um for band A and 183 um for band B. The spine was planned as the top's cell area over 0.50 plus ``u_assist`` and
+area and 0.53 mm2 of macros, about 1.19 mm2 in all. Synthesis gives 21,446
+cells at W = 64 and 18,819 at W = 48 (run record ``slice-width-choice``).
+The adder trees, the wipe-off and the carrier lanes scale with W and the
+rest of the slice does not, so every accepted width is over the plan. W is
+48, the nearest, which is still 18% over, and the slice is 1.31 mm2. Its
+width of 1,260 um is set by the top's aspect, and the 52% start sets its
+height. The three macro rows take about 666 um of the 1,039.5 um height with
+their halos, which leaves 205.5 um for band A and 168.1 um for band B. The spine was planned as the top's cell area over 0.50 plus ``u_assist`` and
 its halo, about 0.58 mm2 at 12,000 cells; routing sets it instead (5.2). Utilization is
 standard-cell area over the core less macros and halos, measured by the
 project's own floorplan check.
@@ -341,13 +344,13 @@ east and the west edge.
 ====== ======================
 Net    Tap heights (um)
 ====== ======================
-VDD    350, 1,130, 1,850
-VSS    380, 1,100, 1,880
+VDD    350, 1,070, 1,790
+VSS    380, 1,100, 1,820
 ====== ======================
 
-At the workload's power with the memory estimates (52.2 mW a slice, 230 mW
-in all), sign-off's static drop check gives 0.91% on VDD and 0.97% on VSS
-for the top against its 1.0% share, and 0.08% inside the slice against
+At the workload's power with the memory estimates (49.7 mW a slice, 220 mW
+in all), sign-off's static drop check gives 0.89% on VDD and 0.90% on VSS
+for the top against its 1.0% share, and 0.09% inside the slice against
 0.6%. The worst points lie in the spine.
 
 The static drop limit is 2% at 1.25 times the workload's power. Drop is linear

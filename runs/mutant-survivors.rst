@@ -3,9 +3,9 @@
    mutant-survivors.rst : mutants left alive and the tests they got
    ----------------------------------------------------------------------------
 
-============================
+===============================
 Mutants left alive by the bench
-============================
+===============================
 
 1 Cause
 =======
@@ -134,3 +134,13 @@ own analysis of survivors 16 and 20, which is stopped after a time that the
 machine's load decides: of eight runs on one RTL, four gave 25 of 30 and four
 26. With mutant 12 caught, every draw in which those analyses stop still
 reaches 26.
+
+6 At the built width of 48
+==========================
+
+With ``CORR_WIDTH`` at 48 the draw is the same set of mutants. The clean
+checkout's run of ``d49e197`` left the same survivors at both levels, with
+the slice's ``last_word_q[2]`` mutant numbered 29 instead of 30::
+
+   acq_slice  all 27 of 30 caught (1 proved equivalent), control 16 of 20
+   acq_top    all 26 of 30 caught (1 proved equivalent), control 16 of 20

@@ -7,58 +7,79 @@
 Sign-off rebuilt from a clean checkout
 ======================================
 
-1 Run
-=====
+1 Runs
+======
 
-Commit ``d3f3267`` was cloned into a new folder with no ``build/`` and no
-folder of locked limits beside it, and ``make -k signoff JOBS=8
-FLOW_THREADS=8`` was run there. It builds both levels from RTL to GDS, the
-ECO round and the timing views included, runs the sign-off command on each
-level and then the project's own checks. It took 57 minutes 39 seconds of
-wall-clock time, with at most 3.3 GB resident.
+Each run cloned one commit into a new folder, with no ``build/`` and no
+folder of locked limits beside it, and ran ``make -k signoff JOBS=8
+FLOW_THREADS=8`` there. That builds both levels from RTL to GDS, the ECO
+round and the timing views included, runs the sign-off command on each level
+and then the project's own checks. The lock check has nothing to compare in
+such a folder and reads N/A there; in the working tree it passes.
 
-=============================== ======================
-Step                            Wall-clock time
-=============================== ======================
-``acq_slice``, RTL to views     30 seconds
-``acq_slice`` sign-off          21 minutes
-``acq_top``, RTL to views       34 seconds
-``acq_top`` sign-off            20 minutes
-own checks                      16 minutes
-=============================== ======================
+=============================== ====================== ======================
+Step                            ``d3f3267`` (W = 64)   ``d49e197`` (W = 48)
+=============================== ====================== ======================
+``acq_slice``, RTL to views     30 s                   31 s
+``acq_slice`` sign-off          21 min                 18 min
+``acq_top``, RTL to views       34 s                   33 s
+``acq_top`` sign-off            20 min                 18 min
+own checks                      16 min                 12 min
+in all                          57 min 39 s            48 min 47 s
+=============================== ====================== ======================
 
-2 Result
-========
+2 At the planned width of 64
+============================
 
-Both levels give SIGNOFF PASS. The lock check has nothing to compare in a
-clean checkout, so it reads N/A there; in the working tree it passes::
+Commit ``d3f3267`` gave SIGNOFF PASS at both levels::
 
    SIGNOFF PASS acq_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
    SIGNOFF PASS acq_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
-The final DEF and netlist of both levels are byte for byte those of the
-working build from which the earlier figures came; the GDS files differ
-only as written. Every figure below equals the earlier runs'.
+Its final DEF and netlist of both levels were byte for byte those of the
+working build of the earlier runs. The own checks passed except the top's
+utilization (0.219 against the 0.50 start).
+
+3 At the built width of 48
+==========================
+
+Commit ``d49e197`` sets ``CORR_WIDTH`` to 48 (run record
+``slice-width-choice``). Every check of the sign-off command passed at both
+levels except the record of main figures, which still held those of the
+width of 64, and the top's check of its slice's report, which followed from
+it::
+
+   FAIL  record       9 of 19 items passed, 0 s
+         fail synth_cells: 18819, recorded as 21446 (within 429)
+   SIGNOFF FAIL acq_slice (not signed off): 27 passed; failed: record; ...
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail acq_slice: build/signoff/acq_slice/report.json says FAIL
+   SIGNOFF FAIL acq_top (not signed off): 28 passed; failed: levels, record; ...
+
+The record is renewed by a whole run with ``--record``. Both levels were
+then run that way in the working tree, whose final DEF and netlist equal
+the clean run's byte for byte, and the renewed ``runs/signoff.csv`` was
+committed; those runs are in ``runs/signoff/``.
 
 =============================== ================== ==================
-Figure                          ``acq_slice``      ``acq_top``
+Figure (clean run, W = 48)      ``acq_slice``      ``acq_top``
 =============================== ================== ==================
-setup slack, slow (ns)          +0.767             +0.767
-hold slack (ns)                 +0.096             +0.097
-static drop VDD / VSS           0.094% / 0.077%    0.945% / 0.967%
-power at the workload (mW)      52.55              231.45
+setup slack, slow (ns)          +0.831             +1.406
+hold slack (ns)                 +0.095             +0.099
+static drop VDD / VSS           0.095% / 0.086%    0.887% / 0.901%
+power at the workload (mW)      49.70              220.1
 mutants, all modules            27 of 30           26 of 30
 mutants, control logic          16 of 20           16 of 20
-line / branch coverage          99.9% / 99.4%      99.9% / 99.0%
+line / branch coverage          99.3% / 99.1%      99.6% / 99.0%
 =============================== ================== ==================
 
-The own checks pass, flat timing (setup +0.626 ns, hold +0.086 ns,
-insertion 2.40 ns, skew 0.16 ns), scan shift through all 20 chains, the
-four-state reset check, the reset domains, electromigration (worst 36.0% of
-the DC limit) and the strict antenna check (0 markers), except one::
+The own checks passed, flat timing (setup +0.807 ns, hold +0.077 ns at the
+fast corner, insertion 2.38 ns, skew 0.18 ns), scan shift through all 20
+chains (895 or 896 flops in each slice chain), the four-state reset check,
+the reset domains, electromigration (worst 35.1% of the DC limit, on a VSS
+tap's TopMetal2) and the strict antenna check (0 markers), except one::
 
-   FAIL  utilization    0.219 of 1004174 um2 free (start 0.50, allowed 0.49 to 0.60)
+   FAIL  utilization    0.227 of 969247 um2 free (start 0.50, allowed 0.49 to 0.60)
    check_floorplan: FAIL (1 failed)
 
-That item stays in ``signoff/pending``. So the run does not sign the design
-off. Excerpts are in ``runs/signoff/``.
+That item stays in ``signoff/pending``, so neither run signs the design off.

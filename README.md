@@ -18,52 +18,57 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 
 ## Targets and results
 
+The results below come from `make signoff` run from a clean checkout of
+commit `d49e197` (correlator width 48), and from the whole sign-off runs
+with the renewed figure record on the same layout at commit `b807419`
+([runs/signoff-clean-checkout.rst](runs/signoff-clean-checkout.rst)).
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.767 ns, top +0.767 ns, flat +0.626 ns | sign-off, flat timing |
-| Hold at slow and fast | 0 ns | slice +0.096 ns, top +0.097 ns, flat +0.086 ns | sign-off, flat timing |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.831 ns, top +1.406 ns, flat +0.807 ns | sign-off, flat timing |
+| Hold at slow and fast | 0 ns | slice +0.095 ns, top +0.099 ns, flat +0.077 ns | sign-off, flat timing |
 | Port budgets: samples, APB, results | 22, 11, 4.3 ns | met in func and mbist | top sign-off (sdc, slack) |
-| Core clock insertion, flat, at slow | 5.1 ns | 2.40 ns | flat timing |
-| Core clock skew, flat | 0.6 ns | 0.16 ns slow, 0.12 ns fast | flat timing |
-| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.95% VDD, 0.97% VSS; slice 0.09% | sign-off ir, memory estimates added |
-| Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 36.0% (top TopMetal2 at a tap) | own check on sign-off currents |
-| Hypotheses in real time per sample of width | 21.6 | 21.75 (1,392 at W = 64) | testbench workload |
-| Hypotheses in real time at the narrowest width | 1,037 | 1,392 at W = 64; 1,152 at W = 53 | testbench workload |
-| Slice cells (planned) | 16,000 | 21,446 synthesized; scan swaps flops one for one | sign-off size |
-| Top cells (planned) | 12,000 | 10,802 synthesized | sign-off size |
-| Starting utilization, slice / top | 52% / 50% | 54% / 22% (top missed) | own floorplan check |
-| Aspect, channels | 1.2 to 1.5, 40 um | 1.42, 29.8 um | own floorplan check |
+| Core clock insertion, flat, at slow | 5.1 ns | 2.38 ns | flat timing |
+| Core clock skew, flat | 0.6 ns | 0.18 ns slow, 0.16 ns fast | flat timing |
+| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.89% VDD, 0.90% VSS; slice 0.09% | sign-off ir, memory estimates added |
+| Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 35.1% (top TopMetal2 at a tap) | own check on sign-off currents |
+| Hypotheses in real time per sample of width | 21.6 | 21.75 (1,044 at W = 48) | testbench workload |
+| Hypotheses in real time at the narrowest width | 1,037 | 1,044 at W = 48; 1,152 at W = 53, 1,392 at W = 64 | testbench workload, `make widths` |
+| Slice cells (planned) | 16,000 | 18,819 synthesized at W = 48, the nearest accepted width (21,446 at 64); scan swaps flops one for one | sign-off size, `make width-study` |
+| Top cells (planned) | 12,000 | 10,841 synthesized | sign-off size |
+| Starting utilization, slice / top | 52% / 50% | 54% / 23% (top missed) | own floorplan check |
+| Aspect, channels | 1.2 to 1.5, 40 um | 1.41, 29.8 um | own floorplan check |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Scan chains | 4 a slice, 4 at the top | 20 chains shift clean | own scan shift simulation |
 
 ## Status
 
-Both levels pass sign-off. One target of the project's own checks is still
-missed: the top's starting utilization (below).
+The design is not signed off. Both levels pass every check of the sign-off
+command, and every own check passes except the top's starting utilization.
 
-The layout, RTL and flow of commit `f11bc53` are those of the figures in the
-table; later commits changed the testbench, the documents and the checks.
-On them, with the testbench of commit `170c127`, the sign-off command gives
-SIGNOFF PASS for both levels: `acq_slice` (whole run at `72ca72e`, 29 checks
-passed, mutants 27 of 30 and 16 of 20) and `acq_top` (whole run at `170c127`
-with the mutant row taken out of the pending list, as committed in
-`72ca72e`; 31 checks passed, mutants 26 of 30 and 16 of 20). The survivors
-and their reasons are in [runs/mutant-survivors.rst](runs/mutant-survivors.rst),
-and excerpts of the reports in [runs/signoff/](runs/signoff/).
+The top's floorplan check fails on utilization, 0.23 against the 0.50 start,
+which four floorplan attempts missed because the spine's width is set by the
+roughly 700 nets that cross it, not by its cells. That item stands in
+[signoff/pending](signoff/pending).
 
-Of the project's own checks, flat timing, electromigration, the scan shift
-simulation, the four-state reset simulation, the reset-domain check and the
-slice's floorplan rules pass (runs at `f11bc53`). The top's floorplan check
-fails on utilization, 0.22 against the 0.50 start, which four floorplan
-attempts missed because the spine's width is set by the roughly 700 nets
-that cross it, not by its cells. That item stands in
-[signoff/pending](signoff/pending). A stricter antenna check of the top's
-layout, slices included, in which a diode counts only on the layers that
-already join it, gives no marker on the layout of `f11bc53`; with the 987
-antenna diodes removed from a copy of that layout it gives 660.
+`make signoff` from a clean checkout of `d49e197` built both levels, and the
+sign-off command passed every check at both levels except its record of main
+figures, which still held those of the earlier width of 64. Whole runs with
+`--record` on the same layout at `b807419` renewed that record
+([runs/signoff.csv](runs/signoff.csv)) and gave SIGNOFF PASS for
+`acq_slice` and `acq_top`. The mutant draws caught 27 of 30 and 16 of 20 at
+the slice and 26 of 30 and 16 of 20 at the top; the survivors and their
+reasons are in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), and
+excerpts of the reports in [runs/signoff/](runs/signoff/). A stricter
+antenna check of the top's layout, slices included, in which a diode counts
+only on the layers that already join it, gives no marker; with the antenna
+diodes removed from a copy of an earlier layout it gave 660.
 
 The RTL is frozen at commit `e5b88b8`. From then on an RTL change needs a
-reason from a sign-off report, a review finding or a failing test.
+reason from a sign-off report, a review finding or a failing test. The
+correlator width was set from 64 to 48 at `d49e197`, because 48 is the
+accepted width nearest the planned cell count
+([runs/slice-width-choice.rst](runs/slice-width-choice.rst)).
 
 ## Known weaknesses
 
@@ -80,8 +85,15 @@ These were found by tests, reviews or reasoning, and are not fixed:
 - The access time of ordinary registers (four or five `clk_apb` cycles) is
   specified and tested at the nominal clocks only; the testbench fails it at
   other clock periods.
-- The slice has 21,446 cells against the planned 16,000 at the planned
-  correlator width; the adder trees, wipe-off and carrier lanes are most of it.
+- The slice has 18,819 cells against the planned 16,000, at the narrowest
+  accepted correlator width of 48. The logic that does not scale with the
+  width (grids, sequencer, replica, BIST, window interface) keeps every
+  accepted width over the plan.
+- Of the reference model's six cases, only the smoke case is at the built
+  width and is compared with the design; the other five are at the planned
+  width of 64 and check the model alone. The cases' noise uses the C
+  library's logarithm, sine and cosine, so two builds could differ for a
+  sample that lies within rounding of a quantizer threshold.
 - The scheduler floors the code drift at a window's start and the slice's
   drift fraction starts at zero, so the replica can trail the code by up to
   one sample; with negative drift the peak comes one column late. The drift
@@ -120,10 +132,12 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command (CI): testbench, coverage and mutants through sign-off, the odd-width testbench run, the slice's flow through global placement with the equivalence proof of its netlist, the early constraint check of both levels, the floorplan and scan rules, the four-state reset check and the reset-domain check |
+| `make test` | The test command (CI): testbench, coverage and mutants through sign-off, the testbench's runs at widths 53 and 64, the slice's flow through global placement with the equivalence proof of its netlist, the early constraint check of both levels, the floorplan and scan rules, the four-state reset check, the reset-domain check and the reference model's cases |
+| `make model` | The reference model on every case of `tests/cases/`, compared with the committed expectations (`make model-expected` rewrites them) |
+| `make width-study` | The slice synthesized at correlator widths 48 to 64, with its cell counts |
 | `make slice`, `make top` | Each level from RTL to GDS, the ECO round included |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | Every level from a clean checkout, then sign-off of each level and the project's own checks |
+| `make signoff` | Every level from a clean checkout, then sign-off of each level and the project's own checks (49 minutes on 8 cores at `d49e197`) |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
 the repository. `make test` took about 13 minutes on 8 cores (CI run at commit `3f728b4`) from an empty
@@ -135,5 +149,6 @@ build folder; `make slice top` takes about a minute and a half.
 - [doc/interface.rst](doc/interface.rst): ports, registers, table entries, results and resets.
 - [doc/integration.rst](doc/integration.rst): hand-off views, pins, supply taps and software sequence.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the test or run that covers each.
+- [model/](model/) and [tests/cases/](tests/cases/README.rst): the reference model, its case files and their expected results.
 - [runs/](runs/): the run table and a record of each run that decided something.
 - [signoff/pending](signoff/pending): what is not met yet, with its figure.

@@ -33,3 +33,5 @@ slice-width-48,9_eco,0.837,0.000,0.101,0,0,1309770
 top-width-48,9_eco,1.411,0.000,0.103,0,0,6639343
 signoff-slice-width-48,signoff,0.831,0.000,0.095,-,0,1309770
 signoff-top-width-48,signoff,1.406,0.000,0.099,-,0,6639343
+signoff-slice-clean-f9de3db,signoff,0.831,0.000,0.095,-,0,1309770
+signoff-top-clean-f9de3db,signoff,1.406,0.000,0.099,-,0,6639343

@@ -17,16 +17,17 @@ round and the timing views included, runs the sign-off command on each level
 and then the project's own checks. The lock check has nothing to compare in
 such a folder and reads N/A there; in the working tree it passes.
 
-=============================== ====================== ======================
-Step                            ``d3f3267`` (W = 64)   ``d49e197`` (W = 48)
-=============================== ====================== ======================
-``acq_slice``, RTL to views     30 s                   31 s
-``acq_slice`` sign-off          21 min                 18 min
-``acq_top``, RTL to views       34 s                   33 s
-``acq_top`` sign-off            20 min                 18 min
-own checks                      16 min                 12 min
-in all                          57 min 39 s            48 min 47 s
-=============================== ====================== ======================
+=============================== ================ ================ ================
+Step                            ``d3f3267``      ``d49e197``      ``f9de3db``
+=============================== ================ ================ ================
+correlator width                64               48               48
+``acq_slice``, RTL to views     30 s             31 s             26 s
+``acq_slice`` sign-off          21 min           18 min           20 min
+``acq_top``, RTL to views       34 s             33 s             40 s
+``acq_top`` sign-off            20 min           18 min           20 min
+own checks                      16 min           12 min           12 min
+in all                          57 min 39 s      48 min 47 s      52 min 44 s
+=============================== ================ ================ ================
 
 2 At the planned width of 64
 ============================
@@ -59,7 +60,7 @@ it::
 The record is renewed by a whole run with ``--record``. Both levels were
 then run that way in the working tree, whose final DEF and netlist equal
 the clean run's byte for byte, and the renewed ``runs/signoff.csv`` was
-committed; those runs are in ``runs/signoff/``.
+committed (section 4).
 
 =============================== ================== ==================
 Figure (clean run, W = 48)      ``acq_slice``      ``acq_top``
@@ -82,4 +83,18 @@ tap's TopMetal2) and the strict antenna check (0 markers), except one::
    FAIL  utilization    0.227 of 969247 um2 free (start 0.50, allowed 0.49 to 0.60)
    check_floorplan: FAIL (1 failed)
 
-That item stays in ``signoff/pending``, so neither run signs the design off.
+4 With the renewed record
+=========================
+
+Commit ``f9de3db`` adds the renewed record and the documents to ``d49e197``. Its clean run gave SIGNOFF PASS at both levels, the record check
+included, with the same figures, mutant counts and own checks as the run of
+``d49e197``::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS acq_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS acq_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   FAIL  utilization    0.227 of 969247 um2 free (start 0.50, allowed 0.49 to 0.60)
+   check_floorplan: FAIL (1 failed)
+
+The top's utilization stays in ``signoff/pending``, so none of these runs
+signs the design off. The excerpts in ``runs/signoff/`` are from this run.

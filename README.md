@@ -19,9 +19,8 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 ## Targets and results
 
 The results below come from `make signoff` run from a clean checkout of
-commit `d49e197` (correlator width 48), and from the whole sign-off runs
-with the renewed figure record on the same layout at commit `b807419`
-([runs/signoff-clean-checkout.rst](runs/signoff-clean-checkout.rst)).
+commit `f9de3db` (correlator width 48), whose layout is byte for byte that of
+`d49e197` ([runs/signoff-clean-checkout.rst](runs/signoff-clean-checkout.rst)).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -51,12 +50,10 @@ which four floorplan attempts missed because the spine's width is set by the
 roughly 700 nets that cross it, not by its cells. That item stands in
 [signoff/pending](signoff/pending).
 
-`make signoff` from a clean checkout of `d49e197` built both levels, and the
-sign-off command passed every check at both levels except its record of main
-figures, which still held those of the earlier width of 64. Whole runs with
-`--record` on the same layout at `b807419` renewed that record
-([runs/signoff.csv](runs/signoff.csv)) and gave SIGNOFF PASS for
-`acq_slice` and `acq_top`. The mutant draws caught 27 of 30 and 16 of 20 at
+`make signoff` from a clean checkout of `f9de3db` rebuilt both levels to
+GDS and gave SIGNOFF PASS for `acq_slice` and `acq_top`, its figure record
+([runs/signoff.csv](runs/signoff.csv)) included; the record had been renewed
+by whole runs with `--record` after the width change. The mutant draws caught 27 of 30 and 16 of 20 at
 the slice and 26 of 30 and 16 of 20 at the top; the survivors and their
 reasons are in [runs/mutant-survivors.rst](runs/mutant-survivors.rst), and
 excerpts of the reports in [runs/signoff/](runs/signoff/). A stricter
@@ -137,11 +134,11 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make width-study` | The slice synthesized at correlator widths 48 to 64, with its cell counts |
 | `make slice`, `make top` | Each level from RTL to GDS, the ECO round included |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make signoff` | Every level from a clean checkout, then sign-off of each level and the project's own checks (49 minutes on 8 cores at `d49e197`) |
+| `make signoff` | Every level from a clean checkout, then sign-off of each level and the project's own checks (53 minutes on 8 cores at `f9de3db`) |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took about 13 minutes on 8 cores (CI run at commit `3f728b4`) from an empty
-build folder; `make slice top` takes about a minute and a half.
+the repository. `make test` took 16 minutes on 8 cores from an empty build folder (CI run
+from a fresh clone of commit `f9de3db`); `make slice top` takes about a minute and a half.
 
 ## Documents
 

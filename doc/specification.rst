@@ -30,8 +30,10 @@ The RTL is frozen at commit ``e5b88b8``. From then on an RTL change needs a
 reason from a sign-off report, a review finding or a failing test, given in
 its commit. The correlator width was set to 48 after the freeze, at commit
 ``d49e197``, because that width comes nearest the planned cell count
-(section 5.3). The die outline (3,060 by 2,169.7 um, section 5.2) and the tap
-heights (section 7) are recorded as of that commit.
+(section 5.3). The floorplan of section 5.2 then replaced the first one,
+whose spine could not reach the top's starting utilization. Its die outline
+(2,842.1 by 2,131.9 um) and its taps (section 7) are the block's outline and
+supply pins from then on.
 
 2. Clocks and modes
 ===================
@@ -241,33 +243,72 @@ band B              coherent update, dump, noncoherent update, peak
 3, south edge       ``u_coh_pilot`` and ``u_noncoh`` side by side     MX, pins north into band B
 =================== ================================================= ============================
 
-The slice's signal pins and its clock pin are on its west edge, at the
-bridge. Read-data registers of every macro are placed at its pins. Halos are
-10 um on the pin edge and 5 um elsewhere, and macros sit flush with the core
-edge.
+The slice's signal pins and its clock pin are on its west edge, at its north
+end, beside the north row's ``u_code``. They span the height of that row
+(848.2 to 1,029.5 um), and the last 10 um at the corner stay free. The west
+476 um of the north row is band A's logic, so the sample, window and code
+load ports enter band A directly, next to the sample buffer, the slot
+sequencer and the code memory's write port. The peak report, status and BIST
+ports reach band B through the bridge, about 400 um. Every port is registered
+at the boundary, so these paths are register to register. Read-data
+registers of every macro are placed at its pins. Halos are 10 um on the pin
+edge and 5 um elsewhere, and macros sit flush with the core edge.
 
 5.2 Top
 -------
 
-The die is 3,060 by 2,169.7 um, an aspect of 1.41. The east column holds
-``u_slice2`` and ``u_slice3`` in R0 and the west column holds ``u_slice0`` and
-``u_slice1`` mirrored (MY), so that every slice faces the spine with its pin
-edge. The spine, 480 um wide, holds the top logic and ``u_assist`` rotated R90
-at its west side in the middle, with its pins facing the spine's logic.
-Channels between slices are 30 um and carry only wires and repeaters. A
-30 um margin beyond each slice's outer end carries the supply bars. A 30 um channel along the south
-edge takes the clocks, resets and samples from the southwest corner to the
-spine's south end, where the sample CDC sits. The APB and result pins are on
-the north edge's west half, ending at the middle of the edge over the spine,
-and the test pins on the north edge's east half.
+The die is 2,842.1 by 2,131.9 um, an aspect of 1.33. The slices' pins lie at
+the north end of their west edge, and the top turns each slice so that its
+pin edge faces the spine and its pin region lies next to the die's
+horizontal centre line.
 
-The spine is wider than its cells need. About 700 nets cross the die's
-middle between the slices' pin bands, and beside the assistance table a
-280 um spine leaves about 410 vertical tracks on Metal2 and Metal4 for them.
-At 480 um, 326 um remain beside the table and its halos, about 900 tracks.
-Moving the table to either end of the spine does not help, because the top's
-logic gathers at the table's pins and the worst crossing moves with it. The
-run records ``top-spine-width`` and ``top-assist-end`` give the figures.
+=========== ========== ============= ============================================
+Instance    Place      Orientation   Pin region (die y, um)
+=========== ========== ============= ============================================
+``u_slice0`` southwest  MY            east edge, 878.4 to 1,059.7
+``u_slice1`` northwest  R180          east edge, 1,089.8 to 1,271.2
+``u_slice2`` southeast  R0            west edge, 878.4 to 1,059.7
+``u_slice3`` northeast  MX            west edge, 1,089.8 to 1,271.2
+=========== ========== ============= ============================================
+
+The four pin regions meet within 393 um of the die's middle, so the top's
+logic that serves all four slices (sample broadcast, window and code buses,
+scheduler, registers and the peak reports into the sorter) gathers once, in
+the spine's middle. The spine's north part carries the APB, result and test
+nets to the north edge, and its south part the clocks, resets and samples from
+the southwest corner. The south part carries fewer nets, so ``u_assist``
+stands there, rotated R90 at the spine's west side from y = 37.8 um, with its
+pins facing east into the spine's logic. Its top with its halo ends at
+827.3 um, below the south slices' pin regions.
+
+The slices' pin ends face each other across their 5 um halos alone (10 um
+between the slices), since no net crosses the die's middle outside the spine.
+A 30 um channel along the south edge carries the clocks, resets and samples
+from the southwest corner to the spine. It keeps one row of cells across the
+die for their repeaters and the rows under the spine, and the rest of it
+holds no rows, so that no logic is placed along it. The APB and result pins
+lie on the north edge over the spine's west half, and the test pins over its
+east half, so the north edge needs no channel. A 30 um margin beyond each
+slice's outer end carries the supply bars.
+
+The spine is 262.1 um wide, set by the top's cells at the starting
+utilization (5.3). The nets that cross a horizontal cut through the spine
+were counted on the routed top (run record ``top-pins-at-middle``). They
+peak at the die's middle, where the north and south slices' pins meet.
+
+=============== ============ ===================================================
+Cut (die y, um)  Nets across  Vertical tracks (Metal2 at 0.5, Metal4 at 0.9)
+=============== ============ ===================================================
+400               240         about 260 beside ``u_assist`` (90 um free)
+800               332         about 260 beside ``u_assist``
+1,066             641         about 700 (242 um between the slices' halos)
+1,400             562         about 700
+1,800             402         about 700
+=============== ============ ===================================================
+
+The spine's width leaves about 700 vertical tracks for the 641 nets at the
+middle. Beside the table the track count is lower than the nets counted at
+800 um, but about 60 of those end on the table's own pins along its height.
 
 5.3 Sizing
 ----------
@@ -292,18 +333,25 @@ rest of the slice does not, so every accepted width is over the plan. W is
 48, the nearest, which is still 18% over, and the slice is 1.31 mm2. Its
 width of 1,260 um is set by the top's aspect, and the 52% start sets its
 height. The three macro rows take about 666 um of the 1,039.5 um height with
-their halos, which leaves 205.5 um for band A and 168.1 um for band B. The spine was planned as the top's cell area over 0.50 plus ``u_assist`` and
-its halo, about 0.58 mm2 at 12,000 cells; routing sets it instead (5.2). Utilization is
-standard-cell area over the core less macros and halos, measured by the
-project's own floorplan check.
+their halos, which leaves 205.5 um for band A and 168.1 um for band B. The spine's rows, with the south channel's repeater row, hold the top's
+standard-cell area at 0.50, and ``u_assist`` with its halo and the slices'
+pin-edge halos come on top. The top's cells (210,371 um2 with scan flops)
+need 420,741 um2 of free rows, which gives a spine of 262.1 um and a die of
+2,842.1 by 2,131.9 um (6.06 mm2). Utilization is standard-cell area over the
+core less macros and halos, measured by the project's own floorplan check
+after global placement. It reads 0.52 on the top and 0.52 on the slice there,
+since placement adds buffers.
 
 6. Clock
 ========
 
 The clock root is the ``clk_core`` pin in the southwest corner. A trunk with a
 double-width, double-spacing rule runs through the south channel to the spine
-and splits at the spine's south end, north to the four slices' clock pins and
-the top's own registers. The flat insertion delay at the slow
+and climbs it to the middle, where the four slices' clock pins lie within
+about 400 um of each other at the spine's edges, and the tree fans out there
+to them and to the top's own registers. The path to the northeast slice is
+then no longer than the path to any other: along the south channel, up the
+spine and across it, about 2.4 mm. The flat insertion delay at the slow
 corner is at most 5.1 ns, split as 3.1 ns from the pin to a slice's clock pin
 and 1.9 ns inside the slice. The top's own registers are balanced to the
 slices' internal latency as the slices' timing views give it. Flat skew is at
@@ -339,7 +387,9 @@ TopMetal1 straps, and the core stops one row short of the south and north
 edges, so that no supply shape lies outside the die.
 
 The taps are at the heights below, in um from the south edge, on both the
-east and the west edge.
+east edge (x = 2,837.1 um) and the west edge (x = 5.0 um). The sign-off
+configuration's list of power sources is the one record of them, and the
+grid script reads it.
 
 ====== ======================
 Net    Tap heights (um)
@@ -381,3 +431,42 @@ memories idle, holds the functional enables low, and leaves one idle cycle
 before raising ``BIST_EN`` and after dropping it. An assertion in each memory
 wrapper checks this rule, because neither the Liberty views nor the models do.
 A port's functional and BIST clock pins hang on one leaf net.
+
+A controller makes one memory access a cycle. March C- makes ten accesses to
+each word, a write in the first element, a read in the last and a read and a
+write in each of the four between, so a controller with N words is done at the
+(10N + 10)th rising edge counted from the edge that takes its start. That is
+5,130 edges for a slice's 512 words and 2,570 for the assistance table's 256.
+Each read is compared two cycles after the macro takes it, so a stuck-at-1 bit
+in word w raises the fail flag at edge N + 2w + 8 of that count and a
+stuck-at-0 bit at edge 3N + 2w + 8. The flag then holds until a core reset.
+
+The slice controllers set the run length. When every memory is idle at the
+request, ``mbist_done`` rises at the 5,137th rising edge of ``clk_core`` after
+``mbist_en`` rises, counting the first edge that samples ``mbist_en`` high.
+The table below gives the steps.
+
+====== ===========================================================
+Edges  Step
+====== ===========================================================
+2      ``mbist_en`` synchronizer at the top
+1      slice input register
+2      window and code ports closed (ready low, then the ready
+       registered at the boundary)
+4      entry: start taken and hold raised, a cycle for the
+       functional enables to fall, ``BIST_EN`` raised with an idle
+       cycle on each side
+5,120  March C-, 512 words at 10 cycles a word
+6      exit: the last read compared, ``BIST_EN`` dropped with an
+       idle cycle on each side, done
+2      slice and top output registers
+5,137  total
+====== ===========================================================
+
+This is 44.7 us at 115 MHz. The top controller takes its start at edge 3 and
+is done at edge 2,572. In hardware ``mbist_en`` can meet the synchronizer's
+setup window and be taken one edge later, which gives 5,138. A slice that is
+busy at the request starts its controller only when its window has ended and
+its report has been taken, and ``mbist_done`` is later by that wait. The
+testbench's ``mbist`` run and the BIST unit test (``make mbist-unit``) measure
+these counts on the RTL.

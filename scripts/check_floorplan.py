@@ -24,8 +24,8 @@ TARGETS = {
     },
     "acq_top": {
         "utilization": 0.50,
-        "macro_orient": {"u_assist": "W", "u_slice0": "FN", "u_slice1": "FN",
-                         "u_slice2": "N", "u_slice3": "N"},
+        "macro_orient": {"u_assist": "W", "u_slice0": "FN", "u_slice1": "S",
+                         "u_slice2": "N", "u_slice3": "FS"},
         "pins": {
             "clk_core": "southwest", "clk_smp": "southwest",
             "rst_core_n": "southwest", "rst_smp_n": "southwest",
@@ -726,7 +726,7 @@ def main():
     parser.add_argument("--setup")
     parser.add_argument("--chains")
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--taps", default="signoff/acq_top.toml")
+    parser.add_argument("--taps", default="signoff/acq_top.taps.toml")
     parser.add_argument("--legal", action="store_true", help="the placement is legal: no cell may lie in a halo")
     args = parser.parse_args()
 

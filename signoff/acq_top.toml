@@ -2,7 +2,7 @@
 # acq_top.toml : sign-off configuration of the top level
 # ------------------------------------------------------------------------------
 
-include = "signoff/acq_top.limits.toml"
+include = ["signoff/acq_top.limits.toml", "signoff/acq_top.taps.toml"]
 design  = "design.json"
 
 [files]
@@ -174,16 +174,6 @@ to_ns    = "workload_end_ns"
 # a few words per window, so it gets its full-rate access power at 115 MHz from
 # the typical Liberty view (63.4 pJ a write), less about 0.1 mW of workload.
 macro_mw."RM_IHPSG13_1P_256x64_c2_bm_bist" = 7.2
-
-sources.VDD = [
-    ["TopMetal2",    5.0,  350.0], ["TopMetal2",    5.0, 1070.0], ["TopMetal2",    5.0, 1790.0],
-    ["TopMetal2", 3055.0,  350.0], ["TopMetal2", 3055.0, 1070.0], ["TopMetal2", 3055.0, 1790.0],
-]
-sources.VSS = [
-    ["TopMetal2",    5.0,  380.0], ["TopMetal2",    5.0, 1100.0], ["TopMetal2",    5.0, 1820.0],
-    ["TopMetal2", 3055.0,  380.0], ["TopMetal2", 3055.0, 1100.0], ["TopMetal2", 3055.0, 1820.0],
-]
-
 
 # ------------------------------------------------------------------------------
 # Structure

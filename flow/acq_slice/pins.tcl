@@ -1,12 +1,13 @@
 # ------------------------------------------------------------------------------
-# pins.tcl : west-edge pins of the slice at the logic bridge
+# pins.tcl : west-edge pins of the slice beside the code memory's row
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
 
-# The pins span the height of the middle macro row, whose west part is the bridge.
+# The pins span the height of the north macro row, whose west part is band
+# A's logic.
 set pin_row_box  [[macro_of [lindex [dict keys [dict filter $macro_row value $pin_row]] 0]] getBBox]
 set pin_low      [to_um [$pin_row_box yMin]]
-set pin_high     [to_um [$pin_row_box yMax]]
+set pin_high     [expr {min([to_um [$pin_row_box yMax]], [to_um [[$block getDieArea] yMax]] - $pin_corner_gap)}]
 set pin_middle   [expr {($pin_low + $pin_high) / 2}]
 
 set signal_pins {}

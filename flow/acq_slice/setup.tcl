@@ -35,9 +35,12 @@ set macro_halo_other     5.0
 # Share of the free height between the macro rows that goes to band A.
 set band_a_share         0.55
 
-# Pins on the west edge, over the height of the middle macro row.
+# Pins on the west edge, at the north end beside the code memory's row, so
+# that the top can turn the slice until they face the die's middle. The last
+# few um at the corner stay free of pins.
 set pin_side             west
-set pin_row              middle
+set pin_row              north
+set pin_corner_gap       10.0
 set pin_layers_hor       {Metal3 Metal5}
 set pin_layers_ver       {Metal2 Metal4}
 set pin_keepout_depth    7.56

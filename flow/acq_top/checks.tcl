@@ -1,6 +1,39 @@
 # ------------------------------------------------------------------------------
-# checks.tcl : supply bar check of the top's grid
+# checks.tcl : supply taps and bar check of the top's grid
 # ------------------------------------------------------------------------------
+
+# Heights of the west taps of each net, from the configuration's lines of the
+# form ["TopMetal2", x, y] under sources.VDD and sources.VSS. Every tap must
+# lie at the die's east or west edge.
+proc read_supply_taps {} {
+  set die_w [to_um [[[ord::get_db_block] getDieArea] xMax]]
+  set ::pdn_taps_vdd {}
+  set ::pdn_taps_vss {}
+  set net_name {}
+  set handle [open $::pdn_taps_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*sources\.(VDD|VSS)\s*=} $line -> net_name]} {
+      continue
+    }
+    foreach {-> layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $line] {
+      if {$net_name eq "" || $layer ne "TopMetal2"} {
+        flow_fail "$::pdn_taps_file: tap $x $y on $layer outside a TopMetal2 sources list"
+      }
+      if {($x <= 0 || $x >= $::pdn_tap_length) && ($x <= $die_w - $::pdn_tap_length || $x >= $die_w)} {
+        flow_fail "$::pdn_taps_file: $net_name tap at x $x um lies in no tap at the die's edges (die $die_w um wide)"
+      }
+      if {$x < $die_w / 2} {
+        lappend ::pdn_taps_[string tolower $net_name] $y
+      }
+    }
+  }
+  close $handle
+  foreach net {vdd vss} {
+    if {[llength [set ::pdn_taps_$net]] != 3} {
+      flow_fail "$::pdn_taps_file: [llength [set ::pdn_taps_$net]] west taps of [string toupper $net], not 3"
+    }
+  }
+}
 
 # Supply bars of the top: each margin beyond the slices holds exactly one
 # TopMetal1 bar of each net, of the set width, joined by a via to every
@@ -54,6 +87,7 @@ proc check_edge_bars {report_file} {
         lappend taps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
+    read_supply_taps
     set tap_count [llength [set ::pdn_taps_[string tolower $net_name]]]
     if {[llength $straps] == 0} {
       puts $report "$net_name: no TopMetal2 straps"
@@ -69,7 +103,12 @@ proc check_edge_bars {report_file} {
       }
       set bar [lindex $found 0]
       set joined 0
+      set crossing 0
       foreach strap $straps {
+        if {[lindex $strap 0] > [lindex $bar 0] || [lindex $strap 2] < [lindex $bar 2]} {
+          continue
+        }
+        incr crossing
         if {[crossing_joined $bar $strap $vias]} {
           incr joined
         } else {
@@ -88,7 +127,7 @@ proc check_edge_bars {report_file} {
         puts $report "$net_name $side: $tapped of $tap_count taps joined to the bar"
         incr errors
       }
-      puts $report "$net_name $side: bar at [rect_um $bar], $joined of [llength $straps] straps and $tapped taps joined"
+      puts $report "$net_name $side: bar at [rect_um $bar], $joined of $crossing straps across it and $tapped taps joined"
     }
   }
   puts $report "$errors errors"

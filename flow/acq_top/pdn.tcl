@@ -71,13 +71,21 @@ pdngen
 proc full_width_straps {net_name} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  return [straps_across $net_name [$die xMin] [$die xMax]]
+}
+
+# TopMetal2 straps of a net that span the given x range, by centre. Beside the
+# full-width straps, the grid generator leaves a short strap in the south
+# row that reaches one edge, and a bar must join that one too.
+proc straps_across {net_name x1 x2} {
+  set block [ord::get_db_block]
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
         continue
       }
-      if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x2} {
         dict set straps [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box yMin] [$box yMax]]
       }
     }
@@ -137,10 +145,10 @@ proc crossing_via {rule_name width height} {
 set bar_layer [[ord::get_db_tech] findLayer TopMetal1]
 dict for {net_name inset} $pdn_bar_inset {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
-  set straps [full_width_straps $net_name]
   foreach centre [list $inset [expr {$die_w - $inset}]] {
     set x1 [um [expr {$centre - $pdn_bar_width / 2}]]
     set x2 [um [expr {$centre + $pdn_bar_width / 2}]]
+    set straps [straps_across $net_name $x1 $x2]
     odb::dbSBox_create $swire $bar_layer $x1 [$core yMin] $x2 [$core yMax] STRIPE
     dict for {strap_centre span} $straps {
       lassign $span y1 y2
@@ -161,7 +169,11 @@ dict for {net_name inset} $pdn_bar_inset {
 set die_box   [$block getDieArea]
 set tap_depth [um $pdn_tap_length]
 set top_metal [[ord::get_db_tech] findLayer TopMetal2]
-foreach {net_name heights} [list VDD $pdn_taps_vdd VSS $pdn_taps_vss] {
+
+source $flow_dir/checks.tcl
+read_supply_taps
+
+foreach {net_name heights} [list VDD $::pdn_taps_vdd VSS $::pdn_taps_vss] {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -193,7 +205,6 @@ foreach {net_name heights} [list VDD $pdn_taps_vdd VSS $pdn_taps_vss] {
 # ------------------------------------------------------------------------------
 # Bar check
 # ------------------------------------------------------------------------------
-source $flow_dir/checks.tcl
 if {[check_edge_bars $flow_build/reports/3_pdn_bars.rpt] > 0} {
   flow_fail "supply bars incomplete, see reports/3_pdn_bars.rpt"
 }

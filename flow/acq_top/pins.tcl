@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# pins.tcl : pin groups of the top at the southwest corner and north edge
+# pins.tcl : pin groups of the top at the southwest corner and over the spine
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -25,21 +25,19 @@ proc pins_matching {patterns} {
 set_io_pin_constraint -pin_names [pins_matching $pins_southwest] -region "bottom:0-120"
 pin_keepout bottom 0 120 $pin_keepout_depth
 
-# APB and results sit on the west half of the north edge, ending at its
-# middle, so that as few as their count allows lie over the west slice, whose
-# channel would have to carry them to the spine.
+# APB and results lie on the north edge's west half over the spine's west
+# half, and test pins over its east half. No channel runs along the north
+# edge, so every pin there must lie over the spine, clear of the slices' halos.
+set spine_middle [expr {($spine_west + $spine_east) / 2}]
 set north_west [pins_matching $pins_north_west]
-set span [expr {[llength $north_west] * 2 * $pin_min_distance + 20}]
-set_io_pin_constraint -pin_names $north_west \
-  -region "top:[expr {max(0, $die_w / 2 - $span)}]-[expr {$die_w / 2}]"
-pin_keepout top [expr {max(0, $die_w / 2 - $span)}] [expr {$die_w / 2}] $pin_keepout_depth
+set west_low   [expr {$spine_west + $macro_halo_pin_edge}]
+set_io_pin_constraint -pin_names $north_west -region "top:$west_low-$spine_middle"
+pin_keepout top $west_low $spine_middle $pin_keepout_depth
 
-# Test pins lie on the east half of the north edge, next to the spine.
 set north_east [pins_matching $pins_north_east]
-set span [expr {[llength $north_east] * 2 * $pin_min_distance + 20}]
-set_io_pin_constraint -pin_names $north_east \
-  -region "top:[expr {$die_w / 2}]-[expr {$die_w / 2 + $span}]"
-pin_keepout top [expr {$die_w / 2}] [expr {$die_w / 2 + $span}] $pin_keepout_depth
+set east_high  [expr {$spine_east - $macro_halo_pin_edge}]
+set_io_pin_constraint -pin_names $north_east -region "top:$spine_middle-$east_high"
+pin_keepout top $spine_middle $east_high $pin_keepout_depth
 
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
   -min_distance $pin_min_distance -corner_avoidance 0

@@ -22,29 +22,33 @@ set site_name            CoreSite
 set row_height           3.78
 set site_width           0.48
 
-# The spine is sized by the nets that run along it beside the assistance
-# table, about 715 across the die's middle, and not by its cells. Of 480 um,
-# the table with its halos and the slices' pin-edge halos take 154 um, which
-# leaves 326 um of Metal2 and Metal4, about 900 tracks.
-set spine_width          480.0
-set channel_width        30.0
+# The spine is sized from the top's cells at the starting utilization, less
+# the rows of the south channel. A channel along the south edge carries the
+# clocks, resets and samples from the southwest corner to the spine. The
+# slices' pin ends meet at the die's middle across their halos alone, and the
+# north slices reach the north edge's last row.
+set south_channel        30.0
+set repeater_row         2
+set middle_channel       10.0
+set north_margin         10.0
 
 # Margin beyond each slice's outer end, which carries the TopMetal1 bars
 set slice_edge_margin    30.0
 
-# Slices by column and row; the west column is mirrored so that every slice
-# faces the spine with its pin edge.
+# Slices by column and row. The pins lie at the north end of a slice's west
+# edge, so the west column is mirrored about y and the north row about x:
+# every slice then faces the spine with its pin edge, and every pin region
+# lies next to the die's middle.
 set slice_column         {u_slice0 west u_slice1 west u_slice2 east u_slice3 east}
 set slice_row            {u_slice0 south u_slice1 north u_slice2 south u_slice3 north}
-set slice_orient         {u_slice0 MY u_slice1 MY u_slice2 R0 u_slice3 R0}
+set slice_orient         {u_slice0 MY u_slice1 R180 u_slice2 R0 u_slice3 MX}
 
 # Halos of the slices and the assistance table, on the pin edge and elsewhere
 set macro_halo_pin_edge  10.0
 set macro_halo_other     5.0
 
-# The assistance table stands upright at the spine's west side, pins east,
-# between the pin bands of the south and north slices. At either end of the
-# spine it would stand in front of one slice's pin edge.
+# The assistance table stands upright at the spine's west side, pins east, at
+# its south end, which carries fewer nets than the north end.
 set macro_master         {u_assist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set macro_orient         {u_assist R90}
 set assist_offset        10.0
@@ -88,11 +92,10 @@ set pdn_tap_length       30.0
 set pdn_bar_width        10.0
 set pdn_bar_inset        {VDD 10.0 VSS 22.0}
 
-# Supply taps, the same on the east and west edges: centres of TopMetal2
-# straps, in um from the south edge of the die, one pair of nets near each of
-# 1/6, 1/2 and 5/6 of its height.
-set pdn_taps_vdd         {350.0 1070.0 1790.0}
-set pdn_taps_vss         {380.0 1100.0 1820.0}
+# Supply taps: the sign-off configuration's power sources, which the grid
+# script reads, so that both keep one list. Each must lie on the full-width
+# TopMetal2 strap of its net, at the die's east or west edge.
+set pdn_taps_file        signoff/acq_top.taps.toml
 
 # ------------------------------------------------------------------------------
 # Placement

@@ -7,9 +7,9 @@
 [power]
 sources.VDD = [
     ["TopMetal2",    5.00,  350.0], ["TopMetal2",    5.00, 1070.0], ["TopMetal2",    5.00, 1790.0],
-    ["TopMetal2", 2837.08,  350.0], ["TopMetal2", 2837.08, 1070.0], ["TopMetal2", 2837.08, 1790.0],
+    ["TopMetal2", 2835.64,  350.0], ["TopMetal2", 2835.64, 1070.0], ["TopMetal2", 2835.64, 1790.0],
 ]
 sources.VSS = [
     ["TopMetal2",    5.00,  380.0], ["TopMetal2",    5.00, 1100.0], ["TopMetal2",    5.00, 1820.0],
-    ["TopMetal2", 2837.08,  380.0], ["TopMetal2", 2837.08, 1100.0], ["TopMetal2", 2837.08, 1820.0],
+    ["TopMetal2", 2835.64,  380.0], ["TopMetal2", 2835.64, 1100.0], ["TopMetal2", 2835.64, 1820.0],
 ]

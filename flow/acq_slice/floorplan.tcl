@@ -28,8 +28,14 @@ set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_heigh
 puts [format "floorplan: cells %.0f um2, macros and halos %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-  -core_area [list 0 0 $core_width $core_height] -site $site_name
+# The die is one row taller than the core at the south and the north edge.
+# Rails on the die's edge would put half their width, and the via stacks and
+# straps that reach them, outside the outline, where the abstract must hold
+# no shape.
+set core_y0    $row_height
+set die_height [expr {$core_height + 2 * $row_height}]
+initialize_floorplan -die_area [list 0 0 $core_width $die_height] \
+  -core_area [list 0 $core_y0 $core_width [expr {$core_y0 + $core_height}]] -site $site_name
 source $flow_lib/tracks.tcl
 
 # ------------------------------------------------------------------------------
@@ -66,7 +72,7 @@ if {$free_height < 20 * $row_height} {
 }
 set band_a [expr {$free_height * $band_a_share}]
 set band_b [expr {$free_height - $band_a}]
-set middle_y [expr {$south_height + $macro_halo_pin_edge + $band_b + $macro_halo_pin_edge}]
+set middle_y [expr {$core_y0 + $south_height + $macro_halo_pin_edge + $band_b + $macro_halo_pin_edge}]
 set middle_y [expr {round($middle_y / $row_height) * $row_height}]
 puts [format "floorplan: band A %.1f um, band B %.1f um, middle row at y %.2f um" $band_a $band_b $middle_y]
 
@@ -76,9 +82,9 @@ foreach {wrapper row} $macro_row {
   set width  [to_um [$master getWidth]]
   set height [to_um [$master getHeight]]
   switch $row {
-    north  { set y [expr {$core_height - $height}] }
+    north  { set y [expr {$core_y0 + $core_height - $height}] }
     middle { set y $middle_y }
-    south  { set y 0.0 }
+    south  { set y $core_y0 }
   }
   switch [dict get $macro_align $wrapper] {
     west { set x 0.0 }

@@ -28,16 +28,19 @@ pin_keepout bottom 0 120 $pin_keepout_depth
 # APB and results lie on the north edge's west half over the spine's west
 # half, and test pins over its east half. No channel runs along the north
 # edge, so every pin there must lie over the spine, clear of the slices' halos.
+# The two groups keep 5 um clear of the die's middle on either side.
 set spine_middle [expr {($spine_west + $spine_east) / 2}]
 set north_west [pins_matching $pins_north_west]
 set west_low   [expr {$spine_west + $macro_halo_pin_edge}]
-set_io_pin_constraint -pin_names $north_west -region "top:$west_low-$spine_middle"
-pin_keepout top $west_low $spine_middle $pin_keepout_depth
+set west_high  [expr {$spine_middle - 5.0}]
+set_io_pin_constraint -pin_names $north_west -region "top:$west_low-$west_high"
+pin_keepout top $west_low $west_high $pin_keepout_depth
 
 set north_east [pins_matching $pins_north_east]
+set east_low   [expr {$spine_middle + 5.0}]
 set east_high  [expr {$spine_east - $macro_halo_pin_edge}]
-set_io_pin_constraint -pin_names $north_east -region "top:$spine_middle-$east_high"
-pin_keepout top $spine_middle $east_high $pin_keepout_depth
+set_io_pin_constraint -pin_names $north_east -region "top:$east_low-$east_high"
+pin_keepout top $east_low $east_high $pin_keepout_depth
 
 place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
   -min_distance $pin_min_distance -corner_avoidance 0

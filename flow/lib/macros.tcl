@@ -73,20 +73,20 @@ proc macro_pin_edge {inst} {
   return $edge
 }
 
-# Hard placement blockage around a macro, wider on its pin edge, clipped to the core.
+# Hard placement blockage around a macro, wider on its pin edge, clipped to the die.
 proc macro_halo {inst pin_halo other_halo} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
+  set die [$block getDieArea]
   set box [$inst getBBox]
   set pin_edge [macro_pin_edge $inst]
   set south [expr {$pin_edge eq "south" ? $pin_halo : $other_halo}]
   set north [expr {$pin_edge eq "north" ? $pin_halo : $other_halo}]
   set west  [expr {$pin_edge eq "west" ? $pin_halo : $other_halo}]
   set east  [expr {$pin_edge eq "east" ? $pin_halo : $other_halo}]
-  set x1 [expr {max([$core xMin], [$box xMin] - [um $west])}]
-  set x2 [expr {min([$core xMax], [$box xMax] + [um $east])}]
-  set y1 [expr {max([$core yMin], [$box yMin] - [um $south])}]
-  set y2 [expr {min([$core yMax], [$box yMax] + [um $north])}]
+  set x1 [expr {max([$die xMin], [$box xMin] - [um $west])}]
+  set x2 [expr {min([$die xMax], [$box xMax] + [um $east])}]
+  set y1 [expr {max([$die yMin], [$box yMin] - [um $south])}]
+  set y2 [expr {min([$die yMax], [$box yMax] + [um $north])}]
   set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
   return [list $x1 $y1 $x2 $y2]
 }

@@ -35,3 +35,8 @@ signoff-slice-width-48,signoff,0.831,0.000,0.095,-,0,1309770
 signoff-top-width-48,signoff,1.406,0.000,0.099,-,0,6639343
 signoff-slice-clean-f9de3db,signoff,0.831,0.000,0.095,-,0,1309770
 signoff-top-clean-f9de3db,signoff,1.406,0.000,0.099,-,0,6639343
+top-pins-middle-channel-rows,6_groute,0.570,0.000,0.090,2820,-,6021224
+top-pins-middle-repeater-row,9_eco,0.930,0.000,0.102,35,0,6059087
+top-pins-middle-density-trial,6_groute,-,-,-,6841,-,6059087
+top-pins-middle-slice-inset,9_eco,0.970,0.000,0.101,60,0,6098968
+top-spine-tm1-151,9_eco,0.881,0.000,0.100,17,0,6098968

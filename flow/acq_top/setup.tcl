@@ -77,9 +77,13 @@ set scan_band_height     40.0
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
+# The spine's TopMetal1 pairs stand 151.2 um apart. Each strap's via stacks
+# down to the rails block about five tracks of Metal2 to Metal5, and at
+# 75.6 um the spine's middle, where about 650 nets cross, overflowed on 60
+# gcell edges in global routing. The spine's own cells draw little current.
 set pdn_rail_width       0.44
 set pdn_tm1_width        2.2
-set pdn_tm1_pitch        75.6
+set pdn_tm1_pitch        151.2
 set pdn_tm1_offset       13.6
 set pdn_tm2_width        6.0
 set pdn_tm2_pitch        60.0

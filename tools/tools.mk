@@ -22,3 +22,6 @@ SIM_MODEL      = poppy sim -f $(MODEL_FILES) --top acq_model_cases --seed 1 --th
 # Four-state gate-level simulation for the scan shift check
 SIM_THREADS    ?= 2
 SIM_GATE_LEVEL  = $(SIM_FOUR_STATE) --threads $(SIM_THREADS)
+
+# Memory BIST unit test
+SIM_UNIT = $(SIM_FOUR_STATE) --threads 1

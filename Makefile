@@ -11,7 +11,7 @@ include mk/flow.mk
 
 .PHONY: all test ci function bench widths checks early-all signoff signoff-slice \
         signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
-        model model-expected width-study
+        model model-expected width-study mbist-unit long-cases
 
 all: handoff
 
@@ -19,12 +19,12 @@ all: handoff
 # Continuous integration
 # ------------------------------------------------------------------------------
 # The README's test command. The testbench with coverage and mutants through
-# sign-off, its runs at widths 53 and 64, the slice's flow through global
-# placement with the equivalence proof of its netlist, the early constraint
-# check of both levels, the floorplan and scan rules, the four-state reset
-# check, the reset domains of both synthesized levels and the reference
-# model's cases.
-test ci: function widths ci-flow early checks reset-sim reset-domains model
+# sign-off, its runs at widths 53 and 64 and with the long model cases, the
+# slice's flow through global placement with the equivalence proof of its
+# netlist, the early constraint check of both levels, the floorplan and scan
+# rules, the four-state reset check, the reset domains of both synthesized
+# levels, the reference model's cases and the memory BIST unit test.
+test ci: function widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit
 
 function:
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
@@ -53,6 +53,29 @@ width%:
 	    && echo "$@: $$test passed" || { echo "$@: $$test FAILED"; tail -n 5 build/$@/$$test.log; exit 1; }; \
 	done
 	grep -h '^FIGURE realtime_hypotheses' build/$@/workload.log
+
+# Model cases too long for the bench's 40 s, each after the smoke run at the
+# built width. Every window of a case must reach its comparison with the
+# committed beats.
+LONG_CASES     := weak_rounding
+LONG_CASES_DIR ?= build/long-cases
+
+long-cases:
+	mkdir -p $(LONG_CASES_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module acq_tb \
+	  -Mdir $(LONG_CASES_DIR)/obj -o acq_tb -MAKEFLAGS "-j $(JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $(shell $(PYTHON) -c "import json;d=json.load(open('design.json'));print(' '.join(d['files']+d['bench']['files']))") \
+	  $(SRAM_MODELS) $(CELL_MODELS) > $(LONG_CASES_DIR)/build.log 2>&1
+	for name in $(LONG_CASES); do \
+	  log=$(LONG_CASES_DIR)/$$name.log; \
+	  timeout 300 $(LONG_CASES_DIR)/obj/acq_tb +test=smoke +case=$$name +seed=1 +period_ns=8.695 > $$log 2>&1; \
+	  windows=$$(grep -c '^window ' tests/cases/$$name.expected); \
+	  grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && [ $$windows -gt 0 ] \
+	    && [ $$(grep -c "case $$name window [0-9]*: beats" $$log) -eq $$windows ] \
+	    && echo "$@: $$name passed, $$windows window(s)" || { echo "$@: $$name FAILED"; tail -n 5 $$log; exit 1; }; \
+	done
 
 checks: build/acq_slice/placed.def
 	$(PYTHON) scripts/check_floorplan.py acq_slice
@@ -134,6 +157,45 @@ model-expected: $(MODEL_FILES)
 	    echo "model-expected: $$name FAILED (log $$out/sim.log)"; exit 1; \
 	  fi; \
 	done
+
+# ------------------------------------------------------------------------------
+# Memory BIST unit test
+# ------------------------------------------------------------------------------
+# Both controllers with their memory wrappers, and then the whole top at its
+# mbist_done and mbist_fail ports, fault-free and with one stuck bit in one
+# memory at a time. The testbench's fault models take the place of the kit's
+# macro cores.
+MBIST_UNIT_DIR    ?= build/mbist-unit
+MBIST_FAULT_CORES  = tb/acq_sram_1p_fault_model.sv tb/acq_sram_2p_fault_model.sv \
+                     $(addprefix $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_, 1P_512x64_c2_bm_bist.v \
+                       1P_512x32_c2_bm_bist.v 1P_256x64_c2_bm_bist.v 2P_512x32_c2_bm_bist.v)
+MBIST_FILES_controllers = rtl/acq_pkg.sv rtl/acq_mbist.sv rtl/acq_sram_1p.sv rtl/acq_sram_2p.sv \
+                          $(MBIST_FAULT_CORES) tb/acq_mbist_tb.sv
+MBIST_FILES_top         = $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))") \
+                          $(MBIST_FAULT_CORES) $(CELL_MODELS) tb/acq_mbist_top_tb.sv
+MBIST_RUNS_controllers := 11
+MBIST_RUNS_top         := 4
+
+mbist-unit: mbist-unit-controllers mbist-unit-top
+
+mbist-unit-controllers: SIM_TOP = acq_mbist_tb
+mbist-unit-top:         SIM_TOP = acq_mbist_top_tb
+mbist-unit-%: SIM_FILES = $(MBIST_UNIT_DIR)/$*/files.f
+mbist-unit-%: SIM_SEED  = 1
+mbist-unit-%:
+	rm -rf $(MBIST_UNIT_DIR)/$*
+	mkdir -p $(MBIST_UNIT_DIR)/$*
+	printf '%s\n' +define+FUNCTIONAL $(MBIST_FILES_$*) > $(SIM_FILES)
+	@log=$(MBIST_UNIT_DIR)/$*/sim.log; status=0; \
+	timeout 300 $(SIM_UNIT) > $$log 2>&1 || status=$$?; \
+	runs=$$(grep -c '^run [0-9]* ' $$log); \
+	if [ $$status -ne 0 ] || [ $$runs -ne $(MBIST_RUNS_$*) ] || ! grep -qx 'MBIST-UNIT PASS' $$log; then \
+	  echo "$@: FAILED, exit $$status, $$runs of $(MBIST_RUNS_$*) runs (log $$log)"; \
+	  grep -m 5 'check failed\|error\|FAIL' $$log; \
+	  exit 1; \
+	fi; \
+	grep '^run [0-9]* ' $$log; \
+	echo "$@: passed, $$runs runs"
 
 # ------------------------------------------------------------------------------
 # Sign-off

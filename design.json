@@ -75,22 +75,30 @@
     "inc": [],
     "data": [
       "tests/cases/smoke.case",
-      "tests/cases/smoke.expected"
+      "tests/cases/smoke.expected",
+      "tests/cases/drift.case",
+      "tests/cases/drift.expected",
+      "tests/cases/full_code.case",
+      "tests/cases/full_code.expected",
+      "tests/cases/one_symbol_offset.case",
+      "tests/cases/one_symbol_offset.expected",
+      "tests/cases/two_satellites.case",
+      "tests/cases/two_satellites.expected"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=smoke",
       "+test=workload",
-      "+test=symbols",
+      "+test=symbols +case=one_symbol_offset",
       "+test=saturate",
-      "+test=drift",
+      "+test=drift +case=drift",
       "+test=resets",
       "+test=mbist",
-      "+test=two_slices",
+      "+test=two_slices +case=two_satellites",
       "+test=apb",
       "+test=reject",
       "+test=overrun",
-      "+test=full_code"
+      "+test=full_code +case=full_code"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1094,17 +1094,19 @@ module acq_tb;
   endtask
 
   // ==========================================================================
-  // Case window
+  // Case windows
   // ==========================================================================
 
-  // The window of a one-window case file, against the live model and the committed expectations.
-  // It starts with the sample clock stopped, so that the window's start and the reference sample
-  // fall exactly where the case puts them, whatever the random choices before it.
-  task automatic run_case_window(string name);
+  // The windows of a case file, against the live model and the committed expectations. They start
+  // together with the sample clock stopped, so that every start and the reference sample fall exactly
+  // where the case puts them, whatever the random choices before it. That needs one start for all
+  // windows and a slice and an entry of its own for each.
+  task automatic run_case(string name);
     acq_case     c;
-    entry_t      e;
-    int          index;
-    int          run_index;
+    int          run_index [MAX_WINDOWS];
+    bit [3:0]    slices;
+    bit [31:0]   used_entries;
+    real         span_ns;
     int unsigned count;
 
     c = new();
@@ -1116,22 +1118,44 @@ module acq_tb;
       bench_log::fail(c.message);
       return;
     end
-    if (c.windows != 1 || c.expected_windows != 1) begin
-      bench_log::fail($sformatf("case %s has %0d windows and %0d expected, the bench runs one", name, c.windows,
-                                c.expected_windows));
+    if (c.expected_windows != c.windows) begin
+      bench_log::fail($sformatf("case %s has %0d windows and %0d expected", name, c.windows, c.expected_windows));
       return;
     end
-    e     = c.window[0].fields;
-    index = int'(c.window[0].entry);
 
-    // codes, registers and the entry
+    // One start, and a slice and an entry for each window. The watchdog is moved out by every
+    // window's span and 1 ms for the code loads.
+    slices       = '0;
+    used_entries = '0;
+    span_ns      = 1.0e6;
+    for (int i = 0; i < c.windows; i++) begin
+      if (c.window[i].start != c.window[0].start || slices[c.window[i].fields.slice] ||
+          used_entries[c.window[i].entry]) begin
+        bench_log::fail($sformatf("case %s window %0d shares a slice or an entry, or has a start of its own", name, i));
+        return;
+      end
+      slices[c.window[i].fields.slice] = 1'b1;
+      used_entries[c.window[i].entry]  = 1'b1;
+      span_ns                          = span_ns + window_span_ns(c.start_window(i));
+    end
+    if (watchdog_ns < $realtime + span_ns)
+      watchdog_ns = $realtime + span_ns;
+
+    // codes, registers and entries, with nothing else pending
+    wait_idle(20000.0);
+    apb_write(REG_PENDING, 32'hFFFF_FFFF);
     foreach (sat_on[s])
       sat_on[s] = 0;
     set_code_len(c.code_len);
     set_if_freq(c.if_freq);
-    load_case_code(int'(e.slice), int'(c.code_len), c.window[0].code_seed);
-    set_loaded(loaded | 5'b10000 | (5'b00001 << e.slice));
-    write_entry(index, e);
+    for (int i = 0; i < c.windows; i++) begin
+      load_case_code(int'(c.window[i].fields.slice), int'(c.code_len), c.window[i].code_seed);
+      write_entry(int'(c.window[i].entry), c.window[i].fields);
+    end
+    set_loaded(loaded | {1'b1, slices});
+    ctrl_run  = 1;
+    ctrl_hold = '0;
+    write_ctrl();
 
     // sample clock stopped, FIFO drained, reference sample at S less the case's start
     smp_clock_held = 1;
@@ -1144,26 +1168,49 @@ module acq_tb;
     case_data      = c;
     case_reference = ref_sample;
     case_samples   = 1;
-    start_entry(index);
-    take_window(index, run_index);
-    bench_log::check(runs[run_index].win.start == count + 256,
-          $sformatf("case %s window starts at sample %0d, expected %0d", name, runs[run_index].win.start, count + 256));
+    for (int i = 0; i < c.windows; i++)
+      start_entry(int'(c.window[i].entry));
+    for (int i = 0; i < c.windows; i++) begin
+      take_window(int'(c.window[i].entry), run_index[i]);
+      bench_log::check(runs[run_index[i]].win.start == count + 256,
+            $sformatf("case %s window %0d starts at sample %0d, expected %0d", name, i, runs[run_index[i]].win.start,
+                      count + 256));
+    end
     smp_clock_held = 0;
 
     // live model, then the expectations where the case's width is the design's
-    finish_window(run_index, 20000.0);
+    for (int i = 0; i < c.windows; i++)
+      finish_window(run_index[i], 20000.0);
     case_samples = 0;
     if (width != c.width) begin
-      $display("%t case %s applies at W = %0d, so its window was checked against the live model only", $realtime,
+      $display("%t case %s applies at W = %0d, so its windows were checked against the live model only", $realtime,
                name, c.width);
       return;
     end
-    bench_log::check(runs[run_index].first.data === c.expected_beat[0][0],
-          $sformatf("case %s best beat %h, expected %h", name, runs[run_index].first.data, c.expected_beat[0][0]));
-    bench_log::check(runs[run_index].second.data === c.expected_beat[0][1],
-          $sformatf("case %s second beat %h, expected %h", name, runs[run_index].second.data, c.expected_beat[0][1]));
-    $display("%t case %s: beats %h %h, expected %h %h", $realtime, name, runs[run_index].first.data,
-             runs[run_index].second.data, c.expected_beat[0][0], c.expected_beat[0][1]);
+    for (int i = 0; i < c.windows; i++) begin
+      run_t run;
+      run = runs[run_index[i]];
+      bench_log::check(run.first.data === c.expected_beat[i][0],
+            $sformatf("case %s window %0d best beat %h, expected %h", name, i, run.first.data, c.expected_beat[i][0]));
+      bench_log::check(run.second.data === c.expected_beat[i][1],
+            $sformatf("case %s window %0d second beat %h, expected %h", name, i, run.second.data,
+                      c.expected_beat[i][1]));
+      $display("%t case %s window %0d: beats %h %h, expected %h %h", $realtime, name, i, run.first.data,
+               run.second.data, c.expected_beat[i][0], c.expected_beat[i][1]);
+    end
+  endtask
+
+  // cases named by +case=NAME,NAME, each driven after the run's own test
+  task automatic run_case_list(string names);
+    int first;
+    first = 0;
+    for (int k = 0; k <= names.len(); k++) begin
+      if (k == names.len() || names.getc(k) == ",") begin
+        if (k > first)
+          run_case(names.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1229,7 +1276,7 @@ module acq_tb;
     apb_expect(REG_LOADED, loaded, '1, "LOADED after a window");
     wait_idle(20000.0);
 
-    run_case_window("smoke");
+    run_case("smoke");
     wait_idle(20000.0);
   endtask
 
@@ -2422,8 +2469,12 @@ module acq_tb;
   // Run: mbist
   // ==========================================================================
 
+  // Rising clk_core edges from mbist_en to mbist_done, every memory idle
+  localparam int MBIST_CYCLES = 5137;
+
   task automatic run_mbist();
     int          busy;
+    int          cycles;
     int          other;
     int          run_busy;
     int          run_after;
@@ -2473,6 +2524,9 @@ module acq_tb;
     end
     bench_log::check(mbist_done === 1'b1, "mbist_done did not rise");
     $display("%t memory BIST done %.1f ns after the request", $realtime, done_ns - request_ns);
+    bench_log::check(done_ns - request_ns > (MBIST_CYCLES - 1) * period_core,
+                     $sformatf("mbist_done %.1f ns after the request, sooner than %0d cycles", done_ns - request_ns,
+                               MBIST_CYCLES));
     bench_log::check(mbist_fail === 1'b0, "mbist_fail with fault-free memories");
     bench_log::check(seen_active, "STATUS[6] never seen during memory BIST");
     apb_read(REG_PENDING, pending);
@@ -2507,6 +2561,22 @@ module acq_tb;
     start_entry(7);
     take_window(7, run_after);
     finish_window(run_after, 20000.0);
+
+    // A request half a cycle before an edge, with every memory idle, gives
+    // the exact count.
+    wait_idle(20000.0);
+    @(negedge clk_core);
+    mbist_en = 1'b1;
+    cycles   = 0;
+    while (mbist_done !== 1'b1 && cycles < 2 * MBIST_CYCLES) begin
+      @(negedge clk_core);
+      cycles++;
+    end
+    $display("%t memory BIST done at edge %0d after an idle request", $realtime, cycles);
+    bench_log::check(cycles == MBIST_CYCLES, $sformatf("mbist_done at edge %0d after mbist_en, expected %0d", cycles,
+                                                       MBIST_CYCLES));
+    bench_log::check(mbist_fail === 1'b0, "mbist_fail with fault-free memories after an idle request");
+    mbist_en = 1'b0;
   endtask
 
   // ==========================================================================
@@ -3019,6 +3089,7 @@ module acq_tb;
   // ==========================================================================
 
   initial begin
+    string case_names;
     #3;
     if (test_name == "overrun")
       period_smp = 48.87 / 1.03;
@@ -3044,6 +3115,8 @@ module acq_tb;
       "full_code":  run_full_code();
       default:    bench_log::fail($sformatf("unknown run %s", test_name));
     endcase
+    if ($value$plusargs("case=%s", case_names))
+      run_case_list(case_names);
     finish_run();
   end
 

@@ -177,14 +177,14 @@ ID   Failing case                                    Severity Fix               
 ==== =============================================== ======== ========================================= ===================================
 S1   The chunk sums were shifted by rounding down,   high     Each shifted chunk sum is rounded to      ``symbols``: a weak signal against
      which adds about -0.44 a chunk at a shift of             nearest, ties to even, in the stage       the offset that rounding down would
-     3 to noise without offset, the same in every             before the grid's add (interface          give, over 1,023-chunk symbols, must
+     3 to noise without offset, the same in every             before the grid's add (interface          give, over 1,364-chunk symbols, must
      slot. Over a 10 ms L5 symbol the offset                  specification 6.4)                        be the best peak; the model's
      exceeds the noise, and a weak signal in the                                                        coherent sums of a noise-only window
      opposite phase falls below the empty slots.                                                        must have zero mean; model case
                                                                                                         ``weak_rounding``
 S2   The plan had no rule for a slot's partial first high     None needed: the specification already    ``symbols``: a
      symbol or for the window's end, so slots could           discards each column's partial first
-     integrate different numbers of symbols.                  symbol, and the window ends one chunk     one-symbol window of 348 columns
+     integrate different numbers of symbols.                  symbol, and the window ends one chunk     one-symbol window of 261 columns
      Already settled by F1 and F2.                            after column 0, the last to reach its     with the middle column's symbol at
                                                               final symbol, so late dumps fall inside   the start, signals 15 and 150
                                                               it (interface specification 6.4, 6.5)     samples later, and a slot whose
@@ -223,3 +223,56 @@ S8   The ``CODE_LEN`` range check (F5) and           medium   Both built as spec
 The plan's fix for S6 was a hold bit for table updates. A hold bit belongs to
 a slice, and an update can change the slice that an entry names, so the
 refusal is tied to the entry's pending bit instead.
+
+6. Review of the changed floorplan
+==================================
+
+The floorplan of specification 5.2, with the slices' pins at the die's middle,
+was read by a reviewer who saw only the requirements and the changed plan and
+worked its cases by hand. The table gives each fault shown, with its fix and
+the run that covers it.
+
+==== =============================================== ======== ========================================= ===================================
+ID   Failing case                                    Severity Fix                                       Test or run
+==== =============================================== ======== ========================================= ===================================
+P1   641 nets cross the spine's middle against the   medium   The spine's TopMetal1 pairs at 151.2 um   Global route of the top: 17 gcell
+     plan's "about 700 tracks", but seven TopMetal1           instead of 75.6, four straps in the       edges over by one track (60
+     straps' via stacks block about 54 of them, so            spine instead of seven; the cut table     before), detailed routing with no
+     90% were needed; global routing left 35 to 60            counts the halos and the via stacks       violation (run record
+     gcell edges over capacity there.                         (specification 5.2, 7)                    ``top-pins-at-middle``)
+P2   Beside the table 332 nets crossed y = 800 um    low      Cut table redone with the 121.9 um        As P1; the overflow beside the
+     against 260 tracks; the plan's argument that             beside the table, the halos and the via   table's top is two edges by one
+     60 of them end on the table does not reduce              stacks: about 340 tracks, 96% needed      track
+     the demand.                                              (specification 5.2)
+P3   The slice's die equalled its core, so its rails  medium  The slice's core is one row inside its    The abstract's shapes against its
+     straddled the outline and its abstract reached           die at the south and north edges: slice   outline (every shape inside); the
+     0.22 um (pins) and 0.63 um (obstruction) past            1,260 x 1,047.06 um, die 2,840.6 x        floorplan log; the outline goals of
+     it; the fix moves the outline the plan calls             2,147.0 um, recorded once after the fix   both levels in sign-off
+     final.                                                   (specification 1, 5.3)
+P4   The outline and the east taps changed after     medium   Recorded as a change of the outline       Sign-off's grid and drop checks read
+     the RTL freeze, and the integration notes kept           after the freeze with its reason; taps    the taps from the one list; the
+     the old outline and 30 um channels.                      kept in one list that the grid script     grid script fails on a tap off the
+                                                              and sign-off read; integration notes      die's edge (seen failing on the old
+                                                              rewritten (specification 1, 7)            x = 3,055 um)
+P5   The path to the northeast slice's clock pin is  low      Figure and wording corrected; the tree    Flat insertion and skew check of
+     about 2.7 mm, the longest of the four, not               builder balances the difference           both levels
+     2.4 mm and no longer than the others.                    (specification 6)
+P6   The APB clock and reset pins are on the north   low      None: the APB clock and reset enter       The floorplan check's pin sides
+     edge, while the requirements put the clocks at           with the APB bus, whose 11 ns budgets
+     the southwest corner.                                    are taken at that clock's pin. The
+                                                              southwest corner holds the core and
+                                                              sample clocks, as in the first plan
+P7   The drop figures in the plan were from the old  low      The drop is measured again on the new     Sign-off's drop check of both
+     outline; a hand model of the new grid gives              outline, and the plan gives one figure    levels on the new outline
+     about 0.87%, worst at the spine's south end.             a level (specification 7)
+P8   The bridge from the pins to band B is 450 to    low      Figure corrected; the paths are register  Slice timing at sign-off
+     715 um, not about 400 um, and the plan did not           to register; the table's own grid is now
+     say how the table is supplied.                           stated (specification 5.1, 7)
+==== =============================================== ======== ========================================= ===================================
+
+Found sound: the outline goals (6.10 mm2 against 6.15, and the slice 1.319
+mm2 against 1.34), the aspect of 1.32, the channels (30 um south, 10 um between
+the slice pairs), the slices' pin counts against their 185 um regions (54% of
+the slots on Metal3 and Metal5), the top's north pins over the spine (60% of
+the slots), the coherent read-modify-write and the read-data registers at the
+macro pins, the clock insertion inside the slice, and the port budgets.

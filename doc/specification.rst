@@ -32,7 +32,7 @@ its commit. The correlator width was set to 48 after the freeze, at commit
 ``d49e197``, because that width comes nearest the planned cell count
 (section 5.3). The floorplan of section 5.2 then replaced the first one,
 whose spine could not reach the top's starting utilization. Its die outline
-(2,842.1 by 2,131.9 um) and its taps (section 7) are the block's outline and
+(2,840.6 by 2,147.0 um) and its taps (section 7) are the block's outline and
 supply pins from then on.
 
 2. Clocks and modes
@@ -245,11 +245,11 @@ band B              coherent update, dump, noncoherent update, peak
 
 The slice's signal pins and its clock pin are on its west edge, at its north
 end, beside the north row's ``u_code``. They span the height of that row
-(848.2 to 1,029.5 um), and the last 10 um at the corner stay free. The west
+(851.9 to 1,037.1 um), and the last 10 um at the corner stay free. The west
 476 um of the north row is band A's logic, so the sample, window and code
 load ports enter band A directly, next to the sample buffer, the slot
 sequencer and the code memory's write port. The peak report, status and BIST
-ports reach band B through the bridge, about 400 um. Every port is registered
+ports reach band B through the bridge, 450 to 715 um away. Every port is registered
 at the boundary, so these paths are register to register. Read-data
 registers of every macro are placed at its pins. Halos are 10 um on the pin
 edge and 5 um elsewhere, and macros sit flush with the core edge.
@@ -257,7 +257,7 @@ edge and 5 um elsewhere, and macros sit flush with the core edge.
 5.2 Top
 -------
 
-The die is 2,842.1 by 2,131.9 um, an aspect of 1.33. The slices' pins lie at
+The die is 2,840.6 by 2,147.0 um, an aspect of 1.32. The slices' pins lie at
 the north end of their west edge, and the top turns each slice so that its
 pin edge faces the spine and its pin region lies next to the die's
 horizontal centre line.
@@ -265,13 +265,13 @@ horizontal centre line.
 =========== ========== ============= ============================================
 Instance    Place      Orientation   Pin region (die y, um)
 =========== ========== ============= ============================================
-``u_slice0`` southwest  MY            east edge, 878.4 to 1,059.7
-``u_slice1`` northwest  R180          east edge, 1,089.8 to 1,271.2
-``u_slice2`` southeast  R0            west edge, 878.4 to 1,059.7
-``u_slice3`` northeast  MX            west edge, 1,089.8 to 1,271.2
+``u_slice0`` southwest  MY            east edge, 882.2 to 1,067.3
+``u_slice1`` northwest  R180          east edge, 1,097.4 to 1,282.5
+``u_slice2`` southeast  R0            west edge, 882.2 to 1,067.3
+``u_slice3`` northeast  MX            west edge, 1,097.4 to 1,282.5
 =========== ========== ============= ============================================
 
-The four pin regions meet within 393 um of the die's middle, so the top's
+The four pin regions lie within 401 um of each other at the die's middle, so the top's
 logic that serves all four slices (sample broadcast, window and code buses,
 scheduler, registers and the peak reports into the sorter) gathers once, in
 the spine's middle. The spine's north part carries the APB, result and test
@@ -291,24 +291,33 @@ lie on the north edge over the spine's west half, and the test pins over its
 east half, so the north edge needs no channel. A 30 um margin beyond each
 slice's outer end carries the supply bars.
 
-The spine is 262.1 um wide, set by the top's cells at the starting
+The spine is 260.6 um wide, set by the top's cells at the starting
 utilization (5.3). The nets that cross a horizontal cut through the spine
-were counted on the routed top (run record ``top-pins-at-middle``). They
-peak at the die's middle, where the north and south slices' pins meet.
+were counted on the routed top (run record ``top-pins-at-middle``), with each
+slice's pins where its abstract puts them. They peak at the die's middle,
+where the north and south slices' pins meet. The tracks below are the
+vertical ones on Metal2 (0.48 um pitch, half of them usable after the global
+router's adjustment) and Metal4 (0.48 um pitch, 90% usable), across the
+spine's whole width including the slices' halos, which carry wires, less
+about 5.5 tracks a layer under each TopMetal1 strap's via stacks. Beside
+``u_assist`` only the 121.9 um between its pin-edge halo and ``u_slice2``
+count.
 
-=============== ============ ===================================================
-Cut (die y, um)  Nets across  Vertical tracks (Metal2 at 0.5, Metal4 at 0.9)
-=============== ============ ===================================================
-400               240         about 260 beside ``u_assist`` (90 um free)
-800               332         about 260 beside ``u_assist``
-1,066             641         about 700 (242 um between the slices' halos)
-1,400             562         about 700
-1,800             402         about 700
-=============== ============ ===================================================
+=============== ============ ================
+Cut (die y, um) Nets across  Vertical tracks
+=============== ============ ================
+400             238          about 340
+800             326          about 340
+1,073.5         652          about 730
+1,400           590          about 730
+1,800           397          about 730
+=============== ============ ================
 
-The spine's width leaves about 700 vertical tracks for the 641 nets at the
-middle. Beside the table the track count is lower than the nets counted at
-800 um, but about 60 of those end on the table's own pins along its height.
+At the middle 89% of the tracks are needed and beside the table's top 96%.
+Global routing leaves 17 gcell edges over capacity by one track at these
+places, and detailed routing completes them with no violation. The spine's
+TopMetal1 pairs stand 151.2 um apart (section 7), because each strap's via
+stacks block tracks at the places where the slices' pins enter.
 
 5.3 Sizing
 ----------
@@ -335,12 +344,15 @@ width of 1,260 um is set by the top's aspect, and the 52% start sets its
 height. The three macro rows take about 666 um of the 1,039.5 um height with
 their halos, which leaves 205.5 um for band A and 168.1 um for band B. The spine's rows, with the south channel's repeater row, hold the top's
 standard-cell area at 0.50, and ``u_assist`` with its halo and the slices'
-pin-edge halos come on top. The top's cells (210,371 um2 with scan flops)
-need 420,741 um2 of free rows, which gives a spine of 262.1 um and a die of
-2,842.1 by 2,131.9 um (6.06 mm2). Utilization is standard-cell area over the
-core less macros and halos, measured by the project's own floorplan check
-after global placement. It reads 0.52 on the top and 0.52 on the slice there,
-since placement adds buffers.
+pin-edge halos come on top. The top's cells (210,617 um2 with scan flops)
+need 421,235 um2 of free rows, which gives a spine of 260.6 um and a die of
+2,840.6 by 2,147.0 um (6.10 mm2). The slice's die is one row taller than its
+core at the south and the north edge (1,260 by 1,047.06 um, 1.319 mm2), so
+that its rails, and the via stacks and straps that reach them, lie inside the
+outline. Utilization is standard-cell area over the core less macros and
+halos, measured by the project's own floorplan check after global placement.
+It reads 0.52 on the top and on the slice there, since placement adds
+buffers.
 
 6. Clock
 ========
@@ -349,9 +361,9 @@ The clock root is the ``clk_core`` pin in the southwest corner. A trunk with a
 double-width, double-spacing rule runs through the south channel to the spine
 and climbs it to the middle, where the four slices' clock pins lie within
 about 400 um of each other at the spine's edges, and the tree fans out there
-to them and to the top's own registers. The path to the northeast slice is
-then no longer than the path to any other: along the south channel, up the
-spine and across it, about 2.4 mm. The flat insertion delay at the slow
+to them and to the top's own registers. The path to the northeast slice runs
+along the south channel, up the spine and across it, about 2.7 mm, the
+longest of the four by 0.2 to 0.5 mm, which the tree builder balances. The flat insertion delay at the slow
 corner is at most 5.1 ns, split as 3.1 ns from the pin to a slice's clock pin
 and 1.9 ns inside the slice. The top's own registers are balanced to the
 slices' internal latency as the slices' timing views give it. Flat skew is at
@@ -371,10 +383,17 @@ budget needs none: the Metal1 rails (0.44 um on every 3.78 um row) reach the
 TopMetal1 straps (2.2 um at a 75.6 um pitch) through via stacks of about
 18 ohm, and the drop inside the slice is 0.08% against 0.6%. The
 logic bands therefore have no Metal5 straps, and Metal5 straps (2.0 um at a
-25 um pitch) lie over the macros only. The
-top's grid has TopMetal2 straps across and TopMetal1 straps along, joins each
-slice from TopMetal2 to its TopMetal1 pins, and reaches its own cells through
-via stacks. Supply enters only at six VDD and six VSS taps on TopMetal2, three
+25 um pitch) lie over the macros only. The slice's die is one row taller
+than its core at the south and north edges, so its rails and straps end
+inside its outline. The
+top's grid has TopMetal2 straps across (6 um at a 60 um pitch for each net)
+and TopMetal1 straps along (2.2 um, a VDD and a VSS strap in every 151.2 um),
+joins each slice from TopMetal2 to its TopMetal1 pins, and reaches its own
+cells through via stacks. The TopMetal1 pitch is twice the slice's, because
+the via stacks under each strap block routing tracks in the spine, whose
+cells draw little current. ``u_assist``, turned R90, has its Metal4 supply
+bars across, so TopMetal1 straps at a 25 um pitch cross it, with via stacks
+down to its bars and TopVia2 up to the TopMetal2 straps. Supply enters only at six VDD and six VSS taps on TopMetal2, three
 of each on the east edge and three on the west. On each side a bar for each
 net runs along the edge and joins its three taps to every strap, so that a
 tap's current spreads over the whole height before it flows to the spine. The
@@ -387,7 +406,7 @@ TopMetal1 straps, and the core stops one row short of the south and north
 edges, so that no supply shape lies outside the die.
 
 The taps are at the heights below, in um from the south edge, on both the
-east edge (x = 2,837.1 um) and the west edge (x = 5.0 um). The sign-off
+east edge (x = 2,835.6 um) and the west edge (x = 5.0 um). The sign-off
 configuration's list of power sources is the one record of them, and the
 grid script reads it.
 

@@ -22,16 +22,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps run across the die and TopMetal1 straps along the spine and
 # the channels. The TopMetal1 pairs keep between the slices' outer ends, so
 # that the margins hold the edge bars alone. Offsets are strap centres,
-# counted from the core.
+# counted from the core. One pair stands in the middle of the strip between
+# the assistance table's pin-edge halo and the east slices, the spine's
+# narrowest part, and the others follow at the pair pitch.
 set core        [$block getCoreArea]
-set tm1_first   [expr {$pdn_tm1_offset + ceil(($slice_edge_margin - $pdn_tm1_offset) / $pdn_tm1_pitch) * $pdn_tm1_pitch}]
+set strip_west  [expr {[to_um [[[macro_of u_assist] getBBox] xMax]] + $macro_halo_pin_edge}]
+set strip_east  [to_um [[[$block findInst u_slice2] getBBox] xMin]]
+set pair_west   [expr {($strip_west + $strip_east - $pdn_tm1_pair) / 2}]
+set tm1_first   [expr {$pair_west - floor(($pair_west - $slice_edge_margin) / $pdn_tm1_pitch) * $pdn_tm1_pitch}]
 set tm1_last    [expr {$die_w - $slice_edge_margin - $pdn_tm1_width}]
 set tm1_pairs   [expr {int(floor(($tm1_last - $tm1_first - $pdn_tm1_pitch / 2) / $pdn_tm1_pitch)) + 1}]
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width $pdn_rail_width -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $pdn_tm1_width -pitch $pdn_tm1_pitch \
-  -offset $tm1_first -number_of_straps $tm1_pairs
+  -spacing [expr {$pdn_tm1_pair - $pdn_tm1_width}] -offset $tm1_first -number_of_straps $tm1_pairs
 add_pdn_stripe -grid top -layer TopMetal2 -width $pdn_tm2_width -pitch $pdn_tm2_pitch \
   -offset [expr {$pdn_tm2_offset - [to_um [$core yMin]]}] -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}

@@ -77,15 +77,18 @@ set scan_band_height     40.0
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
-# The spine's TopMetal1 pairs stand 151.2 um apart. Each strap's via stacks
-# down to the rails block about five tracks of Metal2 to Metal5, and at
-# 75.6 um the spine's middle, where about 650 nets cross, overflowed on 60
-# gcell edges in global routing. The spine's own cells draw little current.
+# TopMetal1 straps come in pairs, VDD and VSS 37.8 um apart, every
+# 151.2 um. Each strap's via stacks down to the rails block about five
+# tracks of Metal2 to Metal5, and with a strap every 37.8 um the spine's
+# middle, where about 650 nets cross, overflowed on 60 gcell edges in global
+# routing. Pairs keep both nets' rails short beside the assistance table.
 set pdn_rail_width       0.44
 set pdn_tm1_width        2.2
 set pdn_tm1_pitch        151.2
-set pdn_tm1_offset       13.6
-set pdn_tm2_width        6.0
+set pdn_tm1_pair         37.8
+# TopMetal2 straps of 10 um carry the slices' current from the edge bars to
+# the spine. At 6 um the spine's drop was 0.98% against the top's 1.0%.
+set pdn_tm2_width        10.0
 set pdn_tm2_pitch        60.0
 set pdn_tm2_offset       20.0
 set pdn_tap_length       30.0

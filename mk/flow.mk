@@ -33,8 +33,10 @@ acq_top_EXTRA_LEFS := build/acq_slice/acq_slice.lef
 acq_top_EXTRA_GDS  := build/acq_slice/final.gds
 acq_top_BLACKBOX   := acq_slice
 
-# The README shows the top's picture, a generated file kept with the documents.
-acq_top_DOC_IMAGE  := doc/images/acq_top_layout.png
+# The README shows the top's picture and the specification the slice's,
+# generated files kept with the documents.
+acq_top_DOC_IMAGE   := doc/images/acq_top_layout.png
+acq_slice_DOC_IMAGE := doc/images/acq_slice_layout.png
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -183,21 +185,74 @@ $(FLOW_BUILD)/%/eq/pass: $(FLOW_BUILD)/%/eq/inputs.sha
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-HANDOFF := build/handoff
+HANDOFF         := build/handoff
+HANDOFF_LEVELS  := acq_top acq_slice
+HANDOFF_CORNERS := slow typ fast
+
+# Drop and current tables come from each level's sign-off run: the whole run,
+# or a run of power,ir alone with its own --out.
+HANDOFF_RUN_acq_top   ?= build/signoff/acq_top
+HANDOFF_RUN_acq_slice ?= build/signoff/acq_slice
+
+# The hand-off constraints must read without the sign-off installation, so
+# none may name its folder, its run folders or its clock arrival commands.
+SIGNOFF_TRACES := /opt/signoff|build/signoff|sdc\.tcl|at_mean_arrival|mean_clock_arrival|clock_arrival::
 
 define handoff_block
 	@mkdir -p $(HANDOFF)
 	@cp build/$(1)/final.gds $(HANDOFF)/$(1).gds
-	@cp build/$(1)/$(1).lef build/$(1)/$(1).spef $(HANDOFF)/
+	@cp build/$(1)/$(1).lef $(HANDOFF)/
 	@cp build/$(1)/final.v $(HANDOFF)/$(1).v
-	@for corner in slow typ fast; do cp build/$(1)/$(1)_$$corner.lib $(HANDOFF)/; done
-	@for mode in $(MODES); do cp build/$(1)/$(1).$$mode.sdc $(HANDOFF)/; done
+	@for corner in $(HANDOFF_CORNERS); do cp build/$(1)/$(1)_$$corner.lib $(HANDOFF)/ || exit 1; done
+	@for mode in $(MODES); do cp build/$(1)/$(1).$$mode.sdc $(HANDOFF)/ || exit 1; done
 endef
+
+define handoff_sdc_check
+	@count=$$(ls $(HANDOFF)/*.sdc 2> /dev/null | wc -l); \
+	if [ $$count -ne $$(( $(words $(HANDOFF_LEVELS)) * $(words $(MODES)) )) ]; then \
+	  echo "handoff: $$count constraint files in $(HANDOFF)"; exit 1; \
+	fi
+	@if grep -nE '$(SIGNOFF_TRACES)' $(HANDOFF)/*.sdc; then \
+	  echo "handoff: the constraints above refer to the sign-off installation"; exit 1; \
+	fi
+	@echo "handoff: constraints free of the sign-off installation"
+endef
+
+# Parasitics at each RC corner, extracted from the routed DEF with sign-off's
+# rules and scaling, one corner a session. The corners must differ, with the
+# most capacitance at slow and the least at fast, over the same nets.
+$(HANDOFF)/%.spef.sha: build/%/final.def $(FLOW_LIB)/spef.tcl $(FLOW_LIB)/common.tcl flow/$$*/setup.tcl FORCE
+	$(stamp)
+
+$(HANDOFF)/%.spef.done: $(HANDOFF)/%.spef.sha
+	@rm -f $@
+	@mkdir -p $(HANDOFF)/logs
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "flow: parasitics $* $$corner"; \
+	  FLOW_BLOCK=$* FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_RESULT=build/$* FLOW_SDC=$($*_SDC) FLOW_HANDOFF=$(HANDOFF) \
+	    FLOW_CORNER=$$corner $(EXTRACTION) $(FLOW_LIB)/spef.tcl > $(HANDOFF)/logs/spef_$*_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/logs/spef_$*_$$corner.log; exit 1; }; \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  awk '/^\*D_NET/ { total += $$3; nets++ } END { printf "%s %d %.6f\n", FILENAME, nets, total }' \
+	    $(HANDOFF)/$*.$$corner.spef; \
+	done | awk '{ print "handoff: " $$1 ", " $$2 " nets, " $$3 " pF"; nets[NR] = $$2; total[NR] = $$3 } \
+	  END { exit !(NR == 3 && nets[1] > 0 && nets[1] == nets[2] && nets[2] == nets[3] \
+	               && total[1] > total[2] && total[2] > total[3]) }' \
+	  || { echo "handoff: $* parasitics do not differ by corner as slow > typ > fast"; exit 1; }
+	@touch $@
+
+# Drop, tap currents and electromigration of each level at the workload's power
+$(HANDOFF)/%.power.txt: FORCE
+	@mkdir -p $(HANDOFF)/logs
+	@$(PYTHON) scripts/ir_report.py $* --run $(HANDOFF_RUN_$*) --out $@ > $(HANDOFF)/logs/power_$*.log 2>&1 \
+	  || { cat $(HANDOFF)/logs/power_$*.log; exit 1; }
+	@tail -n 1 $(HANDOFF)/logs/power_$*.log
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-.PHONY: slice slice-place slice-eco top top-place top-eco ci-flow early handoff
+.PHONY: slice slice-place slice-eco top top-place top-eco ci-flow early handoff handoff-views handoff-sdc-check
 slice: build/acq_slice/final.gds build/acq_slice/timing.done build/acq_slice/layout.png
 slice-place: $(FLOW_BUILD)/acq_slice/4_1_gplace.odb
 slice-eco: $(FLOW_BUILD)/acq_slice/9_eco.odb
@@ -222,11 +277,19 @@ early: build/acq_slice/placed.def build/acq_top/synth.v
 
 build/acq_top/synth.v: $(FLOW_BUILD)/acq_top/1_synth.v
 
+# The views are collected in a second make, after both levels are built.
 handoff: slice top
-	@rm -rf $(HANDOFF)
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).spef.done $(HANDOFF)/$(level).power.txt)
 	$(call handoff_block,acq_top)
 	$(call handoff_block,acq_slice)
+	$(handoff_sdc_check)
 	@ls $(HANDOFF)
+
+# The same check alone, on the constraints already in $(HANDOFF)
+handoff-sdc-check:
+	$(handoff_sdc_check)
 
 # Drop estimate on the placed and clocked database, outside the main chain.
 .PHONY: slice-ir

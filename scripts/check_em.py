@@ -112,6 +112,8 @@ class Layout:
         self.wires = []
         self.vias = []
         self.components = []
+        self.pin_layers = {}
+        self.pin_boxes = {}
 
 
 def read_def(path, nets):
@@ -129,7 +131,7 @@ def read_def(path, nets):
             if section is None:
                 if words[0] == "UNITS":
                     layout.units = float(words[3])
-                elif words[0] in ("VIAS", "COMPONENTS", "SPECIALNETS"):
+                elif words[0] in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS"):
                     section = words[0]
                 continue
             statement.extend(words)
@@ -143,6 +145,8 @@ def read_def(path, nets):
                         read_via_def(layout, statement)
                     elif section == "COMPONENTS":
                         read_component(layout, statement)
+                    elif section == "PINS":
+                        read_pin(layout, statement, nets)
                     elif section == "SPECIALNETS" and statement[1] in nets:
                         read_special_net(layout, statement)
                 statement = []
@@ -187,6 +191,33 @@ def read_component(layout, words):
                                       float(words[index + 2]) / layout.units,
                                       float(words[index + 3]) / layout.units, words[index + 5]))
             return
+
+
+def read_pin(layout, words, nets):
+    """The layers and placed shapes (um) of the block pins of each supply net."""
+    if "NET" not in words:
+        return
+    net = words[words.index("NET") + 1]
+    if net not in nets:
+        return
+    scale = 1.0 / layout.units
+    layers = layout.pin_layers.setdefault(net, set())
+    ports = [[]]
+    origins = []
+    for index, word in enumerate(words[:-1]):
+        if word == "PORT" and ports[-1]:
+            ports.append([])
+        elif word == "LAYER":
+            layers.add(words[index + 1])
+            corners = [float(value) * scale for value in words[index + 3:index + 10] if value not in "()"]
+            ports[-1].append((words[index + 1], *corners[:4]))
+        elif word in ("FIXED", "PLACED", "COVER"):
+            origins.append((float(words[index + 2]) * scale, float(words[index + 3]) * scale, words[index + 5]))
+    # Shapes of a pin placed other than N are left unplaced: only the taps' places are read.
+    boxes = layout.pin_boxes.setdefault(net, [])
+    for shapes, (x, y, orient) in zip(ports, origins):
+        for layer, x1, y1, x2, y2 in shapes:
+            boxes.append((layer, x + x1, y + y1, x + x2, y + y2) if orient == "N" else (layer, None))
 
 
 def read_special_net(layout, words):
@@ -334,6 +365,8 @@ def cut_layer(tech, bottom, top):
 
 def check_net(path, net, index, tech):
     worst = {}
+    peak = {}
+    seen = set()
     unmatched = []
     over = []
     vias = {}
@@ -347,6 +380,7 @@ def check_net(path, net, index, tech):
             if len(row) < 7:
                 raise ValueError(f"{path}: short row {row}")
             layer_a, layer_b = row[0], row[3]
+            seen.update((layer_a, layer_b))
             a = (float(row[1]), float(row[2]))
             b = (float(row[4]), float(row[5]))
             current_ma = abs(float(row[6])) * 1000.0
@@ -356,6 +390,8 @@ def check_net(path, net, index, tech):
                 continue
             if layer_a != layer_b:
                 pair = tuple(sorted((layer_a, layer_b), key=list(tech).index))
+                cut = cut_layer(tech, *pair) or f"{pair[0]}-{pair[1]}"
+                peak[cut] = max(peak.get(cut, 0.0), current_ma)
                 found = nearest_via(index, net, pair[0], pair[1], a, b)
                 if found is None:
                     if current_ma > 0.0:
@@ -366,77 +402,154 @@ def check_net(path, net, index, tech):
                 total, cuts = vias.get(key, (0.0, found[1]))
                 vias[key] = (total + current_ma, cuts)
                 continue
+            peak[layer_a] = max(peak.get(layer_a, 0.0), current_ma)
             width = wire_width(index, net, layer_a, a, b)
             if width is None:
                 # A cell's own supply pin joins it to the rail; that is no grid wire.
                 if current_ma > 0.0 and not in_cell(index, a, b):
                     unmatched.append(f"{layer_a} segment ({a[0]:.2f}, {a[1]:.2f}) to ({b[0]:.2f}, {b[1]:.2f})")
                 continue
-            share = current_ma / (tech[layer_a][1] * width)
-            record(worst, over, layer_a, share, f"({a[0]:.2f}, {a[1]:.2f}) width {width:.2f} um, {current_ma:.3f} mA")
+            record(worst, over, layer_a, Use(net, current_ma, tech[layer_a][1] * width, width, a))
 
     for (pair, centre), (current_ma, cuts) in vias.items():
         cut = cut_layer(tech, *pair)
         if cut is None:
             unmatched.append(f"via {pair[0]}-{pair[1]} at ({centre[0]:.2f}, {centre[1]:.2f}): no single cut layer")
             continue
-        share = current_ma / (tech[cut][1] * cuts)
-        record(worst, over, cut, share, f"({centre[0]:.2f}, {centre[1]:.2f}) {cuts} cuts, {current_ma:.3f} mA")
-    return count, worst, over, unmatched
+        record(worst, over, cut, Use(net, current_ma, tech[cut][1] * cuts, cuts, centre))
+    return count, worst, peak, seen, over, unmatched
 
 
-def record(worst, over, layer, share, where):
-    if layer not in worst or share > worst[layer][0]:
-        worst[layer] = (share, where)
-    if share > LIMIT_SHARE:
-        over.append((share, layer, where))
+class Use:
+    """The current of one wire segment or via array against its DC limit."""
+
+    def __init__(self, net, current_ma, limit_ma, size, place):
+        self.net = net
+        self.current_ma = current_ma
+        self.limit_ma = limit_ma
+        self.size = size
+        self.place = place
+        self.share = current_ma / limit_ma
+
+
+def record(worst, over, layer, use):
+    if layer not in worst or use.share > worst[layer].share:
+        worst[layer] = use
+    if use.share > LIMIT_SHARE:
+        over.append((use.share, layer, use))
+
+
+# A layer whose largest current is below this share of the net's largest
+# carries none: the solver holds all of its nodes at the source voltage.
+NO_CURRENT_SHARE = 1e-6
+
+
+def print_layers(title, size_label, layers, worst, quiet, fed):
+    """One line per layer: the worst use over both nets, or why there is none."""
+    print(f"{'':6}{title:<10} {'net':<4} {'use':>6}  {'current mA':>10}  {size_label:>8}  {'limit mA':>8}  place (um)")
+    failed = 0
+    for layer in layers:
+        if layer in worst:
+            use = worst[layer]
+            status = "PASS" if use.share <= LIMIT_SHARE else "FAIL"
+            size = f"{use.size:.2f}" if isinstance(use.size, float) else str(use.size)
+            print(f"{status}  {layer:<10} {use.net:<4} {use.share:6.1%}  {use.current_ma:10.3f}  {size:>8}  "
+                  f"{use.limit_ma * LIMIT_SHARE:8.3f}  ({use.place[0]:.2f}, {use.place[1]:.2f})")
+            failed += status == "FAIL"
+        elif layer in fed:
+            print(f"FED   {layer:<10} not checked: this run feeds {' and '.join(fed[layer])} at the block pins "
+                  f"on this layer, which then carries no current. The top's run loads it.")
+        elif layer in quiet:
+            print(f"FAIL  {layer:<10} carries no current in {' and '.join(quiet[layer])}, yet no block pin is on it")
+            failed += 1
+    return failed
 
 
 def main():
     parser = argparse.ArgumentParser(description="electromigration of every supply wire and via")
     parser.add_argument("level", help="acq_slice or acq_top")
-    parser.add_argument("--currents", nargs="*", help="NET.current.csv files (default: the level's sign-off ir folder)")
-    parser.add_argument("--def", dest="def_path", help="the routed layout (default: build/LEVEL/final.def)")
+    parser.add_argument("--run", help="a sign-off out folder with ir/ and layout/ (default: build/signoff/LEVEL)")
+    parser.add_argument("--currents", nargs="*", help="NET.current.csv files (default: the run's ir folder)")
+    parser.add_argument("--def", dest="def_path", help="the routed layout (default: the run's layout/final.def)")
     parser.add_argument("--lef", action="append", default=[], help="more LEFs with supply pins (a hardened block)")
     args = parser.parse_args()
 
-    currents = args.currents or sorted(glob.glob(f"build/signoff/{args.level}/ir/*.current.csv"))
-    def_path = args.def_path or f"build/{args.level}/final.def"
+    results = em_results(args.level, args.run, args.currents, args.def_path, args.lef)
+    if isinstance(results, str):
+        print(f"FAIL  inputs  {results}")
+        print("check_em: FAIL")
+        return 1
+    failures = report(args.level, results)
+    print(f"check_em: {'PASS' if failures == 0 else 'FAIL'}")
+    return 0 if failures == 0 else 1
+
+
+def em_results(level, run=None, currents=None, def_path=None, extra_lefs=()):
+    """Every net's worst use by layer, or the reason why the inputs can't be read."""
+    run = run or f"build/signoff/{level}"
+    currents = currents or sorted(glob.glob(f"{run}/ir/*.current.csv"))
+    def_path = def_path or f"{run}/layout/final.def"
     tech_path = f"{PDK}/sg13g2_stdcell/lef/sg13g2_tech.lef"
-    lefs = [f"{PDK}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + sorted(glob.glob(f"{PDK}/sg13g2_sram/lef/*.lef")) + args.lef
-    if args.level == "acq_top" and not args.lef:
+    lefs = [f"{PDK}/sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + sorted(glob.glob(f"{PDK}/sg13g2_sram/lef/*.lef"))
+    lefs += list(extra_lefs)
+    if level == "acq_top" and not extra_lefs:
         lefs.append("build/acq_slice/acq_slice.lef")
 
-    failures = 0
     if not currents:
-        print(f"FAIL  inputs  no current tables for {args.level}")
-        return 1
+        return f"no current tables for {level} in {run}/ir"
     try:
         tech = read_tech(tech_path)
         macros = read_supply_pins(lefs)
         nets = [os.path.basename(path).split(".")[0] for path in currents]
         layout = read_def(def_path, set(nets))
     except (OSError, ValueError, IndexError) as error:
-        print(f"FAIL  inputs  {error}")
-        return 1
+        return str(error)
     index = index_layout(layout, macros, tech)
-    print(f"check_em: {args.level}, bar {LIMIT_SHARE:.0%} of the DC limit at the workload's power")
 
+    results = {"tech": tech, "layout": layout, "nets": {}}
     for path, net in zip(currents, nets):
         try:
-            count, worst, over, unmatched = check_net(path, net, index, tech)
+            results["nets"][net] = check_net(path, net, index, tech)
         except (OSError, ValueError) as error:
-            print(f"FAIL  {net:<4}  {error}")
+            results["nets"][net] = str(error)
+    return results
+
+
+def report(level, results):
+    """Prints the worst use of each layer and via layer; returns the number of failures."""
+    tech = results["tech"]
+    layout = results["layout"]
+    print(f"check_em: {level}, use of the DC limit, which is {LIMIT_SHARE:.0%} at most at the workload's power")
+
+    failures = 0
+    worst = {}
+    quiet = {}
+    fed = {}
+    for net, outcome in results["nets"].items():
+        if isinstance(outcome, str):
+            print(f"FAIL  {net:<4}  {outcome}")
             failures += 1
             continue
+        count, net_worst, peak, seen, over, unmatched = outcome
         if count == 0:
-            print(f"FAIL  {net:<4}  {path} holds no segment")
+            print(f"FAIL  {net:<4}  the current table holds no segment")
             failures += 1
             continue
-        for layer in sorted(worst, key=list(tech).index):
-            share, where = worst[layer]
-            status = "PASS" if share <= LIMIT_SHARE else "FAIL"
-            print(f"{status}  {net:<4}  {layer:<10} worst {share:6.1%} at {where}")
+
+        # Layers without current, and grid layers that the table lacks
+        largest = max(peak.values(), default=0.0)
+        for layer, current_ma in peak.items():
+            if current_ma <= largest * NO_CURRENT_SHARE:
+                net_worst.pop(layer, None)
+                target = fed if layer in layout.pin_layers.get(net, ()) else quiet
+                target.setdefault(layer, []).append(net)
+        for layer, use in net_worst.items():
+            if layer not in worst or use.share > worst[layer].share:
+                worst[layer] = use
+        drawn = {layer for wire_net, layer, *_ in layout.wires if wire_net == net}
+        for layer in sorted(drawn - seen, key=list(tech).index):
+            print(f"FAIL  {net:<4}  {layer} has wires of the net but no node in the current table")
+            failures += 1
         if over:
             print(f"FAIL  {net:<4}  {len(over)} of {count} segments over {LIMIT_SHARE:.0%}")
             failures += 1
@@ -444,8 +557,19 @@ def main():
             print(f"FAIL  {net:<4}  {len(unmatched)} segments with current match no wire or via, such as {unmatched[0]}")
             failures += 1
 
-    print(f"check_em: {'PASS' if failures == 0 else 'FAIL'}")
-    return 0 if failures == 0 else 1
+    # A layer without current in one net may still carry it in the other.
+    for layer in list(fed) + list(quiet):
+        if layer in worst:
+            fed.pop(layer, None)
+            quiet.pop(layer, None)
+
+    order = list(tech)
+    layers = sorted(set(worst) | set(fed) | set(quiet), key=lambda name: order.index(name) if name in order else len(order))
+    metals = [layer for layer in layers if layer in tech and tech[layer][0] == "ROUTING"]
+    cuts = [layer for layer in layers if layer not in metals]
+    failures += print_layers("Wires", "width um", metals, worst, quiet, fed)
+    failures += print_layers("Vias", "cuts", cuts, worst, quiet, fed)
+    return failures
 
 
 if __name__ == "__main__":

@@ -13,7 +13,7 @@ proc setting {name default} {
     return $default
 }
 
-set corners {slow fast}
+set corners {slow typ fast}
 
 # A child passes only with its own closing line, so that a crash counts as a miss.
 if {![info exists ::env(FLAT_CORNER)]} {
@@ -43,14 +43,17 @@ set corner $::env(FLAT_CORNER)
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 switch $corner {
     slow    { set cells slow_1p08V_125C; set srams slow_1p08V_125C }
+    typ     { set cells typ_1p20V_25C;   set srams typ_1p20V_25C }
     fast    { set cells fast_1p32V_m40C; set srams fast_1p32V_m55C }
     default { puts "flat_timing: FAIL, no corner $corner"; exit 1 }
 }
 
 set top_netlist   [setting FLAT_TOP_NETLIST   build/acq_top/final.v]
 set slice_netlist [setting FLAT_SLICE_NETLIST build/acq_slice/final.v]
-set top_spef      [setting FLAT_TOP_SPEF      build/signoff/acq_top/parasitics/${cells}.spef]
-set slice_spef    [setting FLAT_SLICE_SPEF    build/signoff/acq_slice/parasitics/${cells}.spef]
+# A SPEF setting may hold %s for the corner (slow, typ or fast), such as
+# build/handoff/acq_top.%s.spef.
+set top_spef      [format [setting FLAT_TOP_SPEF   build/signoff/acq_top/parasitics/${cells}.spef] $corner]
+set slice_spef    [format [setting FLAT_SLICE_SPEF build/signoff/acq_slice/parasitics/${cells}.spef] $corner]
 set sdc           [setting FLAT_SDC           constraints/acq_top.func.sdc]
 set slices        {u_slice0 u_slice1 u_slice2 u_slice3}
 
@@ -157,34 +160,46 @@ if {$hold_wns < 0.0} {
 # Core clock insertion and skew
 # ------------------------------------------------------------------------------
 
-# Latency is the late arrival of the rising edge at every flop clocked by
-# clk_core, inside the slices too. Memories are left out.
-set latencies {}
+# Insertion is the late rising arrival at every register and memory clock pin
+# of clk_core, inside the slices too, less the clock's arrival at the clk_core
+# pin. The late arrivals carry the SDC's 5% derate.
+set clock_pin [[sta::top_instance] find_pin clk_core]
+set pin_arrival [get_property $clock_pin arrival_max_rise]
+if {$pin_arrival eq "" || $pin_arrival eq "INF" || $pin_arrival eq "-INF"} {
+    fail "clk_core has no clock arrival at its pin"
+}
+
+set insertion {registers {} macros {}}
 foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match RM_IHPSG13_* $cell]} {
-        continue
-    }
+    set cell [get_cells -of_objects $pin]
+    set group [expr {[get_property [get_lib_cells -of_objects $cell] is_memory] ? "macros" : "registers"}]
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         fail "[get_full_name $pin] has no clock arrival"
     }
-    lappend latencies $arrival
+    dict lappend insertion $group [expr {$arrival - $pin_arrival}]
 }
-if {[llength $latencies] == 0} {
-    fail "no register is clocked by clk_core"
-}
-
-set latest   [tcl::mathfunc::max {*}$latencies]
-set earliest [tcl::mathfunc::min {*}$latencies]
-set skew     [expr {$latest - $earliest}]
-
-if {$corner eq "slow"} {
-    set status [expr {$latest <= $latency_limit ? "PASS" : "FAIL"}]
-    puts [format "%s  %-8s %8.3f ns at most, limit %.1f ns, over %d flops" $status insertion $latest $latency_limit [llength $latencies]]
-    if {$latest > $latency_limit} {
-        incr failures
+foreach group {registers macros} {
+    if {[llength [dict get $insertion $group]] == 0} {
+        fail "no $group clocked by clk_core"
     }
+}
+dict set insertion all [concat [dict get $insertion registers] [dict get $insertion macros]]
+
+puts [format "flat_timing: %s, clk_core insertion from its pin (%.3f ns at the pin)" $corner $pin_arrival]
+puts [format "  %-10s %6s %9s %9s %9s" sinks pins "min ns" "max ns" "skew ns"]
+foreach group {registers macros all} {
+    set values [dict get $insertion $group]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest   [tcl::mathfunc::max {*}$values]
+    puts [format "  %-10s %6d %9.3f %9.3f %9.3f" $group [llength $values] $earliest $latest [expr {$latest - $earliest}]]
+}
+
+set skew [expr {$latest - $earliest}]
+set status [expr {$latest <= $latency_limit ? "PASS" : "FAIL"}]
+puts [format "%s  %-8s %8.3f ns at most, limit %.1f ns" $status insertion $latest $latency_limit]
+if {$latest > $latency_limit} {
+    incr failures
 }
 set status [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}]
 puts [format "%s  %-8s %8.3f ns, from %.3f to %.3f ns, limit %.1f ns" $status skew $skew $earliest $latest $skew_limit]

@@ -86,6 +86,7 @@ set pdn_rail_width       0.44
 set pdn_tm1_width        2.2
 set pdn_tm1_pitch        151.2
 set pdn_tm1_pair         37.8
+
 # TopMetal2 straps of 10 um carry the slices' current from the edge bars to
 # the spine. At 6 um the spine's drop was 0.98% against the top's 1.0%.
 set pdn_tm2_width        10.0

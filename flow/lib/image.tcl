@@ -16,8 +16,8 @@ gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Layers/*" visible true
 save_image -width 800 $::env(FLOW_IMAGE)
 
-# The top's picture is also written to doc/images/acq_top_layout.png, which
-# the README shows; make names that file for the top alone.
+# Each level's picture is also written to doc/images/, where the README and
+# the specification show it; make names the file.
 if {[info exists ::env(FLOW_DOC_IMAGE)] && $::env(FLOW_DOC_IMAGE) ne ""} {
   file mkdir [file dirname $::env(FLOW_DOC_IMAGE)]
   file copy -force $::env(FLOW_IMAGE) $::env(FLOW_DOC_IMAGE)

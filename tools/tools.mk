@@ -25,3 +25,6 @@ SIM_GATE_LEVEL  = $(SIM_FOUR_STATE) --threads $(SIM_THREADS)
 
 # Memory BIST unit test
 SIM_UNIT = $(SIM_FOUR_STATE) --threads 1
+
+# Hand-off parasitics, extracted as sign-off extracts them
+EXTRACTION = openroad -no_init -no_splash -threads 1 -exit

@@ -1,97 +1,533 @@
 .. ---------------------------------------------------------------------------
-.. integration.rst : notes for placing Bingen-ACQ in the chip top
+.. integration.rst : datasheet for placing Bingen-ACQ in the chip top
 .. ---------------------------------------------------------------------------
 
 ============================
 Bingen-ACQ integration notes
 ============================
 
-1. Deliverables
+1. Block
+========
+
+Bingen-ACQ is delivered as one hard block, ``acq_top``, built in IHP SG13G2
+for a 1.2 V supply. It contains four placed copies of the hardened slice
+``acq_slice`` and 17 SRAM macros. The chip places ``acq_top`` alone. The
+slice's views are supplied so that the chip can time the block flat.
+
+Every measured figure below comes from the release 1.0 sign-off runs: the
+sign-off command, whole, on ``acq_slice`` and on ``acq_top``, the project's
+own checks on the same layout (flat timing, electromigration, scan shift
+simulation, four-state reset simulation, reset domains, strict antenna and
+floorplan), and the drop report that ``make handoff`` writes from the two
+sign-off runs. Both levels gave SIGNOFF PASS and every own check passed, so
+the block is signed off.
+
+The worst setup and hold slack of each run in the functional mode are given
+below. In both sign-off runs the BIST mode gives the same figures, and scan
+shift the same hold slack with more setup slack. The top's sign-off times
+each slice by its timing view, while the flat timing check times both levels
+together on their parasitics.
+
+=============== ========= ================== =================
+Run             Corner    Setup slack (ns)   Hold slack (ns)
+=============== ========= ================== =================
+slice sign-off  slow      +0.810             +0.272
+slice sign-off  typical   +3.250             +0.167
+slice sign-off  fast      +3.730             +0.088
+top sign-off    slow      +0.792             +0.259
+top sign-off    typical   +2.210             +0.163
+top sign-off    fast      +2.880             +0.106
+flat timing     slow      +0.679             +0.238
+flat timing     typical   +2.118             +0.146
+flat timing     fast      +2.768             +0.076
+=============== ========= ================== =================
+
+2. Deliverables
 ===============
 
-``make handoff`` collects the views of the top level ``acq_top`` and of the
-partition ``acq_slice`` in ``build/handoff/``. They are rebuilt from the
-repository and are never committed.
+``make handoff`` builds both levels and collects their views in
+``build/handoff/``. The views are rebuilt from the repository and are never
+committed. The table lists the views of ``acq_top``.
 
-=============================== =================================================
-View                            Content
-=============================== =================================================
-``acq_top.gds``                 layout with the four slices and the kit's SRAMs
-                                merged in
-``acq_top.lef``                 abstract: outline, pins, obstructions
-``acq_top_{slow,typ,fast}.lib`` timing views, one session per corner
-``acq_top.v``                   routed netlist
-``acq_top.spef``                parasitics from the flow's extraction, nominal RC
-``acq_top.MODE.sdc``            constraints of each mode (``func``, ``scan_shift``,
-                                ``mbist``), as the views were written
-``acq_slice.*``                 the same views of the partition
-=============================== =================================================
+============================== ===================================================
+View                           Content
+============================== ===================================================
+``acq_top.gds``                layout, with the four slices and the kit's SRAMs
+                               merged in
+``acq_top.lef``                abstract: outline, pins, obstructions
+``acq_top_slow.lib``           timing view at ``slow_1p08V_125C``
+``acq_top_typ.lib``            timing view at ``typ_1p20V_25C``
+``acq_top_fast.lib``           timing view at ``fast_1p32V_m40C`` (SRAMs at
+                               ``fast_1p32V_m55C``)
+``acq_top.v``                  routed netlist
+``acq_top.slow.spef``          parasitics at maximum RC
+``acq_top.typ.spef``           parasitics at nominal RC
+``acq_top.fast.spef``          parasitics at minimum RC
+``acq_top.func.sdc``           constraints of the functional mode
+``acq_top.scan_shift.sdc``     constraints of scan shift
+``acq_top.mbist.sdc``          constraints of memory BIST
+``acq_top.power.txt``          static drop per net with its place, current of
+                               each tap, worst electromigration use per layer
+``acq_slice.*``                the same views of the slice, whose drop report
+                               has no tap table
+============================== ===================================================
 
-The corners are the kit's ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C`` (the SRAMs' fast view is ``fast_1p32V_m55C``). The
-timing views are written from constraints without driving cells, so that the
-clock port's driver is not counted into every arc. The static drop and
-electromigration results at peak power are those of the sign-off runs,
-summarized in ``runs/signoff/``.
+The kit's rule file holds one nominal RC model. The maximum and minimum RC
+corners scale its capacitances by 1.12 and 0.88, as the sign-off command
+does, and each corner is extracted from the routed layout in a session of its
+own. The timing views are written from constraints without driving cells,
+because the clock pin's driver would otherwise be counted into every arc. The
+SDC files are the constraints as the views were written, with the port
+budgets resolved to reference pins, and need nothing from the sign-off
+installation.
 
-The slice's abstract has its TopMetal1 supply pins reaching 0.22 um, and its
-obstruction 0.63 um, past its outline at the south and north edges. The top
-leaves 30 um channels around every slice, and its DRC is clean with the
-slices placed.
+3. Outline and layers
+=====================
 
-2. Outline and pins
-===================
+3.1 Outline
+-----------
 
-The block is a rectangle of 3,060 by 2,169.7 um. The pins sit on the edges as
-follows.
+Both levels are rectangles with their origin at the southwest corner. The
+outlines are those of the abstracts of the release 1.0 sign-off runs.
 
-=========================== ===================================================
-Pins                        Edge
-=========================== ===================================================
-``clk_core``, ``clk_smp``,  south edge at the southwest corner, beside the RF
-``rst_core_n``,             front end
-``rst_smp_n``, ``smp_*``
-``clk_apb``, ``rst_apb_n``, north edge, west half, ending at the middle
-``apb_*``, ``res_*``
-``test_mode``, ``scan_*``,  north edge, east half
-``mbist_*``
-=========================== ===================================================
+============== ===================== ============
+Level          Outline (um)          Area (mm2)
+============== ===================== ============
+``acq_top``    2,840.64 x 2,147.04   6.099
+``acq_slice``  1,260.00 x 1,047.06   1.319
+============== ===================== ============
 
-Signal routing uses Metal1 to Metal5. TopMetal1 and TopMetal2 carry only the
-supply grid, and the chip top may route over the block on TopMetal2 only
-where it leaves the block's straps alone.
+Every shape of both abstracts lies inside its outline. The slices and the
+assistance table stand in the top as follows (DEF orientations, origin of the
+placed outline).
 
-3. Supply
+============================ ==================== ============ ==================
+Instance                     Origin (um)          Orientation  Place
+============================ ==================== ============ ==================
+``u_slice0``                 30.00, 30.24         FN           southwest
+``u_slice1``                 30.00, 1,087.38      S            northwest
+``u_slice2``                 1,550.64, 30.24      N            southeast
+``u_slice3``                 1,550.64, 1,087.38   FS           northeast
+``u_assist`` (256x64 SRAM)   1,300.00, 37.80      W            spine, south end
+============================ ==================== ============ ==================
+
+3.2 Layers
+----------
+
+The block uses every metal layer of the kit. The layers are used as follows.
+
+============= ===============================================================
+Layer         Use inside ``acq_top``
+============= ===============================================================
+Metal1        cell rails
+Metal2-Metal5 signal routing, with the signal pins on Metal2 and Metal4
+TopMetal1     supply straps and pins of the slices, the top's supply straps
+              in VDD and VSS pairs (37.8 um apart, every 151.2 um) along the
+              spine and channels, and the edge bars
+TopMetal2     supply straps across the whole die and the twelve taps
+============= ===============================================================
+
+The abstract obstructs the whole outline on Metal1 to TopMetal2. The chip
+routes no signal over the block on TopMetal2 or on any layer below it, and
+its own grid joins the block only at the twelve taps of section 5.1.
+
+3.3 TopMetal2 over the block
+----------------------------
+
+The top's TopMetal2 straps run east to west across the whole die, VSS and
+VDD in turn. Width and pitch are the top's grid settings, and the centres
+are read from the routed layout.
+
+========================== ===================================================
+Item                       Value
+========================== ===================================================
+strap width                10.0 um
+pitch of one net           60.0 um
+VSS strap centres          20 + 60k um from the south edge (k = 0 to 35, up to
+                           2,120 um), so VSS covers 15 to 25 um of every 60 um
+VDD strap centres          50 + 60k um (k = 0 to 34, up to 2,090 um), so VDD
+                           covers 45 to 55 um of every 60 um, and one 2.5 um
+                           strap centred at 6.0 um across the whole width
+gap between straps         20 um
+========================== ===================================================
+
+No TopMetal2 over the block is open to the chip (section 3.2). The straps
+cover a third of the block's area on TopMetal2 (20 um in every 60 um), which
+is inside the kit's density range of 25% to 70%. The block has no metal
+fill.
+
+4. Pins
+=======
+
+The signal pins are 0.2 um wide and reach 0.72 um into the outline on their
+layer. They stand on two edges, as read from the abstract of the release 1.0
+sign-off runs. The table gives pin centres, and the die's middle is at
+x = 1,420.32 um.
+
+=================================== ====== ====================== =========================
+Pins                                Edge   x (um)                 Layers
+=================================== ====== ====================== =========================
+``smp_i[1:0]``, ``smp_q[1:0]``      south  116.64 to 117.60       Metal2, Metal4
+``rst_core_n``, ``rst_smp_n``       south  118.56                 Metal4, Metal2
+``clk_core``, ``clk_smp``           south  119.52                 Metal4, Metal2
+``rst_apb_n``, ``clk_apb``          north  1,328.16, 1,366.56     Metal2
+``apb_*`` (82 pins)                 north  1,300.32 to 1,414.56   Metal2, Metal4
+``res_*`` (66 pins)                 north  1,307.04 to 1,408.80   Metal2, Metal4
+``test_mode``, ``scan_en``          north  1,433.76               Metal2, Metal4
+``scan_in``, ``scan_out`` (40 pins) north  1,426.08 to 1,540.32   Metal2, Metal4
+``mbist_done``, ``mbist_en``,       north  1,466.40, 1,513.44,    Metal2, Metal4, Metal4
+``mbist_fail``                             1,538.40
+``VDD``, ``VSS``                    east,  taps (section 5.1)     TopMetal2
+                                    west
+=================================== ====== ====================== =========================
+
+Where two pins share an x position they lie on different layers. The APB
+and result pins end 5.66 um west of the die's middle and the test pins start
+5.66 um east of it. Each bit's layer is in the abstract.
+
+5. Supply
 =========
 
-The block has one supply, VDD at 1.2 V, and one ground, VSS. They enter only
-at twelve taps on TopMetal2, three of each net on the east edge and three on
-the west edge, at the heights below (um from the south edge). The chip grid
-must join every tap.
+5.1 Taps
+--------
 
-====== ======================
-Net    Tap heights (um)
-====== ======================
-VDD    350, 1,070, 1,790
-VSS    380, 1,100, 1,820
-====== ======================
+The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Both
+enter only at twelve taps on TopMetal2, three of each net on the east edge
+and three on the west edge. Each tap is a pin 30 um long, from the edge
+inward, and 10 um wide, centred on a full-width strap of its net. The chip grid
+must join every tap. The sign-off configuration's list of power sources is
+the one record of the taps, and the top's grid script reads it. Its source
+points lie at x = 5.00 um on the west and x = 2,835.64 um on the east.
 
-The static drop limit of 2% at 1.25 times the workload's power is shared as
-1.0% for the top and 0.6% inside each slice. The chip grid's own drop to the
-taps comes on top of this and is the chip's budget.
+====== ======================= ================= ======================
+Net    Centre heights (um)     West pin (x, um)  East pin (x, um)
+====== ======================= ================= ======================
+VDD    350, 1,070, 1,790       0 to 30           2,810.64 to 2,840.64
+VSS    380, 1,100, 1,820       0 to 30           2,810.64 to 2,840.64
+====== ======================= ================= ======================
 
-4. Clocks and resets
-====================
+Inside the block, a 10 um TopMetal1 bar per net runs along each edge (VDD
+5 to 15 um and VSS 17 to 27 um from the edge) and joins the three taps of its
+side to every TopMetal2 strap of its net.
 
-``clk_core`` enters at the southwest corner. The flat insertion delay from
-the pin to any register is at most 5.1 ns at the slow corner, which the
-tracking channels' clock must match. ``clk_smp`` and ``clk_apb`` are
-asynchronous to it and to each other. Each reset is asserted asynchronously
-and released inside the block; the minimum lengths are given in the
-interface specification, section 8.
+5.2 Power and currents
+----------------------
 
-5. Software sequence
-====================
+The peak power is that of the testbench's sustained workload (all slices at
+full width, both coherent grids accessed every cycle, noise-like samples) at
+the typical corner, with the full-rate access power of the code memories,
+the noncoherent grids and the assistance table added as a stated estimate
+(design specification, section 7).
+
+Sign-off's power check gave the figures below. In the top's run every slice
+counts with the power of its own run.
+
+=============================== ============ ================ ==========================
+Item                            Power (mW)   Current a net    Run
+                                             (mA at 1.2 V)
+=============================== ============ ================ ==========================
+one slice                       49.66        41.4             slice sign-off
+block, four slices included     219.76       183.1            top sign-off
+block at 1.25 times the power   274.70       228.9            derived
+=============================== ============ ================ ==========================
+
+The table below gives each tap's share of that current, from the hand-off
+drop report of the same top run. Each net's taps together deliver the
+current that the net draws (183.135 mA), to within 0.01%.
+
+====== ====== =========== ================ ================
+Net    Edge   Height (um) Current (mA)     At 1.25 times
+                                           (mA)
+====== ====== =========== ================ ================
+VDD    west   350         31.479           39.35
+VDD    west   1,070       26.888           33.61
+VDD    west   1,790       32.953           41.19
+VDD    east   350         31.607           39.51
+VDD    east   1,070       27.075           33.84
+VDD    east   1,790       33.137           41.42
+VSS    west   380         35.215           44.02
+VSS    west   1,100       27.085           33.86
+VSS    west   1,820       29.949           37.44
+VSS    east   380         34.651           43.31
+VSS    east   1,100       26.718           33.40
+VSS    east   1,820       29.511           36.89
+====== ====== =========== ================ ================
+
+5.3 Drop and electromigration
+-----------------------------
+
+The limit is a static drop of 2% per rail at 1.25 times the workload's
+power. Drop is linear in current, so this is 1.6% at that power. The block's
+budget takes all of it: 1.0% for the top, from the taps to the slices' pins
+and the top's cells, and 0.6% inside each slice. Likewise every supply wire
+and via must stay under 70% of its DC electromigration limit at 1.25 times
+the power, which is 56% at the power. The drop figures are the sign-off
+command's static analysis with ideal sources at the taps (top) or at the
+slice's TopMetal1 pins (slice). They are estimates, because the memories'
+added access power is estimated and the top's analysis takes each slice as
+its abstract, which draws its own run's power as one lump at its pins.
+
+The worst drop of each net at the workload's power is given below, with its
+place in the level's own coordinates (um). The slice's figures hold for each
+of its four copies.
+
+=========== ===== ========= ======== ====== =========================== ==============
+Level       Net   Drop (mV) Drop     Share  Worst place                 Run
+=========== ===== ========= ======== ====== =========================== ==============
+acq_top     VDD   8.05      0.671%   1.0%   1,437.60, 1,624.91 (Metal1) top sign-off
+acq_top     VSS   8.68      0.724%   1.0%   1,529.64, 646.00 (Metal1)   top sign-off
+acq_slice   VDD   1.32      0.110%   0.6%   1,253.96, 393.44 (Metal1)   slice sign-off
+acq_slice   VSS   1.09      0.091%   0.6%   706.32, 645.99 (Metal1)     slice sign-off
+=========== ===== ========= ======== ====== =========================== ==============
+
+The top's figures use 67% (VDD) and 72% (VSS) of its 1.0% share. Both worst
+points of the top lie in the spine, the VDD point in its north half near the
+die's middle and the VSS point between ``u_assist`` and the east slices.
+
+The allocation leaves no share of the 2% to the chip grid. The chip grid's
+own drop, from the chip's supply to the taps, comes on top of the block's
+figures above. Added together, the top's and the slice's worst drops are at
+most 9.37 mV (0.78%) on VDD and 9.77 mV (0.81%) on VSS at the workload's
+power. Of the 1.6% (19.2 mV) that the limit allows at that power, the
+block's figures leave 9.83 mV (0.82%) on VDD and 9.43 mV (0.79%) on VSS
+unused, which is 12.3 mV and 11.8 mV of the 2% (24 mV) at 1.25 times the
+power. If the chip holds the 2% limit from its own supply to the cells, that
+remainder is all that the chip grid may drop to the taps.
+
+The worst electromigration use of each layer is given below, as a share of
+the layer's DC limit at the workload's power, against 56%. It is from the
+hand-off drop report of the runs named above. TopMetal1 inside the slice
+carries no current in the slice's run, which feeds the slice at those pins,
+and is loaded in the top's run.
+
+=========== ========== ===== ========= ============= =============================
+Level       Layer      Net   Use       Current (mA)  Worst place (um)
+=========== ========== ===== ========= ============= =============================
+acq_top     TopMetal2  VSS   22.0%     35.220        5.00, 380.00 (a west tap)
+acq_top     Metal1     VSS   12.1%     0.053         1,470.48, 1,213.38
+acq_top     TopMetal1  VDD   11.1%     3.669         2,736.04, 1,606.08
+acq_top     TopVia2    VDD   8.4%      21.027        2,830.64, 1,790.00 (east bar)
+acq_top     Metal4     VSS   3.5%      0.200         1,355.00, 82.81
+acq_top     Via1-Via4  VDD   2.9%      0.057         1,508.61, 113.40
+acq_top     TopVia1    VDD   2.0%      0.057         1,508.61, 113.40
+acq_slice   Metal1     VSS   11.5%     0.051         466.66, 638.82
+acq_slice   TopVia1    VDD   7.5%      0.209         1,109.80, 199.28
+acq_slice   Metal5     VDD   5.9%      0.235         880.25, 947.44
+acq_slice   Metal4     VDD   3.4%      0.193         883.43, 113.67
+acq_slice   Via1-Via4  VSS   2.9%      0.057         694.00, 646.38
+=========== ========== ===== ========= ============= =============================
+
+The chip's wire into each tap carries the tap's current of section 5.2, up to
+35.2 mA at the workload's power and 44.0 mA at 1.25 times.
+
+6. Clocks
+=========
+
+6.1 Clock pins
+--------------
+
+The block has three clocks, each asynchronous to the others. In scan shift
+every clock pin runs at 25 MHz (40 ns).
+
+============ ========== ========== ================== =================
+Clock        Frequency  Period     Setup uncertainty  Hold uncertainty
+============ ========== ========== ================== =================
+``clk_core`` 115 MHz    8.695 ns   0.261 ns           0.05 ns
+``clk_smp``  20.46 MHz  48.87 ns   1.467 ns           0.05 ns
+``clk_apb``  40 MHz     25.0 ns    0.75 ns            0.05 ns
+============ ========== ========== ================== =================
+
+The constraints give the clock pins no input transition of their own. Every
+input, clock pins included, is driven by a ``sg13g2_buf_4`` whose input edge
+is ideal, so the pin sees that buffer's output slew into the pin's load. The
+timing views carry no driver, and the chip's own driver sets the edge. Timing
+uses 5% derates, early and late, on cells and nets.
+
+6.2 Core clock insertion
+------------------------
+
+``clk_core`` enters at the southwest corner and reaches every register and
+memory clock pin of the block, the slices included. The chip's tracking
+channels must be balanced to this insertion delay, which is at most 5.1 ns
+at the slow corner with a flat skew of at most 0.6 ns. The flat timing run
+measured it across both levels as the late arrival of the rising edge, with
+the 5% late derate, at every register and memory clock pin, less the
+arrival at the ``clk_core`` pin.
+
+======= ================ ================= ============ ====================
+Corner  Registers (ns)   Memory clock pins  Skew, all    Skew, registers
+                         (ns)               sinks (ns)   alone (ns)
+======= ================ ================= ============ ====================
+slow    2.260 to 2.435   2.120 to 2.403     0.315        0.175
+typical 1.489 to 1.610   1.376 to 1.589     0.234        0.121
+fast    1.029 to 1.132   0.953 to 1.118     0.178        0.103
+======= ================ ================= ============ ====================
+
+There are 16,273 register clock pins and 25 memory clock pins. The memory
+clock pins are balanced with their read-data registers or ahead of them, so
+they set the earliest arrival.
+
+6.3 Crossings between clocks
+----------------------------
+
+No path between two clocks is timed as synchronous. Each crossing is bounded
+by one core period (8.695 ns) in the constraints, and its hold check is
+false. The crossings are listed below.
+
+============================ ====================== =======================================
+Crossing                     From, to               Structure
+============================ ====================== =======================================
+sample FIFO write pointer    ``clk_smp``, core      Gray code, two-stage synchronizer
+sample FIFO words            ``clk_smp``, core      read only at entries that the
+                                                    synchronized pointer marks as filled
+sample FIFO read pointer     core, ``clk_smp``      Gray code, two-stage synchronizer
+APB request                  ``clk_apb``, core      level through a two-stage synchronizer,
+                                                    with address, direction and write data
+                                                    held while it is high
+APB acknowledge, read data   core, ``clk_apb``      level through a two-stage synchronizer,
+and error                                           with read data and error held while it
+                                                    is high
+core alive, interrupt        core, ``clk_apb``      levels through two-stage synchronizers
+``rst_core_n``,              pins, every domain     asserted asynchronously, released
+``rst_smp_n``, ``rst_apb_n``                        through a two-stage synchronizer in
+                                                    each domain that the reset clears
+``mbist_en``                 pin, core              level through a two-stage synchronizer
+============================ ====================== =======================================
+
+The chip therefore needs no phase or frequency relation between the three
+clocks, beyond the nominal frequencies that the real-time and APB access
+figures assume (section 10).
+
+7. Port timing
+==============
+
+7.1 Budgets and conditions
+--------------------------
+
+The budgets count from the mean arrival of the port's clock at the block's
+port registers, not from the clock pin. An input may reach its pin up to the
+budget after the clock edge reaches those registers, and an output leaves the
+outside the budget before the next such edge. The chip's path gets exactly
+the budget when its own register is clocked at the same time as the block's
+port registers. Any difference between the two clock arrivals adds to the
+budget or takes from it.
+
+In every mode the constraints drive each input with a ``sg13g2_buf_4`` and
+load each output with 20 fF, as the sign-off configuration's port entries
+state. The chip must not load an output with more, nor drive an input with a
+weaker cell, without timing the block again.
+
+7.2 Figures as built
+--------------------
+
+The table gives each interface's budget and the worst slack, over the
+functional and BIST modes and the three corners, of the paths that start or
+end at its ports, as listed in the timing reports of the top sign-off. Those
+reports keep the worst path to each endpoint, so an input whose registers'
+worst hold path starts elsewhere has no hold figure.
+
+=================================== ========== =========== ==================== ====================
+Ports                               Clock      Budget      Setup slack (ns)     Hold slack (ns)
+=================================== ========== =========== ==================== ====================
+``smp_i``, ``smp_q``                clk_smp    in 22 ns    +22.754              not in the reports
+``apb_*`` inputs                    clk_apb    in 11 ns    +11.873              +0.124
+``apb_*`` outputs                   clk_apb    out 11 ns   +12.077              +0.170
+``res_ready``                       clk_core   in 4.3 ns   +1.098               +0.176
+``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.310               +0.180
+``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +2.992               +0.285
+``scan_in``                         chain's    in 4.3 ns   +1.119               +0.148
+``scan_out``                        chain's    out 4.3 ns  +1.034               +0.185
+``mbist_en``                        async      8.695 ns    +7.744               none
+                                               at most
+``rst_core_n``, ``rst_smp_n``,      async      8.695 ns    +7.723 (recovery)    none
+``rst_apb_n``                                  at most
+=================================== ========== =========== ==================== ====================
+
+In scan shift the scan ports have 10 ns on the 40 ns clock, with +25.785 ns
+(``scan_in``) and +25.700 ns (``scan_out``) of setup slack and the same hold
+slack as above. The functional interfaces keep their budgets while the chains
+shift, and their worst setup slack there is +14.151 ns (``smp_q[0]``). The
+top sign-off's clock check puts every port register within 0.034 ns
+(``clk_core``), 0.004 ns (``clk_apb``) and 0.004 ns (``clk_smp``) of its
+clock's mean arrival. ``scan_out``, whose worst path comes out of
+``u_slice3``, and ``res_ready`` have the least setup margin. ``res_ready`` is
+not registered at the boundary and feeds the sorter's hand-over logic.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+Scan is full mux-D scan. For shift, ``test_mode`` and ``scan_en`` are 1,
+every clock pin runs at 25 MHz and the resets are held inactive. In test
+mode the reset synchronizers are bypassed and every clock gate is open. The
+chains stay within one clock domain and need no lockup latch. The chain
+lengths below are from the chain lists of the release 1.0 build.
+
+================= ============================ =========== ============
+``scan_in`` bit   Chain                        Clock       Flops
+================= ============================ =========== ============
+0, 4, 8, 12       chain 0 of ``u_slice0`` to   clk_core    895 each
+                  ``u_slice3``
+1-3, 5-7, 9-11,   chains 1 to 3 of each slice  clk_core    896 each
+13-15
+16                top                          clk_core    970
+17                top                          clk_core    971
+18                top                          clk_smp     50
+19                top                          clk_apb     89
+================= ============================ =========== ============
+
+The block holds 16,412 scan flops. The longest chain, 971 flops, loads in
+38.84 us at 25 MHz. ``scan_out`` bit n is the end of the chain that
+``scan_in`` bit n starts. The scan shift simulation shifted every chain at
+these lengths without error.
+
+8.2 Memory BIST
+---------------
+
+Memory BIST runs March C- at speed over all 17 macros through their BIST
+ports, in five controllers (one per slice and one at the top). The sequence
+is as follows.
+
+1. With ``clk_core`` running at its functional frequency and the core out of
+   reset, the chip raises ``mbist_en`` and holds it high. It is a level,
+   synchronized inside, and can be asynchronous to every clock.
+2. ``mbist_done`` rises after the run. ``mbist_fail`` is high with it if any
+   memory failed. Both hold until a core reset, and ``STATUS[6]`` reads 1 in
+   between.
+3. The chip asserts ``rst_core_n``, which ends BIST, and software reloads the
+   codes and the assistance table (section 9).
+
+The run length below is the count of the design specification, section 8.
+The testbench's ``mbist`` run expects exactly this count, and it passed on
+the RTL, the synthesized netlist and the final netlist in the top sign-off.
+
+=============================================== ==================================
+Item                                            Value
+=============================================== ==================================
+``mbist_en`` rising to ``mbist_done`` rising    5,137 ``clk_core`` edges, counting
+                                                the first edge that samples
+                                                ``mbist_en`` high (44.7 us)
+when ``mbist_en`` meets the synchronizer's       one edge more (5,138)
+setup window
+when a slice is busy at the request             later by the wait for its window
+                                                to end and its report to be taken
+=============================================== ==================================
+
+While ``mbist_en`` is high the scheduler starts no window, and after BIST it
+starts none until a core reset. BIST runs once per core reset. A core reset
+during BIST drops the macros' BIST enable in the middle of an access, which
+the macros forbid, and leaves their contents undefined.
+
+9. Resets and software sequence
+===============================
+
+Each of ``rst_core_n``, ``rst_smp_n`` and ``rst_apb_n`` is active low,
+asserted asynchronously and released inside the block through its own
+synchronizers. Each can be asserted alone or together with the others. What
+each clears and its minimum length are given in the interface specification,
+section 8. The chip must hold all three inactive while the chains shift.
 
 After every core reset, software loads each slice's codes under its hold bit
 (``CTRL.hold``, then ``CODE_ADDR``, ``CODE_LO``, ``CODE_HI`` for each word),
@@ -103,6 +539,56 @@ memories' contents undefined and clears ``LOADED``, so the reload is needed
 after each one, and after memory BIST, which must be followed by a core
 reset.
 
-An entry is updated only while it is not pending: software writes all its
+An entry is updated only while it is not pending, so software writes all its
 words and then writes ``START``. A write to a pending entry is refused with
 ``apb_pslverr``.
+
+10. Known weaknesses
+====================
+
+The weaknesses below were found by tests, reviews, runs or reasoning and
+are not fixed. The table gives what each means for the chip.
+
+==================================== ==================================================
+Weakness                             Consequence for the chip
+==================================== ==================================================
+Sign-off's DRC of the block did not  The chip's density check must cover the block's
+check metal density, and the block   layout, which the abstract hides. Only the
+has no metal fill.                   TopMetal2 density is known (section 3.3).
+The drop and electromigration        The full-rate access power of the code memories,
+figures rest on estimated macro      noncoherent grids and assistance table is added
+power and on the slice's abstract.   from their typical Liberty views, the top's
+                                     analysis draws each slice's power as one lump at
+                                     its pins, and the activity comes from a simulation
+                                     without cell delays, so glitch power is left out.
+The hand-off parasitics at maximum   The corners follow the sign-off command's own
+and minimum RC are the nominal       derivation, not separate extraction rules.
+extraction with capacitance scaled
+by 1.12 and 0.88.
+The APB access time of four or five  At other clock periods the access can take longer,
+``clk_apb`` cycles is specified and  up to the 32 cycles that the interface
+tested at the nominal clocks only.   specification bounds.
+A sample clock more than 1.5% fast   The window's results then carry the ``overrun``
+can overrun a window at the slot     flag and are invalid.
+limit.
+The core never takes an APB request  The margin rests on the core reset's minimum
+from before its own reset only       length of 150 ns. No simulation shows it.
+because the APB side withdraws it
+within four ``clk_apb`` cycles.
+A core reset that meets a write to   The table and every code memory are undefined
+the table or a code memory can store after any core reset, and software must reload
+a wrong word.                        them.
+A core reset during memory BIST      The macros' contents are undefined, and a core
+breaks the macros' access rule.      reset and a reload must follow in any case.
+The memory wrappers' access-rule     In a chip simulation these assertions can fire
+assertions can fire on random        before reset in one random-initialization mode of
+register values before reset.        the simulator. Sign-off's random starts pass.
+Scan capture and test patterns are   Only shift through every chain has been simulated.
+not simulated.
+The equivalence proof in CI runs     Glitches on clocks and resets are not checked by
+with its clock and reset control     it.
+rule off.
+The scheduler floors the code drift  With negative drift the peak can come one column
+at a window's start.                 late. The drift runs stayed within 1 dB of the
+                                     drift-free case.
+==================================== ==================================================

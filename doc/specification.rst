@@ -351,7 +351,7 @@ core at the south and the north edge (1,260 by 1,047.06 um, 1.319 mm2), so
 that its rails, and the via stacks and straps that reach them, lie inside the
 outline. Utilization is standard-cell area over the core less macros and
 halos, measured by the project's own floorplan check after global placement.
-It reads 0.52 on the top and on the slice there, since placement adds
+It reads 0.52 on the top and 0.54 on the slice there, since placement adds
 buffers.
 
 6. Clock
@@ -381,7 +381,7 @@ Metal5 strap pitch is set from the slice's drop budget and no denser, because
 the sample and replica buses into the adder trees need those tracks. The
 budget needs none: the Metal1 rails (0.44 um on every 3.78 um row) reach the
 TopMetal1 straps (2.2 um at a 75.6 um pitch) through via stacks of about
-18 ohm, and the drop inside the slice is 0.08% against 0.6%. The
+18 ohm, and the drop inside the slice is 0.11% against 0.6%. The
 logic bands therefore have no Metal5 straps, and Metal5 straps (2.0 um at a
 25 um pitch) lie over the macros only. The slice's die is one row taller
 than its core at the south and north edges, so its rails and straps end
@@ -418,9 +418,23 @@ VSS    380, 1,100, 1,820
 ====== ======================
 
 At the workload's power with the memory estimates (49.7 mW a slice, 220 mW
-in all), sign-off's static drop check gives 0.89% on VDD and 0.90% on VSS
-for the top against its 1.0% share, and 0.09% inside the slice against
-0.6%. The worst points lie in the spine.
+in all), sign-off's static drop check gives 0.67% on VDD and 0.72% on VSS
+for the top against its 1.0% share, and 0.11% on VDD and 0.09% on VSS
+inside the slice against 0.6% (whole sign-off runs of commit ``0dcbf00``).
+The worst points of the top lie in the spine, beside the table and in its
+north part. Most of the top's drop builds up along the TopMetal2 straps from
+the edge bars to the middle, so those straps are 10 um wide; at 6 um the top
+read 0.96% and 0.99% (run record ``top-pins-at-middle``).
+
+The slice's own drop run feeds VDD and VSS at its TopMetal1 pins, which holds
+every TopMetal1 node of the slice at the supply voltage. That run therefore
+shows no drop along the slice's TopMetal1 straps and no current in them, and
+its electromigration figures end at TopVia1. The top's run feeds the grid at
+the twelve taps alone and keeps each slice's TopMetal1 straps in its network,
+as pins of the slice's abstract that draw the slice's power, so their current
+density and their part of the drop are judged there. The project's
+electromigration check prints the worst use of every metal and via layer at
+both levels.
 
 The static drop limit is 2% at 1.25 times the workload's power. Drop is linear
 in current, so this is 1.6% at the workload's power, shared as 1.0% for the

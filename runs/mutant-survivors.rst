@@ -144,3 +144,31 @@ the slice's ``last_word_q[2]`` mutant numbered 29 instead of 30::
 
    acq_slice  all 27 of 30 caught (1 proved equivalent), control 16 of 20
    acq_top    all 26 of 30 caught (1 proved equivalent), control 16 of 20
+
+7 After the floorplan change
+============================
+
+The whole runs of both levels after the floorplan change (commit
+``0dcbf00``, layout unchanged since ``8dee951``) drew the same mutants. The
+top's survivors are those of section 6. At the slice the control draw caught
+one more, and three survive::
+
+   acq_slice  all 27 of 30 caught (1 proved equivalent), control 17 of 20
+   acq_top    all 26 of 30 caught (1 proved equivalent), control 16 of 20
+
+   104 (control)  rtl/acq_mbist.sv:212: 'fail_q | (read_stage2_q & mismatch)' stuck at 0
+   106 (control)  rtl/acq_carrier_nco.sv:92: u_correlator.u_carrier_nco.load_q is never reset
+   109 (control)  rtl/acq_win_if.sv:103: '!code_ready' stuck at 1 in the idle condition of the BIST
+
+Mutant 104 keeps ``mbist_fail`` low whatever the memories return. No port
+can put a fault into a memory, so sign-off's bench cannot show it. The
+memory BIST unit test (``make mbist-unit``) runs the controllers against
+memory models with a stuck bit and requires ``fail`` to rise. With the
+mutant applied by hand to a copy of the controller, it fails::
+
+   134353.2 ns check failed: slice controller: fail 0 with a stuck bit
+   134353.2 ns check failed: slice controller: fail from cycle -1, expected 1106
+   make: *** [Makefile:189: mbist-unit-controllers] Error 1
+
+Sign-off's mutant check runs the top's testbench alone, so the mutant still
+counts as a survivor there.

@@ -40,3 +40,8 @@ top-pins-middle-repeater-row,9_eco,0.930,0.000,0.102,35,0,6059087
 top-pins-middle-density-trial,6_groute,-,-,-,6841,-,6059087
 top-pins-middle-slice-inset,9_eco,0.970,0.000,0.101,60,0,6098968
 top-spine-tm1-151,9_eco,0.881,0.000,0.100,17,0,6098968
+signoff-slice-core-inset,signoff,0.810,0.000,0.088,-,0,1319300
+signoff-top-pins-middle-first,signoff,0.962,0.000,0.097,-,0,6099000
+top-grid-pairs-tm2-10,9_eco,0.755,0.000,0.103,18,0,6098968
+signoff-slice-record-0dcbf00,signoff,0.810,0.000,0.088,-,0,1319296
+signoff-top-record-0dcbf00,signoff,0.792,0.000,0.106,18,0,6098968

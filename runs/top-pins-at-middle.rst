@@ -41,6 +41,7 @@ one repeater row in the south channel       262.1   +0.624      35           0
   trial: 40% density limit at the middle    262.1   --          6,841        --
 slice core one row inside its die           260.6   +0.734      60           0
 spine's TopMetal1 pairs at 151.2 um         260.6   +0.443      17           0
+TopMetal1 in VDD-VSS pairs, TopMetal2 10 um  260.6   +0.508      18           0
 ==========================================  ======  ==========  ===========  =========
 
 WNS is at global route, after repair. DRC is the router's count after
@@ -116,7 +117,38 @@ top utilization, placed     0.227                   0.524
 spine                       480 um                  260.6 um
 ==========================  ======================  ======================
 
-6 Open
+6 Drop at the spine
+===================
+
+The first whole sign-off run of the top on this floorplan (straps of 6 um
+on TopMetal2, the spine's TopMetal1 straps alternating every 75.6 um) passed
+every check but the figure record, with the drop close to the top's share::
+
+   drop/VDD  0.96092 % (at most 1), 11.5 mV at input70 (114.69, 14.952)
+   drop/VSS  0.99567 % (at most 1), 11.9 mV at _09165__tree_0_54 (1430.76, 646.757)
+
+A map of the VSS drop in 100 x 200 um tiles showed 7 to 9 mV along the south
+channel, about 10 mV at the slices' pins and 10 to 11.7 mV all along the
+spine, highest beside the table. Most of it builds up along the TopMetal2
+straps that carry the slices' current from the edge bars to the middle; the
+rails beside the table add about 1 mV, since the nearest VSS strap stood
+97 um away. The changes below were each judged by sign-off's drop check alone
+(``--only ir``) on the routed top.
+
+=================================================  ==========  ==========
+Grid                                               VDD         VSS
+=================================================  ==========  ==========
+TopMetal2 6 um, TopMetal1 alternating              0.961%      0.996%
+TopMetal2 6 um, TopMetal1 in pairs beside table    0.897%      0.979%
+TopMetal2 10 um, TopMetal1 in pairs beside table   0.671%      0.724%
+=================================================  ==========  ==========
+
+The pairs (VDD and VSS 37.8 um apart every 151.2 um, one pair in the middle
+of the strip beside the table) keep the via stacks as few as before. The
+wider TopMetal2 straps take 20 um of every 60 um of that layer over the
+block, which the integration notes give to the chip.
+
+7 Open
 ======
 
 Global routing leaves 17 gcell edges over capacity, each by one track, on

@@ -45,3 +45,5 @@ signoff-top-pins-middle-first,signoff,0.962,0.000,0.097,-,0,6099000
 top-grid-pairs-tm2-10,9_eco,0.755,0.000,0.103,18,0,6098968
 signoff-slice-record-0dcbf00,signoff,0.810,0.000,0.088,-,0,1319296
 signoff-top-record-0dcbf00,signoff,0.792,0.000,0.106,18,0,6098968
+release-1.0-slice-36e2566,signoff,0.810,0.000,0.088,-,0,1319296
+release-1.0-top-36e2566,signoff,0.792,0.000,0.106,18,0,6098968

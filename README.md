@@ -18,14 +18,14 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. Every figure below comes
-from the whole sign-off runs of both levels and the project's own checks on
-the layout of this release, which `make signoff` rebuilds from a clean
-checkout; they gave SIGNOFF PASS at both levels with every project check
-passing. The record of the release's clean-checkout run,
-`runs/release-1.0.rst`, with excerpts in [runs/signoff/](runs/signoff/), is
-added by the commit that follows it. The design is signed off, and
-[signoff/pending](signoff/pending) lists nothing.
+Release 1.0 is commit `36e2566` (tag `release-1.0`). Every figure below
+comes from one `make signoff` run from a clean checkout of that commit, which
+gave SIGNOFF PASS at both levels with every project check passing;
+`signoff run --release` then passed at both levels on the same build
+([runs/release-1.0.rst](runs/release-1.0.rst), excerpts in
+[runs/signoff/](runs/signoff/)). The commits after it add only that record.
+The design is signed off, and [signoff/pending](signoff/pending) lists
+nothing.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -151,8 +151,8 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff` | After `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF at three RC corners, SDC per mode, and the drop, tap-current and electromigration report of both levels in `build/handoff/` |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took 16 minutes on 8 cores from an empty build folder (CI run
-from a fresh clone of commit `f9de3db`); `make slice top` takes about a minute and a half.
+the repository. `make test` took 16 minutes on 6 cores from an empty build folder (CI run
+from a fresh clone of commit `36e2566`); `make signoff` took 46 minutes on 8 cores; `make slice top` takes about a minute and a half.
 
 ## Documents
 

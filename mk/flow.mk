@@ -33,6 +33,9 @@ acq_top_EXTRA_LEFS := build/acq_slice/acq_slice.lef
 acq_top_EXTRA_GDS  := build/acq_slice/final.gds
 acq_top_BLACKBOX   := acq_slice
 
+# The top's grid script reads its supply taps from the top's limits.
+acq_top_PDN_INPUTS := signoff/acq_top.limits.toml
+
 # The README shows the top's picture and the specification the slice's,
 # generated files kept with the documents.
 acq_top_DOC_IMAGE   := doc/images/acq_top_layout.png
@@ -86,7 +89,7 @@ $(FLOW_BUILD)/%/2_floorplan.sha: $(FLOW_BUILD)/%/1_synth.v flow/$$*/floorplan.tc
 $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/2_floorplan.sha
 	$(call run_stage,floorplan,2_floorplan)
 
-$(FLOW_BUILD)/%/3_pdn.sha: $(FLOW_BUILD)/%/2_floorplan.odb flow/$$*/pdn.tcl $(FLOW_LIB)/pdn.tcl $(STAGE_COMMON) FORCE
+$(FLOW_BUILD)/%/3_pdn.sha: $(FLOW_BUILD)/%/2_floorplan.odb flow/$$*/pdn.tcl $(FLOW_LIB)/pdn.tcl $$($$*_PDN_INPUTS) $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/3_pdn.sha
 	$(call run_stage,pdn,3_pdn)

@@ -726,7 +726,7 @@ def main():
     parser.add_argument("--setup")
     parser.add_argument("--chains")
     parser.add_argument("--lef", action="append", default=[])
-    parser.add_argument("--taps", default="signoff/acq_top.taps.toml")
+    parser.add_argument("--taps", default="signoff/acq_top.limits.toml")
     parser.add_argument("--legal", action="store_true", help="the placement is legal: no cell may lie in a halo")
     args = parser.parse_args()
 

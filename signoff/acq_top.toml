@@ -2,7 +2,7 @@
 # acq_top.toml : sign-off configuration of the top level
 # ------------------------------------------------------------------------------
 
-include = ["signoff/acq_top.limits.toml", "signoff/acq_top.taps.toml"]
+include = ["signoff/acq_top.limits.toml"]
 design  = "design.json"
 
 [files]
@@ -162,9 +162,11 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # Power
 # ------------------------------------------------------------------------------
 
-# The twelve supply taps on TopMetal2, three of each net on the east and west
-# edges of the 3,060 by 2,170 um die, at the heights that the top's grid script
-# uses (flow/acq_top/setup.tcl). Each source point lies on its tap's wire.
+# The twelve supply taps on TopMetal2 (power.sources) come with the limits: the
+# included limits file holds them, three of each net on the east and west edges
+# of the 2,840.6 by 2,147.0 um die. The top's grid script reads that same list
+# and draws each tap on the full-width strap of its net; it stops on a tap that
+# lies off the die's edge.
 [power]
 workload = "test=workload"
 from_ns  = "workload_start_ns"

@@ -2,7 +2,7 @@
 # checks.tcl : supply taps and bar check of the top's grid
 # ------------------------------------------------------------------------------
 
-# Heights of the west taps of each net, from the configuration's lines of the
+# Heights of the west taps of each net, from the limits file's lines of the
 # form ["TopMetal2", x, y] under sources.VDD and sources.VSS. Every tap must
 # lie at the die's east or west edge.
 proc read_supply_taps {} {
@@ -13,6 +13,11 @@ proc read_supply_taps {} {
   set handle [open $::pdn_taps_file]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*sources\.(VDD|VSS)\s*=} $line -> net_name]} {
+      continue
+    }
+    # Any other key or table header ends the list.
+    if {[regexp {^\s*(\[\s*[A-Za-z]|[A-Za-z_][\w.\"]*\s*=)} $line]} {
+      set net_name {}
       continue
     }
     foreach {-> layer x y} [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\]} $line] {

@@ -100,10 +100,10 @@ set pdn_tap_length       30.0
 set pdn_bar_width        10.0
 set pdn_bar_inset        {VDD 10.0 VSS 22.0}
 
-# Supply taps: the sign-off configuration's power sources, which the grid
+# Supply taps: the power sources of the top's limits file, which the grid
 # script reads, so that both keep one list. Each must lie on the full-width
 # TopMetal2 strap of its net, at the die's east or west edge.
-set pdn_taps_file        signoff/acq_top.taps.toml
+set pdn_taps_file        signoff/acq_top.limits.toml
 
 # ------------------------------------------------------------------------------
 # Placement

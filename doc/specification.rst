@@ -33,7 +33,9 @@ its commit. The correlator width was set to 48 after the freeze, at commit
 (section 5.3). The floorplan of section 5.2 then replaced the first one,
 whose spine could not reach the top's starting utilization. Its die outline
 (2,840.6 by 2,147.0 um) and its taps (section 7) are the block's outline and
-supply pins from then on.
+supply pins from then on. From release 1.1 the APB clock and reset enter at
+the southwest corner with the other clocks and resets (section 6), and the
+RTL is unchanged.
 
 2. Clocks and modes
 ===================
@@ -66,7 +68,12 @@ Mode           Conditions
 
 The port budgets are given against the mean clock arrival at the port
 registers. They are 22 ns for the samples, 11 ns for APB inputs and outputs,
-and 4.3 ns for the result stream.
+and 4.3 ns for the result stream. The APB budgets also hold at the ``clk_apb``
+pin, which lies about 3 mm from the APB registers (section 6). An APB input
+may change at the pin's rising edge and must be stable 11 ns after the mean
+arrival, and an APB output is valid 11 ns before the pin's next rising edge
+and holds until the mean arrival. The constraints time each side of the
+budget against whichever of the two references is harder.
 
 3. Slice
 ========
@@ -276,15 +283,16 @@ logic that serves all four slices (sample broadcast, window and code buses,
 scheduler, registers and the peak reports into the sorter) gathers once, in
 the spine's middle. The spine's north part carries the APB, result and test
 nets to the north edge, and its south part the clocks, resets and samples from
-the southwest corner. The south part carries fewer nets, so ``u_assist``
+the southwest corner. The ``clk_apb`` trunk and ``rst_apb_n`` run on through
+the south part and the middle to the APB slave in the north part. The south part carries fewer nets, so ``u_assist``
 stands there, rotated R90 at the spine's west side from y = 37.8 um, with its
 pins facing east into the spine's logic. Its top with its halo ends at
 827.3 um, below the south slices' pin regions.
 
 The slices' pin ends face each other across their 5 um halos alone (10 um
 between the slices), since no net crosses the die's middle outside the spine.
-A 30 um channel along the south edge carries the clocks, resets and samples
-from the southwest corner to the spine. It keeps one row of cells across the
+A 30 um channel along the south edge carries the three clocks, their resets
+and the samples from the southwest corner to the spine. It keeps one row of cells across the
 die for their repeaters and the rows under the spine, and the rest of it
 holds no rows, so that no logic is placed along it. The APB and result pins
 lie on the north edge over the spine's west half, and the test pins over its
@@ -368,8 +376,38 @@ corner is at most 5.1 ns, split as 3.1 ns from the pin to a slice's clock pin
 and 1.9 ns inside the slice. The top's own registers are balanced to the
 slices' internal latency as the slices' timing views give it. Flat skew is at
 most 0.6 ns, and within a slice 0.3 ns. Macro clock pins are balanced with
-their read-data registers or ahead of them, never behind. ``clk_smp`` and
-``clk_apb`` have small local trees at the south and north ends of the spine.
+their read-data registers or ahead of them, never behind. ``clk_smp`` has a
+small local tree at the spine's south end, where the sample FIFO's write side
+sits.
+
+All three clocks and their resets enter at the southwest corner, where the
+chip's clock and reset unit delivers them beside the RF front end's samples.
+The 89 ``clk_apb`` registers (the APB slave and its reset synchronizer) sit in
+the spine's north part, next to the APB pins. The ``clk_apb`` trunk runs from
+its pin along the south channel beside the core and sample trunks, about
+1.3 mm to the spine, and up the spine about 1.7 mm to a small tree among those
+registers, about 3.1 mm in all. It has the same double-width,
+double-spacing rule as the core trunk on its first three levels, and its
+repeaters stand in the south channel's repeater row and in the spine's rows.
+Its insertion delay is about 1.4 ns at the slow corner and 0.7 ns at the fast
+one, against about 0.5 ns from the north edge before.
+
+The APB bus still enters on the north edge, so an APB input that changes at
+the ``clk_apb`` pin's edge reaches its register before that edge has crossed
+the die. Its hold is timed against the pin (section 2), and the flow's hold
+repair adds delay cells on each APB input, about 0.7 ns at the fast corner
+plus the hold margin. The APB outputs leave about 1.4 ns after the pin's edge
+at the slow corner and still have most of the 14 ns that the budget leaves
+them.
+
+``rst_apb_n`` enters with its clock at the southwest corner, not with the bus.
+The chip's reset unit releases each domain's reset beside that domain's clock,
+so the three resets keep one pin group and one source. The reset asserts
+asynchronously and is released through the APB domain's two-stage
+synchronizer beside the APB slave, so only the length of its wire counts, and
+the one-core-period bound on every reset input (8.695 ns) holds it over the
+3.1 mm. With the bus, the reset would have to come from the chip's bus fabric,
+away from the clock that must be running when it is released.
 
 7. Power grid
 =============
@@ -386,7 +424,7 @@ logic bands therefore have no Metal5 straps, and Metal5 straps (2.0 um at a
 25 um pitch) lie over the macros only. The slice's die is one row taller
 than its core at the south and north edges, so its rails and straps end
 inside its outline. The
-top's grid has TopMetal2 straps across (6 um at a 60 um pitch for each net)
+top's grid has TopMetal2 straps across (10 um at a 60 um pitch for each net)
 and TopMetal1 straps along (2.2 um, a VDD and a VSS strap in every 151.2 um),
 joins each slice from TopMetal2 to its TopMetal1 pins, and reaches its own
 cells through via stacks. The TopMetal1 pitch is twice the slice's, because
@@ -406,9 +444,10 @@ TopMetal1 straps, and the core stops one row short of the south and north
 edges, so that no supply shape lies outside the die.
 
 The taps are at the heights below, in um from the south edge, on both the
-east edge (x = 2,835.6 um) and the west edge (x = 5.0 um). The sign-off
-configuration's list of power sources is the one record of them, and the
-grid script reads it.
+east edge (x = 2,835.6 um) and the west edge (x = 5.0 um). The top's sign-off
+limits hold them as the list of power sources, which is the one record of
+them. The grid script reads that list and stops on a tap that lies off the
+die's east or west edge.
 
 ====== ======================
 Net    Tap heights (um)

@@ -50,10 +50,25 @@ set_input_delay {*}$smp_outside -min 0.0  [get_ports {smp_i smp_q}]
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}]
 set apb_outputs [get_ports {apb_prdata apb_pready apb_pslverr apb_irq}]
 
-set_input_delay  {*}$apb_outside -max 11.0 $apb_inputs
-set_input_delay  {*}$apb_outside -min 0.0  $apb_inputs
-set_output_delay {*}$apb_outside -max 11.0 $apb_outputs
-set_output_delay {*}$apb_outside -min 0.0  $apb_outputs
+# clk_apb enters at the southwest corner, about 3 mm from the APB registers,
+# while the bus enters on the north edge. The budgets hold both at the clk_apb
+# pin and against the registers' mean clock arrival, and each check takes the
+# harder of the two: inputs get hold at the pin and setup at the mean arrival,
+# outputs the reverse. A port has one reference for both, so the delays count
+# from the pin and the mean arrival is added as a number. A session with
+# several corners loaded names the slow corner for setup and the fast one for
+# hold.
+proc apb_mean_arrival {corner} {
+    if {[catch {mean_clock_arrival clk_apb} mean]} {
+        set mean [mean_clock_arrival clk_apb $corner]
+    }
+    return $mean
+}
+
+set_input_delay  -clock clk_apb -min 0.0 $apb_inputs
+set_input_delay  -clock clk_apb -max [expr {11.0 + [apb_mean_arrival slow]}] $apb_inputs
+set_output_delay -clock clk_apb -max 11.0 $apb_outputs
+set_output_delay -clock clk_apb -min [expr {0.0 - [apb_mean_arrival fast]}] $apb_outputs
 
 # ------------------------------------------------------------------------------
 # Results and BIST status (clk_core)

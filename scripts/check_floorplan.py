@@ -27,10 +27,9 @@ TARGETS = {
         "macro_orient": {"u_assist": "W", "u_slice0": "FN", "u_slice1": "S",
                          "u_slice2": "N", "u_slice3": "FS"},
         "pins": {
-            "clk_core": "southwest", "clk_smp": "southwest",
-            "rst_core_n": "southwest", "rst_smp_n": "southwest",
+            "clk_core": "southwest", "clk_smp": "southwest", "clk_apb": "southwest",
+            "rst_core_n": "southwest", "rst_smp_n": "southwest", "rst_apb_n": "southwest",
             "smp_i": "southwest", "smp_q": "southwest",
-            "clk_apb": "north_west", "rst_apb_n": "north_west",
             "apb_": "north_west", "res_": "north_west",
             "test_mode": "north_east", "scan_": "north_east", "mbist_": "north_east",
         },

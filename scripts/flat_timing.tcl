@@ -207,6 +207,50 @@ if {$skew > $skew_limit} {
     incr failures
 }
 
+# ------------------------------------------------------------------------------
+# APB clock insertion and port slack
+# ------------------------------------------------------------------------------
+
+# The same insertion figure for clk_apb, which has no limit of its own, and
+# the worst slack of the APB ports on each side of their budgets.
+set apb_pin [[sta::top_instance] find_pin clk_apb]
+set apb_pin_arrival [get_property $apb_pin arrival_max_rise]
+if {$apb_pin_arrival eq "" || $apb_pin_arrival eq "INF" || $apb_pin_arrival eq "-INF"} {
+    fail "clk_apb has no clock arrival at its pin"
+}
+set apb_insertion {}
+foreach pin [all_registers -clock clk_apb -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        fail "[get_full_name $pin] has no clock arrival"
+    }
+    lappend apb_insertion [expr {$arrival - $apb_pin_arrival}]
+}
+if {[llength $apb_insertion] == 0} {
+    fail "no registers clocked by clk_apb"
+}
+set apb_earliest [tcl::mathfunc::min {*}$apb_insertion]
+set apb_latest   [tcl::mathfunc::max {*}$apb_insertion]
+puts [format "flat_timing: %s, clk_apb insertion from its pin, %d registers, %.3f to %.3f ns" \
+    $corner [llength $apb_insertion] $apb_earliest $apb_latest]
+
+set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
+foreach {side delay ports} [list inputs -from $apb_inputs outputs -to $apb_outputs] {
+    foreach {kind path_delay} {setup max hold min} {
+        set paths [find_timing_paths $delay $ports -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            fail "no $kind path $delay the APB $side"
+        }
+        set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
+        set status [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
+        puts [format "%s  APB %-7s %-5s slack %8.3f ns" $status $side $kind $slack]
+        if {$slack < 0.0} {
+            incr failures
+        }
+    }
+}
+
 if {$failures} {
     puts "flat_timing: FAIL at $corner"
     exit 1

@@ -13,14 +13,15 @@ clock_tree_synthesis {*}$cts_args
 # ------------------------------------------------------------------------------
 # Trunk rule
 # ------------------------------------------------------------------------------
-# The trunk from the southwest pin to the spine and up its middle is routed at
-# double width and spacing, against crosstalk and resistance over 2 mm.
+# The trunks from the southwest pins through the south channel and up the
+# spine are routed at double width and spacing, against crosstalk and
+# resistance over 2 to 3 mm.
 create_ndr -name clock_trunk \
   -width   [list Metal3:Metal5 *$cts_trunk_width] \
   -spacing [list Metal3:Metal5 *$cts_trunk_width]
 
 set block [ord::get_db_block]
-set trunk_nets [list [[$block findBTerm $clock_port] getNet]]
+set trunk_nets [lmap port $cts_trunk_ports { [$block findBTerm $port] getNet }]
 foreach level {1 2} {
   set next {}
   foreach net $trunk_nets {

@@ -565,9 +565,11 @@ The hand-off parasitics at maximum   The corners follow the sign-off command's o
 and minimum RC are the nominal       derivation, not separate extraction rules.
 extraction with capacitance scaled
 by 1.12 and 0.88.
-The APB access time of four or five  At other clock periods the access can take longer,
-``clk_apb`` cycles is specified and  up to the 32 cycles that the interface
-tested at the nominal clocks only.   specification bounds.
+The APB access time bound holds    Near a ratio where 2 or 3 core periods are a whole
+for synchronizers that sample at     number of APB periods, a metastable stage can add
+the clock edge, as the simulator     a cycle beyond the bound. The testbench checks the
+does, and is tested at two APB       bound at 25 ns and 20 ns only.
+periods.
 A sample clock more than 1.5% fast   The window's results then carry the ``overrun``
 can overrun a window at the slot     flag and are invalid.
 limit.

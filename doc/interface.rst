@@ -139,20 +139,32 @@ is carried into the core domain by a request and acknowledge handshake, so
 the access phase has wait states. ``apb_pready`` rises at most 32 ``clk_apb``
 cycles after the access phase begins. Accesses are 32 bits wide and ``apb_paddr[1:0]`` is ignored.
 
-At the nominal clock frequencies, with the core domain out of reset, every
-access other than a read of ``TAB_LO`` and a write of ``TAB_HI`` or
-``CODE_HI`` (which wait for the table or a code memory) has ``apb_pready``
-rise four or five ``clk_apb`` cycles after its access phase begins. This
-holds for an access to an unlisted address too, and for one whose setup phase
-follows the previous access's last cycle at once. The request takes two
-``clk_core`` synchronizer stages and one cycle to be answered, and the
-acknowledge two ``clk_apb`` stages and one cycle to complete the access; an
-access that follows another at once also waits for the previous handshake's
-request and acknowledge to fall, which the APB side starts in the cycle in
-which it completes the previous access. The count holds while
-4 x T\ :sub:`apb` stays at least 3 x T\ :sub:`core` - T\ :sub:`apb` away from
-every multiple of T\ :sub:`core` (T being the clock periods), which leaves
-3.2 ns at the nominal periods.
+With the core domain out of reset, every access other than a read of
+``TAB_LO`` and a write of ``TAB_HI`` or ``CODE_HI`` (which wait for the table
+or a code memory) is timed by the handshake alone. This holds for an access to
+an unlisted address too. The request takes two ``clk_core`` synchronizer
+stages and one cycle to be answered, and the acknowledge two ``clk_apb``
+stages and one cycle to complete the access. With T\ :sub:`core` and
+T\ :sub:`apb` the clock periods, k\ :sub:`2` = floor(2 x T\ :sub:`core` /
+T\ :sub:`apb`) and k\ :sub:`3` = floor(3 x T\ :sub:`core` / T\ :sub:`apb`),
+``apb_pready`` rises at least 4 + k\ :sub:`2` and at most 4 + k\ :sub:`3`
+``clk_apb`` cycles after the access phase begins, for any ratio of the periods
+and any phase between the clocks.
+
+An access whose setup phase follows the last cycle of the previous access
+after i idle ``clk_apb`` cycles (i = 0 when it follows at once) also waits for
+the previous request and acknowledge to fall, which the APB side starts in the
+cycle in which it completes the previous access. Its upper bound is
+4 + k\ :sub:`3` + max(0, k\ :sub:`3` - i) cycles. For i < k\ :sub:`3` the
+bound is one cycle lower when (3 + k\ :sub:`3`) x T\ :sub:`apb` lies more than
+3 x T\ :sub:`core` - k\ :sub:`3` x T\ :sub:`apb` away from every multiple of
+T\ :sub:`core`, because the fall of the previous request and the rise of the
+new one cannot then both take the longer synchronizer delay. At the nominal
+periods k\ :sub:`2` = 0 and k\ :sub:`3` = 1, and
+(3 + k\ :sub:`3`) x T\ :sub:`apb` = 100 ns lies 4.3 ns from the nearest
+multiple of T\ :sub:`core`, more than the 1.1 ns of the condition, so every
+such access takes four or five cycles.
+
 An access to an address that is not listed below completes with
 ``apb_pslverr`` and has no effect. A read of a write-only register returns 0,
 and a write to a read-only register is ignored without an error. An access

@@ -195,7 +195,8 @@ module acq_tb;
     if (!$value$plusargs("period_ns=%f", period_core))
       period_core = 8.695;
     period_smp = 48.87;
-    period_apb = 25.0;
+    if (!$value$plusargs("period_apb_ns=%f", period_apb))
+      period_apb = 25.0;
     void'($urandom(seed));
   end
 
@@ -227,7 +228,7 @@ module acq_tb;
   initial begin
     clk_apb = 1'b0;
     #1;
-    #(real'($urandom_range(0, 2499)) / 100.0);
+    #(real'($urandom_range(0, 2499)) / 2500.0 * period_apb);
     forever #(period_apb / 2.0) clk_apb = ~clk_apb;
   end
 
@@ -2607,7 +2608,28 @@ module acq_tb;
           $sformatf("%s: write %h to %h ended with error=%0b done=%0b", what, wdata, addr, error, done));
   endtask
 
-  // Ordinary accesses, most of them back to back, each answered four or five cycles into its access phase.
+  // access time of an ordinary access after idle cycles, in cycles from the start of its access phase
+  // Back to back, the previous request's fall and this request's rise can both take the longer
+  // synchronizer delay only when (3 + k3) APB periods lie within 3 * T_core - k3 * T_apb of a multiple
+  // of T_core, so the bound is one cycle lower otherwise.
+  function automatic void access_time_bound(input int idle, output int shortest, output int longest);
+    int  k2;
+    int  k3;
+    real shift;
+    real offset;
+    k2       = int'($floor(2.0 * period_core / period_apb));
+    k3       = int'($floor(3.0 * period_core / period_apb));
+    shortest = 4 + k2;
+    longest  = 4 + k3 + ((k3 > idle) ? k3 - idle : 0);
+    shift    = real'(3 + k3) * period_apb;
+    offset   = shift - period_core * $floor(shift / period_core);
+    if (period_core - offset < offset)
+      offset = period_core - offset;
+    if (idle < k3 && offset > 3.0 * period_core - real'(k3) * period_apb)
+      longest--;
+  endfunction
+
+  // Ordinary accesses, most of them back to back, each answered within the bound of the clock periods.
   // IRQ_EN, IF_FREQ, CODE_LEN and CODE_LO are restored at the end.
   task automatic access_time_burst(input int count);
     logic [31:0] rdata;
@@ -2632,6 +2654,12 @@ module acq_tb;
     int          idle;
     int          back_to_back;
     int          seen [int];
+    int          shortest;
+    int          longest;
+    int          fastest [2];
+    int          slowest [2];
+    int          lower [2];
+    int          upper [2];
     string       summary;
 
     unmapped = '{12'h02C, 12'h06C, 12'h400, 12'hFFC};
@@ -2644,6 +2672,10 @@ module acq_tb;
     length       = saved_length;
     staged       = saved_staged;
     back_to_back = 0;
+    fastest      = '{99, 99};
+    slowest      = '{0, 0};
+    access_time_bound(0, lower[0], upper[0]);
+    access_time_bound(1, lower[1], upper[1]);
 
     // each request is made on a falling edge, right after the previous access or after idle cycles
     apb_chain = 1;
@@ -2734,8 +2766,14 @@ module acq_tb;
       access = write ? "write" : "read";
       access = $sformatf("%s of %h after %0d idle cycles", access, addr, idle);
       seen[apb_response_cycles]++;
-      bench_log::check(apb_response_cycles inside {[4:5]},
-            $sformatf("%s: pready high %0d cycles after the access phase began", access, apb_response_cycles));
+      access_time_bound(idle, shortest, longest);
+      bench_log::check(apb_response_cycles inside {[shortest:longest]},
+            $sformatf("%s: pready high %0d cycles after the access phase began, bound %0d to %0d", access,
+                      apb_response_cycles, shortest, longest));
+      if (apb_response_cycles < fastest[idle > 0])
+        fastest[idle > 0] = apb_response_cycles;
+      if (apb_response_cycles > slowest[idle > 0])
+        slowest[idle > 0] = apb_response_cycles;
       bench_log::check(done && error == refuse, $sformatf("%s: error %0b, done %0b", access, error, done));
       if (!write)
         bench_log::check((rdata & mask) == (expected & mask),
@@ -2747,6 +2785,10 @@ module acq_tb;
     foreach (seen[cycles])
       summary = {summary, $sformatf(", %0d cycles %0d", cycles, seen[cycles])};
     $display("%t access time of %0d accesses, %0d back to back%s", $realtime, count, back_to_back, summary);
+    $display("%t access time at clk_core %.3f ns, clk_apb %.3f ns: back to back %0d to %0d cycles, bound %0d to %0d",
+             $realtime, period_core, period_apb, fastest[0], slowest[0], lower[0], upper[0]);
+    $display("%t access time after idle cycles %0d to %0d cycles, bound %0d to %0d", $realtime, fastest[1], slowest[1],
+             lower[1], upper[1]);
 
     // restore
     apb_write(REG_IRQ_EN, saved_irq_enable);
@@ -2768,6 +2810,7 @@ module acq_tb;
     int          run_third;
     int          attempts;
     realtime     deadline;
+    real         run_period;
     entry_t      e;
 
     // byte lanes ignored
@@ -2982,6 +3025,16 @@ module acq_tb;
     apb_write(REG_EVENT, 32'h1);
     apb_expect(REG_EVENT, 0, 1, "window_done after writing 1");
     access_time_burst(320);
+
+    // The burst again on a 50 MHz APB clock, where an access that follows another at once can take six
+    // cycles. The period changes between accesses on a falling edge, as a clock divider would change it.
+    run_period = period_apb;
+    @(negedge clk_apb);
+    period_apb = 20.0;
+    repeat (4)
+      @(negedge clk_apb);
+    access_time_burst(320);
+    period_apb = run_period;
     $display("%t %0d accesses, longest wait %0d cycles", $realtime, apb_accesses, apb_max_wait);
   endtask
 

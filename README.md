@@ -90,9 +90,10 @@ These were found by tests, reviews or reasoning, and are not fixed:
 - The memory BIST unit test injects single stuck-at faults into its own
   memory models, not the kit's; transition, coupling and address faults are
   not tested.
-- The access time of ordinary registers (four or five `clk_apb` cycles) is
-  specified and tested at the nominal clocks only; the testbench fails it at
-  other clock periods.
+- The access time of ordinary registers is specified as a bound in `clk_apb`
+  cycles from both clock periods, and tested at APB periods of 25 ns and
+  20 ns only; a metastable synchronizer stage near an integer ratio of the
+  periods can add a cycle that the bound does not cover.
 - The slice has 18,819 cells against the planned 16,000, at the narrowest
   accepted correlator width of 48. The logic that does not scale with the
   width (grids, sequencer, replica, BIST, window interface) keeps every

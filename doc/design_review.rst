@@ -257,11 +257,12 @@ P4   The outline and the east taps changed after     medium   Recorded as a chan
 P5   The path to the northeast slice's clock pin is  low      Figure and wording corrected; the tree    Flat insertion and skew check of
      about 2.7 mm, the longest of the four, not               builder balances the difference           both levels
      2.4 mm and no longer than the others.                    (specification 6)
-P6   The APB clock and reset pins are on the north   low      None: the APB clock and reset enter       The floorplan check's pin sides
-     edge, while the requirements put the clocks at           with the APB bus, whose 11 ns budgets
-     the southwest corner.                                    are taken at that clock's pin. The
-                                                              southwest corner holds the core and
-                                                              sample clocks, as in the first plan
+P6   The APB clock and reset pins are on the north   low      From release 1.1 ``clk_apb`` enters at    The floorplan check holds
+     edge, while the requirements put the clocks at           the southwest corner, its trunk runs      ``clk_apb`` at the southwest corner
+     the southwest corner.                                    through the south channel and up the      (failed on the release 1.0 pins);
+                                                              spine, and the APB budgets hold at the    flat timing's ``clk_apb`` insertion
+                                                              pin; ``rst_apb_n`` stays with the bus     and APB port slack at each corner
+                                                              (section 7, A2; specification 2, 6)       (run record ``apb-clock-southwest``)
 P7   The drop figures in the plan were from the old  low      The drop is measured again on the new     Sign-off's drop check of both
      outline; a hand model of the new grid gives              outline, and the plan gives one figure    levels on the new outline
      about 0.87%, worst at the spine's south end.             a level (specification 7)
@@ -276,3 +277,59 @@ the slice pairs), the slices' pin counts against their 185 um regions (54% of
 the slots on Metal3 and Metal5), the top's north pins over the spine (60% of
 the slots), the coherent read-modify-write and the read-data registers at the
 macro pins, the clock insertion inside the slice, and the port budgets.
+
+7. Review of the APB clock at the southwest corner
+==================================================
+
+The clock plan of specification 6, with ``clk_apb`` at the southwest corner
+and the APB budgets held at that pin, was read by a reviewer who saw only the
+requirements and the changed plan and worked its cases by hand from the
+kit's Liberty and LEF figures. The table gives each fault shown, with its fix
+and the run that covers it.
+
+==== =============================================== ======== ========================================= ===================================
+ID   Failing case                                    Severity Fix                                       Test or run
+==== =============================================== ======== ========================================= ===================================
+A1   The spine's cut table predates the change, and  medium   ``rst_apb_n`` stays on the north edge      Cut counts and global route of the
+     both APB nets would cross every cut: beside              (A2), so only the trunk crosses; the      rebuilt top (run record
+     the table 328 to 330 of about 340 tracks. The            cuts are counted again on the routed      ``apb-clock-southwest``)
+     plan did not say which rule the trunk keeps in           top, and the trunk's rule in the spine
+     the spine.                                               is stated (specification 5.2, 6)
+A2   ``rst_apb_n`` at the southwest corner            medium   ``rst_apb_n`` enters with the bus on the  The floorplan check holds
+     contradicts the requirements, which put the              north edge's west half; the reason is     ``rst_apb_n`` on the north edge's
+     APB interface on the north edge, and the                 rewritten (specification 6)               west half; reset-domain and
+     stated reason did not hold: a 3.5 mm net                                                           four-state reset checks
+     through the tightest cut for no gain.
+A3   The plan gave no scan port timing, so chain 19  medium   Scan ports have 10 ns in and out on       Sign-off timing in scan shift; the
+     would need about 0.7 ns of delay on its scan             their chain's clock, counted from its     scan shift simulation (chain 19,
+     input if the budget counted from the clock               mean arrival, so no chain needs delay on  89 flops)
+     pin.                                                     its scan input (specification 8)
+A4   1.3 + 1.7 mm is 3.0 mm, not 3.1, and the climb  low      Trunk figures from the layout: 1.3 mm     Flat timing's ``clk_apb`` insertion
+     to the APB registers is about 2 mm; the output           along the channel, 2.0 mm up the spine;   at each corner
+     figure left out clock-to-output (about 2.1 ns            output leaves about 2.1 ns after the pin
+     at slow, not 1.4 ns).                                    (specification 2, 6)
+A5   The mean arrival differs by corner (1.4 ns      low      Each corner's checks use that corner's    Flat timing's APB output hold slack
+     slow, 0.7 ns fast); one figure for all corners           mean arrival; the flow takes the slow     at the fast corner; sign-off's
+     would fail every APB output's hold at fast by            figure for setup and the fast one for     constraint check
+     0.61 ns.                                                 hold (specification 2)
+A6   The periods are said to be the same in every    low      Limited to the functional and BIST        Sign-off's constraint check
+     constraint file, but scan shift runs every               constraints, with scan shift's 40 ns and
+     clock at 40 ns; 3% of 48.87 ns is 1.466 ns.              1.2 ns; uncertainty is at least 3%
+                                                              (specification 2)
+A7   A slot is re-read eight cycles after its read,  low      Wording corrected; no bypass is needed    None needed: the conclusion stands
+     six after its write, not eight after the                 either way (specification 3.3)
+     write.
+A8   The northeast path is not the longest: the two  low      The distances from the trunk to the four  Flat insertion and skew check of
+     north pin regions are about equally far from             pin regions are given (specification 6)   both levels
+     the trunk, and the regions span 478 um
+     diagonally, not 401.
+==== =============================================== ======== ========================================= ===================================
+
+Found sound: the south channel's tracks (three trunks on the double rule,
+three resets and four sample bits take about 16 of 144 horizontal tracks),
+the trunk's delay and slew over about 3.5 mm with ``sg13g2_buf_16`` repeaters
+(about 1.0 to 1.1 ns at slow and 0.5 ns at fast, before the local tree), the
+hold repair sized at the fast corner, which leaves margin at typical and slow,
+the input setup and output budgets at the slow corner, and chain 19's shift
+timing on its local tree. The repeater row's supply and crosstalk between the
+three trunks were not examined.

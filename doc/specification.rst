@@ -33,15 +33,16 @@ its commit. The correlator width was set to 48 after the freeze, at commit
 (section 5.3). The floorplan of section 5.2 then replaced the first one,
 whose spine could not reach the top's starting utilization. Its die outline
 (2,840.6 by 2,147.0 um) and its taps (section 7) are the block's outline and
-supply pins from then on. From release 1.1 the APB clock and reset enter at
-the southwest corner with the other clocks and resets (section 6), and the
-RTL is unchanged.
+supply pins from then on. From release 1.1 the APB clock enters at the
+southwest corner with the other clocks (section 6), and the RTL is
+unchanged.
 
 2. Clocks and modes
 ===================
 
 The design has three clocks, each asynchronous to the others. Their periods
-are the same in every constraint file.
+are the same in the functional and BIST constraints. In scan shift every
+clock runs at 40 ns with 1.2 ns of setup uncertainty.
 
 ============ ========== ========== ==================================
 Clock        Frequency  Period     Use
@@ -51,8 +52,8 @@ Clock        Frequency  Period     Use
 ``clk_apb``  40 MHz     25.0 ns    APB slave
 ============ ========== ========== ==================================
 
-Setup uncertainty is 3% of each period (0.261, 1.467 and 0.75 ns) and hold
-uncertainty 50 ps. Timing uses 5% derates, early and late, on cells and nets.
+Setup uncertainty is at least 3% of each period (0.261, 1.467 and 0.75 ns)
+and hold uncertainty 50 ps. Timing uses 5% derates, early and late, on cells and nets.
 
 Three modes are constrained.
 
@@ -69,11 +70,17 @@ Mode           Conditions
 The port budgets are given against the mean clock arrival at the port
 registers. They are 22 ns for the samples, 11 ns for APB inputs and outputs,
 and 4.3 ns for the result stream. The APB budgets also hold at the ``clk_apb``
-pin, which lies about 3 mm from the APB registers (section 6). An APB input
+pin, which lies about 3.3 mm of wire from the APB registers (section 6). An APB input
 may change at the pin's rising edge and must be stable 11 ns after the mean
 arrival, and an APB output is valid 11 ns before the pin's next rising edge
 and holds until the mean arrival. The constraints time each side of the
-budget against whichever of the two references is harder.
+budget against whichever of the two references is harder: input hold and
+output setup at the pin, input setup and output hold at the mean arrival.
+The mean arrival is taken at each corner, about 1.4 ns after the pin's edge
+at the slow corner and 0.7 ns at the fast one, so each corner's checks use
+that corner's figure. The flow, which times the slow and fast corners
+together, takes the slow corner's figure for setup and the fast corner's for
+hold.
 
 3. Slice
 ========
@@ -138,8 +145,8 @@ and port B writes the slot at t+2. The macro's clock-to-output is 6.56 ns at
 the slow corner against 8.43 ns of usable period, so the read register stands
 next to the pins and nothing else is in that path. Every window has at least
 eight slots (the interface specification rejects fewer than eight columns),
-so a slot is read again no earlier than eight cycles after its write, and no
-bypass is needed.
+so a slot is read again no earlier than eight cycles after its read, six
+after its write, and no bypass is needed.
 
 The chunk sums are divided by ``2^coh_shift`` and rounded to nearest, ties to
 even, in the stage before the add, where the sign and the shift have a cycle
@@ -283,16 +290,16 @@ logic that serves all four slices (sample broadcast, window and code buses,
 scheduler, registers and the peak reports into the sorter) gathers once, in
 the spine's middle. The spine's north part carries the APB, result and test
 nets to the north edge, and its south part the clocks, resets and samples from
-the southwest corner. The ``clk_apb`` trunk and ``rst_apb_n`` run on through
-the south part and the middle to the APB slave in the north part. The south part carries fewer nets, so ``u_assist``
+the southwest corner. The ``clk_apb`` trunk runs on through the south part and
+the middle to the APB slave in the north part. The south part carries fewer nets, so ``u_assist``
 stands there, rotated R90 at the spine's west side from y = 37.8 um, with its
 pins facing east into the spine's logic. Its top with its halo ends at
 827.3 um, below the south slices' pin regions.
 
 The slices' pin ends face each other across their 5 um halos alone (10 um
 between the slices), since no net crosses the die's middle outside the spine.
-A 30 um channel along the south edge carries the three clocks, their resets
-and the samples from the southwest corner to the spine. It keeps one row of cells across the
+A 30 um channel along the south edge carries the three clocks, the core and
+sample resets and the samples from the southwest corner to the spine. It keeps one row of cells across the
 die for their repeaters and the rows under the spine, and the rest of it
 holds no rows, so that no logic is placed along it. The APB and result pins
 lie on the north edge over the spine's west half, and the test pins over its
@@ -301,8 +308,9 @@ slice's outer end carries the supply bars.
 
 The spine is 260.6 um wide, set by the top's cells at the starting
 utilization (5.3). The nets that cross a horizontal cut through the spine
-were counted on the routed top (run record ``top-pins-at-middle``), with each
-slice's pins where its abstract puts them. They peak at the die's middle,
+were counted on the routed top of release 1.1 (run record
+``apb-clock-southwest``), with each slice's and the table's pins where their
+abstracts put them. The ``clk_apb`` trunk crosses every cut. They peak at the die's middle,
 where the north and south slices' pins meet. The tracks below are the
 vertical ones on Metal2 (0.48 um pitch, half of them usable after the global
 router's adjustment) and Metal4 (0.48 um pitch, 90% usable), across the
@@ -314,16 +322,16 @@ count.
 =============== ============ ================
 Cut (die y, um) Nets across  Vertical tracks
 =============== ============ ================
-400             238          about 340
-800             326          about 340
-1,073.5         652          about 730
-1,400           590          about 730
-1,800           397          about 730
+400             240          about 340
+800             344          about 340
+1,073.5         639          about 730
+1,400           586          about 730
+1,800           385          about 730
 =============== ============ ================
 
-At the middle 89% of the tracks are needed and beside the table's top 96%.
-Global routing leaves 17 gcell edges over capacity by one track at these
-places, and detailed routing completes them with no violation. The spine's
+At the middle 88% of the tracks are needed and beside the table's top all of
+them. Global routing leaves 25 gcell edges over capacity by one track at
+these places, and detailed routing completes them with no violation. The spine's
 TopMetal1 pairs stand 151.2 um apart (section 7), because each strap's via
 stacks block tracks at the places where the slices' pins enter.
 
@@ -369,9 +377,10 @@ The clock root is the ``clk_core`` pin in the southwest corner. A trunk with a
 double-width, double-spacing rule runs through the south channel to the spine
 and climbs it to the middle, where the four slices' clock pins lie within
 about 400 um of each other at the spine's edges, and the tree fans out there
-to them and to the top's own registers. The path to the northeast slice runs
-along the south channel, up the spine and across it, about 2.7 mm, the
-longest of the four by 0.2 to 0.5 mm, which the tree builder balances. The flat insertion delay at the slow
+to them and to the top's own registers. From the trunk in the spine's middle
+the four pin regions are 120 to 400 um away, and u_slice0's and u_slice3's
+regions lie 478 um apart (661 um Manhattan), which the tree builder
+balances. The flat insertion delay at the slow
 corner is at most 5.1 ns, split as 3.1 ns from the pin to a slice's clock pin
 and 1.9 ns inside the slice. The top's own registers are balanced to the
 slices' internal latency as the slices' timing views give it. Flat skew is at
@@ -380,34 +389,33 @@ their read-data registers or ahead of them, never behind. ``clk_smp`` has a
 small local tree at the spine's south end, where the sample FIFO's write side
 sits.
 
-All three clocks and their resets enter at the southwest corner, where the
-chip's clock and reset unit delivers them beside the RF front end's samples.
-The 89 ``clk_apb`` registers (the APB slave and its reset synchronizer) sit in
-the spine's north part, next to the APB pins. The ``clk_apb`` trunk runs from
-its pin along the south channel beside the core and sample trunks, about
-1.3 mm to the spine, and up the spine about 1.7 mm to a small tree among those
-registers, about 3.1 mm in all. It has the same double-width,
-double-spacing rule as the core trunk on its first three levels, and its
-repeaters stand in the south channel's repeater row and in the spine's rows.
-Its insertion delay is about 1.4 ns at the slow corner and 0.7 ns at the fast
-one, against about 0.5 ns from the north edge before.
+All three clocks enter at the southwest corner, as the requirements place
+the clocks there, beside the RF front end's samples. The 89 ``clk_apb``
+registers (the APB slave and its reset synchronizer) sit in the spine's north
+part, next to the APB pins. The ``clk_apb`` trunk runs from its pin along the
+south channel beside the core and sample trunks, about 1.3 mm to the spine,
+and up the spine about 2.0 mm to a small tree among those registers, about
+3.3 mm in all. From the pin to the spine's middle it has the core trunk's
+double-width, double-spacing rule; the last 0.8 mm into the north part runs
+at the default rule. Its repeaters are ``sg13g2_buf_16`` cells in the south
+channel's repeater row and in the spine's rows. Its insertion delay is about
+1.4 ns at the slow corner and 0.7 ns at the fast one, against about 0.5 ns
+from the north edge before.
 
 The APB bus still enters on the north edge, so an APB input that changes at
 the ``clk_apb`` pin's edge reaches its register before that edge has crossed
 the die. Its hold is timed against the pin (section 2), and the flow's hold
 repair adds delay cells on each APB input, about 0.7 ns at the fast corner
-plus the hold margin. The APB outputs leave about 1.4 ns after the pin's edge
-at the slow corner and still have most of the 14 ns that the budget leaves
-them.
+plus the hold margin. An APB output leaves about 2.1 ns after the pin's edge
+at the slow corner, clock-to-output included, and still has about 11 ns of
+the 14 ns that the budget leaves it.
 
-``rst_apb_n`` enters with its clock at the southwest corner, not with the bus.
-The chip's reset unit releases each domain's reset beside that domain's clock,
-so the three resets keep one pin group and one source. The reset asserts
-asynchronously and is released through the APB domain's two-stage
-synchronizer beside the APB slave, so only the length of its wire counts, and
-the one-core-period bound on every reset input (8.695 ns) holds it over the
-3.1 mm. With the bus, the reset would have to come from the chip's bus fabric,
-away from the clock that must be running when it is released.
+``rst_apb_n`` enters with the APB bus on the north edge's west half, as the
+requirements place the APB interface there, and the bus's reset belongs to
+it. It is released through the APB domain's two-stage synchronizer beside the
+APB slave, about 0.1 mm from its pin, so it adds no net to the spine's cuts.
+Only its clock comes from the southwest corner, and the synchronizer's stages
+see the same clock edge whichever edge the reset enters on.
 
 7. Power grid
 =============
@@ -493,7 +501,12 @@ stitched by location after a first placement. Chains stay within one clock
 domain, so no lockup latch is needed. Each slice has four chains. The top has
 two ``clk_core`` chains, one ``clk_smp`` chain and one ``clk_apb`` chain.
 Clock gates have a test enable driven by ``scan_en`` or ``test_mode``, and
-reset synchronizers are bypassed in test mode.
+reset synchronizers are bypassed in test mode. In scan shift every clock pin
+runs at 40 ns, and the scan ports, on the north edge's east half, have 10 ns
+in and out on their chain's clock. As for every port, the budget counts from
+that clock's mean arrival at the chain's registers, so a chain whose clock
+enters at the southwest corner (all of them) needs no delay on its scan
+input.
 
 Each memory BIST controller runs March C- at speed through the macros' BIST
 ports. ``mbist_en`` starts the five controllers, and ``mbist_done`` and

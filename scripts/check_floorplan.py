@@ -28,7 +28,7 @@ TARGETS = {
                          "u_slice2": "N", "u_slice3": "FS"},
         "pins": {
             "clk_core": "southwest", "clk_smp": "southwest", "clk_apb": "southwest",
-            "rst_core_n": "southwest", "rst_smp_n": "southwest", "rst_apb_n": "southwest",
+            "rst_core_n": "southwest", "rst_smp_n": "southwest", "rst_apb_n": "north_west",
             "smp_i": "southwest", "smp_q": "southwest",
             "apb_": "north_west", "res_": "north_west",
             "test_mode": "north_east", "scan_": "north_east", "mbist_": "north_east",

@@ -54,8 +54,8 @@ set macro_orient         {u_assist R90}
 set assist_offset        10.0
 
 # Pin groups by edge and span, as shares of the die width.
-set pins_southwest       {clk_core clk_smp clk_apb rst_core_n rst_smp_n rst_apb_n smp_i* smp_q*}
-set pins_north_west      {apb_* res_*}
+set pins_southwest       {clk_core clk_smp clk_apb rst_core_n rst_smp_n smp_i* smp_q*}
+set pins_north_west      {rst_apb_n apb_* res_*}
 set pins_north_east      {test_mode scan_en scan_in* scan_out* mbist_*}
 set pin_layers_hor       {Metal3 Metal5}
 set pin_layers_ver       {Metal2 Metal4}

@@ -14,7 +14,7 @@ for a 1.2 V supply. It contains four placed copies of the hardened slice
 ``acq_slice`` and 17 SRAM macros. The chip places ``acq_top`` alone. The
 slice's views are supplied so that the chip can time the block flat.
 
-Every measured figure below comes from the release 1.0 sign-off runs: the
+Every measured figure below comes from the release 1.1 sign-off runs: the
 sign-off command, whole, on ``acq_slice`` and on ``acq_top``, the project's
 own checks on the same layout (flat timing, electromigration, scan shift
 simulation, four-state reset simulation, reset domains, strict antenna and
@@ -34,12 +34,12 @@ Run             Corner    Setup slack (ns)   Hold slack (ns)
 slice sign-off  slow      +0.810             +0.272
 slice sign-off  typical   +3.250             +0.167
 slice sign-off  fast      +3.730             +0.088
-top sign-off    slow      +0.792             +0.259
-top sign-off    typical   +2.210             +0.163
-top sign-off    fast      +2.880             +0.106
-flat timing     slow      +0.679             +0.238
-flat timing     typical   +2.118             +0.146
-flat timing     fast      +2.768             +0.076
+top sign-off    slow      +0.875             +0.262
+top sign-off    typical   +2.210             +0.158
+top sign-off    fast      +2.869             +0.092
+flat timing     slow      +0.559             +0.248
+flat timing     typical   +2.055             +0.148
+flat timing     fast      +2.722             +0.076
 =============== ========= ================== =================
 
 2. Deliverables
@@ -88,7 +88,8 @@ installation.
 -----------
 
 Both levels are rectangles with their origin at the southwest corner. The
-outlines are those of the abstracts of the release 1.0 sign-off runs.
+outlines are those of the abstracts of the release 1.1 sign-off runs, the
+same as release 1.0's.
 
 ============== ===================== ============
 Level          Outline (um)          Area (mm2)
@@ -160,23 +161,25 @@ fill.
 =======
 
 The signal pins are 0.2 um wide and reach 0.72 um into the outline on their
-layer. They stand on two edges, as read from the abstract of the release 1.0
-sign-off runs. The table gives pin centres, and the die's middle is at
+layer. They stand on two edges, as read from the abstract of the release 1.1
+sign-off runs. From release 1.1 ``clk_apb`` enters at the southwest corner
+with the other clocks, while ``rst_apb_n`` stays with the APB bus. The table gives pin centres, and the die's middle is at
 x = 1,420.32 um.
 
 =================================== ====== ====================== =========================
 Pins                                Edge   x (um)                 Layers
 =================================== ====== ====================== =========================
-``smp_i[1:0]``, ``smp_q[1:0]``      south  116.64 to 117.60       Metal2, Metal4
-``rst_core_n``, ``rst_smp_n``       south  118.56                 Metal4, Metal2
-``clk_core``, ``clk_smp``           south  119.52                 Metal4, Metal2
-``rst_apb_n``, ``clk_apb``          north  1,328.16, 1,366.56     Metal2
+``smp_q[1:0]``, ``smp_i[1:0]``      south  115.68 to 117.60       Metal2, Metal4
+``rst_smp_n``, ``rst_core_n``       south  117.60, 118.56         Metal4, Metal2
+``clk_smp``                         south  118.56                 Metal4
+``clk_core``, ``clk_apb``           south  119.52                 Metal2, Metal4
+``rst_apb_n``                       north  1,310.88               Metal2
 ``apb_*`` (82 pins)                 north  1,300.32 to 1,414.56   Metal2, Metal4
-``res_*`` (66 pins)                 north  1,307.04 to 1,408.80   Metal2, Metal4
+``res_*`` (66 pins)                 north  1,307.04 to 1,409.76   Metal2, Metal4
 ``test_mode``, ``scan_en``          north  1,433.76               Metal2, Metal4
 ``scan_in``, ``scan_out`` (40 pins) north  1,426.08 to 1,540.32   Metal2, Metal4
-``mbist_done``, ``mbist_en``,       north  1,466.40, 1,513.44,    Metal2, Metal4, Metal4
-``mbist_fail``                             1,538.40
+``mbist_done``, ``mbist_en``,       north  1,466.40, 1,514.40,    Metal2, Metal4, Metal4
+``mbist_fail``                             1,534.56
 ``VDD``, ``VSS``                    east,  taps (section 5.1)     TopMetal2
                                     west
 =================================== ====== ====================== =========================
@@ -227,30 +230,30 @@ Item                            Power (mW)   Current a net    Run
                                              (mA at 1.2 V)
 =============================== ============ ================ ==========================
 one slice                       49.66        41.4             slice sign-off
-block, four slices included     219.76       183.1            top sign-off
-block at 1.25 times the power   274.70       228.9            derived
+block, four slices included     219.80       183.2            top sign-off
+block at 1.25 times the power   274.74       228.9            derived
 =============================== ============ ================ ==========================
 
 The table below gives each tap's share of that current, from the hand-off
 drop report of the same top run. Each net's taps together deliver the
-current that the net draws (183.135 mA), to within 0.01%.
+current that the net draws (183.163 mA), to within 0.01%.
 
 ====== ====== =========== ================ ================
 Net    Edge   Height (um) Current (mA)     At 1.25 times
                                            (mA)
 ====== ====== =========== ================ ================
-VDD    west   350         31.479           39.35
-VDD    west   1,070       26.888           33.61
-VDD    west   1,790       32.953           41.19
-VDD    east   350         31.607           39.51
-VDD    east   1,070       27.075           33.84
-VDD    east   1,790       33.137           41.42
-VSS    west   380         35.215           44.02
+VDD    west   350         31.484           39.36
+VDD    west   1,070       26.886           33.61
+VDD    west   1,790       32.959           41.20
+VDD    east   350         31.609           39.51
+VDD    east   1,070       27.073           33.84
+VDD    east   1,790       33.144           41.43
+VSS    west   380         35.230           44.04
 VSS    west   1,100       27.085           33.86
-VSS    west   1,820       29.949           37.44
-VSS    east   380         34.651           43.31
-VSS    east   1,100       26.718           33.40
-VSS    east   1,820       29.511           36.89
+VSS    west   1,820       29.965           37.46
+VSS    east   380         34.652           43.31
+VSS    east   1,100       26.716           33.40
+VSS    east   1,820       29.516           36.89
 ====== ====== =========== ================ ================
 
 5.3 Drop and electromigration
@@ -274,23 +277,23 @@ of its four copies.
 =========== ===== ========= ======== ====== =========================== ==============
 Level       Net   Drop (mV) Drop     Share  Worst place                 Run
 =========== ===== ========= ======== ====== =========================== ==============
-acq_top     VDD   8.05      0.671%   1.0%   1,437.60, 1,624.91 (Metal1) top sign-off
-acq_top     VSS   8.68      0.724%   1.0%   1,529.64, 646.00 (Metal1)   top sign-off
+acq_top     VDD   8.26      0.688%   1.0%   1,302.24, 1,655.64 (Metal1) top sign-off
+acq_top     VSS   8.76      0.730%   1.0%   1,532.16, 699.30 (Metal1)   top sign-off
 acq_slice   VDD   1.32      0.110%   0.6%   1,253.96, 393.44 (Metal1)   slice sign-off
 acq_slice   VSS   1.09      0.091%   0.6%   706.32, 645.99 (Metal1)     slice sign-off
 =========== ===== ========= ======== ====== =========================== ==============
 
-The top's figures use 67% (VDD) and 72% (VSS) of its 1.0% share. Both worst
-points of the top lie in the spine, the VDD point in its north half near the
-die's middle and the VSS point between ``u_assist`` and the east slices.
+The top's figures use 69% (VDD) and 73% (VSS) of its 1.0% share. Both worst
+points of the top lie in the spine, the VDD point in its north half beside
+the west slices and the VSS point between ``u_assist`` and the east slices.
 
 The allocation leaves no share of the 2% to the chip grid. The chip grid's
 own drop, from the chip's supply to the taps, comes on top of the block's
 figures above. Added together, the top's and the slice's worst drops are at
-most 9.37 mV (0.78%) on VDD and 9.77 mV (0.81%) on VSS at the workload's
+most 9.58 mV (0.80%) on VDD and 9.85 mV (0.82%) on VSS at the workload's
 power. Of the 1.6% (19.2 mV) that the limit allows at that power, the
-block's figures leave 9.83 mV (0.82%) on VDD and 9.43 mV (0.79%) on VSS
-unused, which is 12.3 mV and 11.8 mV of the 2% (24 mV) at 1.25 times the
+block's figures leave 9.62 mV (0.80%) on VDD and 9.35 mV (0.78%) on VSS
+unused, which is 12.0 mV and 11.7 mV of the 2% (24 mV) at 1.25 times the
 power. If the chip holds the 2% limit from its own supply to the cells, that
 remainder is all that the chip grid may drop to the taps.
 
@@ -303,13 +306,13 @@ and is loaded in the top's run.
 =========== ========== ===== ========= ============= =============================
 Level       Layer      Net   Use       Current (mA)  Worst place (um)
 =========== ========== ===== ========= ============= =============================
-acq_top     TopMetal2  VSS   22.0%     35.220        5.00, 380.00 (a west tap)
-acq_top     Metal1     VSS   12.1%     0.053         1,470.48, 1,213.38
-acq_top     TopMetal1  VDD   11.1%     3.669         2,736.04, 1,606.08
-acq_top     TopVia2    VDD   8.4%      21.027        2,830.64, 1,790.00 (east bar)
-acq_top     Metal4     VSS   3.5%      0.200         1,355.00, 82.81
-acq_top     Via1-Via4  VDD   2.9%      0.057         1,508.61, 113.40
-acq_top     TopVia1    VDD   2.0%      0.057         1,508.61, 113.40
+acq_top     TopMetal2  VSS   22.0%     35.230        5.00, 380.00 (a west tap)
+acq_top     Metal1     VDD   14.1%     0.062         1,348.25, 22.68 (channel row)
+acq_top     TopMetal1  VDD   11.1%     3.670         2,736.04, 1,606.08
+acq_top     TopVia2    VDD   8.4%      21.034        2,830.64, 1,790.00 (east bar)
+acq_top     Via1-Via4  VDD   3.9%      0.077         1,357.41, 22.68
+acq_top     Metal4     VSS   3.5%      0.199         1,355.00, 82.81
+acq_top     TopVia1    VDD   2.8%      0.077         1,357.41, 22.68
 acq_slice   Metal1     VSS   11.5%     0.051         466.66, 638.82
 acq_slice   TopVia1    VDD   7.5%      0.209         1,109.80, 199.28
 acq_slice   Metal5     VDD   5.9%      0.235         880.25, 947.44
@@ -358,16 +361,36 @@ arrival at the ``clk_core`` pin.
 Corner  Registers (ns)   Memory clock pins  Skew, all    Skew, registers
                          (ns)               sinks (ns)   alone (ns)
 ======= ================ ================= ============ ====================
-slow    2.260 to 2.435   2.120 to 2.403     0.315        0.175
-typical 1.489 to 1.610   1.376 to 1.589     0.234        0.121
-fast    1.029 to 1.132   0.953 to 1.118     0.178        0.103
+slow    2.199 to 2.360   2.111 to 2.328     0.249        0.161
+typical 1.414 to 1.572   1.378 to 1.552     0.194        0.158
+fast    0.966 to 1.116   0.957 to 1.102     0.159        0.150
 ======= ================ ================= ============ ====================
 
 There are 16,273 register clock pins and 25 memory clock pins. The memory
 clock pins are balanced with their read-data registers or ahead of them, so
 they set the earliest arrival.
 
-6.3 Crossings between clocks
+6.3 APB clock insertion
+-----------------------
+
+``clk_apb`` enters at the southwest corner and reaches its 89 registers,
+the APB slave and its reset synchronizer, in the spine's north part next to
+the APB pins, over about 3.3 mm of wire. The flat timing run measured its
+insertion in the same way as the core clock's.
+
+======= ====================
+Corner  Registers (ns)
+======= ====================
+slow    1.242 to 1.255
+typical 0.849 to 0.858
+fast    0.615 to 0.622
+======= ====================
+
+The APB budgets hold at the pin (section 7.1), so the chip need not balance
+its APB master to this delay. The block's APB inputs carry delay cells for
+their hold against the pin.
+
+6.4 Crossings between clocks
 ----------------------------
 
 No path between two clocks is timed as synchronous. Each crossing is bounded
@@ -412,6 +435,16 @@ the budget when its own register is clocked at the same time as the block's
 port registers. Any difference between the two clock arrivals adds to the
 budget or takes from it.
 
+The APB budgets hold at the ``clk_apb`` pin as well, which lies at the
+southwest corner, about 3.3 mm of wire from the APB registers. An APB input
+may change at the pin's rising edge, since the block holds its inputs
+against the pin (its hold check counts from the pin), and it must be stable
+11 ns after the registers' mean arrival. An APB output is valid 11 ns
+before the pin's next rising edge and holds until the registers' mean
+arrival. The chip can therefore time its APB master against its own clock
+at the block's pin, without balancing to the block's insertion delay
+(section 6.3).
+
 In every mode the constraints drive each input with a ``sg13g2_buf_4`` and
 load each output with 20 fF, as the sign-off configuration's port entries
 state. The chip must not load an output with more, nor drive an input with a
@@ -420,38 +453,38 @@ weaker cell, without timing the block again.
 7.2 Figures as built
 --------------------
 
-The table gives each interface's budget and the worst slack, over the
-functional and BIST modes and the three corners, of the paths that start or
-end at its ports, as listed in the timing reports of the top sign-off. Those
-reports keep the worst path to each endpoint, so an input whose registers'
-worst hold path starts elsewhere has no hold figure.
+The table gives each interface's budget and the worst slack, over the three
+corners of the functional mode, of the paths that start or end at its
+ports, from the flat timing run of both levels on sign-off's parasitics.
+Setup is worst at the slow corner and hold at the fast one for every
+interface. The APB rows hold the budgets at the ``clk_apb`` pin as well
+(section 7.1).
 
 =================================== ========== =========== ==================== ====================
 Ports                               Clock      Budget      Setup slack (ns)     Hold slack (ns)
 =================================== ========== =========== ==================== ====================
-``smp_i``, ``smp_q``                clk_smp    in 22 ns    +22.754              not in the reports
-``apb_*`` inputs                    clk_apb    in 11 ns    +11.873              +0.124
-``apb_*`` outputs                   clk_apb    out 11 ns   +12.077              +0.170
-``res_ready``                       clk_core   in 4.3 ns   +1.098               +0.176
-``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.310               +0.180
-``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +2.992               +0.285
-``scan_in``                         chain's    in 4.3 ns   +1.119               +0.148
-``scan_out``                        chain's    out 4.3 ns  +1.034               +0.185
-``mbist_en``                        async      8.695 ns    +7.744               none
+``smp_i``, ``smp_q``                clk_smp    in 22 ns    +22.579              +0.475
+``apb_*`` inputs                    clk_apb    in 11 ns    +9.699               +0.428
+``apb_*`` outputs                   clk_apb    out 11 ns   +10.790              +0.129
+``res_ready``                       clk_core   in 4.3 ns   +0.857               +0.185
+``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.295               +0.100
+``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +3.000               +0.200
+``scan_in``                         chain's    in 4.3 ns   +1.010               +0.209
+``scan_out``                        chain's    out 4.3 ns  +0.920               +0.120
+``mbist_en``                        async      8.695 ns    not timed here       none
                                                at most
-``rst_core_n``, ``rst_smp_n``,      async      8.695 ns    +7.723 (recovery)    none
+``rst_core_n``, ``rst_smp_n``,      async      8.695 ns    not timed here       none
 ``rst_apb_n``                                  at most
 =================================== ========== =========== ==================== ====================
 
-In scan shift the scan ports have 10 ns on the 40 ns clock, with +25.785 ns
-(``scan_in``) and +25.700 ns (``scan_out``) of setup slack and the same hold
-slack as above. The functional interfaces keep their budgets while the chains
-shift, and their worst setup slack there is +14.151 ns (``smp_q[0]``). The
-top sign-off's clock check puts every port register within 0.034 ns
-(``clk_core``), 0.004 ns (``clk_apb``) and 0.004 ns (``clk_smp``) of its
-clock's mean arrival. ``scan_out``, whose worst path comes out of
-``u_slice3``, and ``res_ready`` have the least setup margin. ``res_ready`` is
-not registered at the boundary and feeds the sorter's hand-over logic.
+The asynchronous inputs are bounded by one core period and timed by the top
+sign-off, which passed their recovery and maximum-delay checks. In scan
+shift the scan ports have 10 ns on the 40 ns clock, and the sign-off timing
+of that mode passed. The top sign-off's clock check puts every port register
+within its limit of its clock's mean arrival. ``scan_out``, whose worst path
+comes out of a slice, and ``res_ready`` have the least setup margin.
+``res_ready`` is not registered at the boundary and feeds the sorter's
+hand-over logic.
 
 8. Test
 =======
@@ -463,7 +496,7 @@ Scan is full mux-D scan. For shift, ``test_mode`` and ``scan_en`` are 1,
 every clock pin runs at 25 MHz and the resets are held inactive. In test
 mode the reset synchronizers are bypassed and every clock gate is open. The
 chains stay within one clock domain and need no lockup latch. The chain
-lengths below are from the chain lists of the release 1.0 build.
+lengths below are from the chain lists of the release 1.1 build.
 
 ================= ============================ =========== ============
 ``scan_in`` bit   Chain                        Clock       Flops

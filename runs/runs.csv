@@ -47,3 +47,6 @@ signoff-slice-record-0dcbf00,signoff,0.810,0.000,0.088,-,0,1319296
 signoff-top-record-0dcbf00,signoff,0.792,0.000,0.106,18,0,6098968
 release-1.0-slice-36e2566,signoff,0.810,0.000,0.088,-,0,1319296
 release-1.0-top-36e2566,signoff,0.792,0.000,0.106,18,0,6098968
+apb-clock-sw-two-delays,signoff,0.421,0.000,0.101,-,0,6098968
+apb-clock-sw-pin-numbers,signoff,0.717,0.000,0.096,26,0,6098968
+apb-clock-southwest-record,signoff,0.875,0.000,0.092,25,0,6098968

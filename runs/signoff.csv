@@ -20,17 +20,17 @@ acq_top,bench_correlator_width,48
 acq_top,bench_realtime_hypotheses,1044
 acq_top,bench_workload_end_ns,437005
 acq_top,bench_workload_start_ns,68094
-acq_top,cell_area_um2,242660
+acq_top,cell_area_um2,244001
 acq_top,core_area_um2,6.07749e+06
 acq_top,die_area_um2,6.09897e+06
 acq_top,excepted_endpoints,3758
 acq_top,exceptions,19
-acq_top,hold_slack_ns,0.105638
+acq_top,hold_slack_ns,0.091912
 acq_top,hypotheses_per_width,21.75
 acq_top,max_delays_ns,48.695
 acq_top,period_ns,8.695
-acq_top,power_mw,219.761
-acq_top,setup_slack_ns,0.792167
+acq_top,power_mw,219.795
+acq_top,setup_slack_ns,0.874687
 acq_top,synth_cells,10883
 acq_top,timed_endpoints,17669
-acq_top,wire_length_um,1.2442e+06
+acq_top,wire_length_um,1.25576e+06

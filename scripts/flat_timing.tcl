@@ -211,8 +211,7 @@ if {$skew > $skew_limit} {
 # APB clock insertion and port slack
 # ------------------------------------------------------------------------------
 
-# The same insertion figure for clk_apb, which has no limit of its own, and
-# the worst slack of the APB ports on each side of their budgets.
+# The same insertion figure for clk_apb, which has no limit of its own
 set apb_pin [[sta::top_instance] find_pin clk_apb]
 set apb_pin_arrival [get_property $apb_pin arrival_max_rise]
 if {$apb_pin_arrival eq "" || $apb_pin_arrival eq "INF" || $apb_pin_arrival eq "-INF"} {
@@ -234,17 +233,25 @@ set apb_latest   [tcl::mathfunc::max {*}$apb_insertion]
 puts [format "flat_timing: %s, clk_apb insertion from its pin, %d registers, %.3f to %.3f ns" \
     $corner [llength $apb_insertion] $apb_earliest $apb_latest]
 
-set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
-foreach {side delay ports} [list inputs -from $apb_inputs outputs -to $apb_outputs] {
+# Worst slack of the paths that start or end at each group of ports.
+set port_groups [list \
+    "samples"         -from [get_ports {smp_i smp_q}] \
+    "APB inputs"      -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata}] \
+    "APB outputs"     -to   [get_ports {apb_prdata apb_pready apb_pslverr apb_irq}] \
+    "result ready"    -from [get_ports res_ready] \
+    "result outputs"  -to   [get_ports {res_valid res_data}] \
+    "BIST outputs"    -to   [get_ports {mbist_done mbist_fail}] \
+    "scan inputs"     -from [get_ports scan_in] \
+    "scan outputs"    -to   [get_ports scan_out]]
+foreach {label side ports} $port_groups {
     foreach {kind path_delay} {setup max hold min} {
-        set paths [find_timing_paths $delay $ports -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+        set paths [find_timing_paths $side $ports -path_delay $path_delay -group_path_count 1 -sort_by_slack]
         if {[llength $paths] == 0} {
-            fail "no $kind path $delay the APB $side"
+            fail "no $kind path $side the $label"
         }
         set slack [tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]]
         set status [expr {$slack >= 0.0 ? "PASS" : "FAIL"}]
-        puts [format "%s  APB %-7s %-5s slack %8.3f ns" $status $side $kind $slack]
+        puts [format "%s  %-15s %-5s slack %8.3f ns" $status $label $kind $slack]
         if {$slack < 0.0} {
             incr failures
         }

@@ -16,25 +16,29 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 
 <img src="doc/images/acq_top_layout.png" width="480" alt="Routed acq_top: four slices around the spine, their pins at the die's middle">
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `36e2566` (tag `release-1.0`). Every figure below
-comes from one `make signoff` run from a clean checkout of that commit, which
-gave SIGNOFF PASS at both levels with every project check passing;
-`signoff run --release` then passed at both levels on the same build
-([runs/release-1.0.rst](runs/release-1.0.rst), excerpts in
-[runs/signoff/](runs/signoff/)). The commits after it add only that record.
-The design is signed off, and [signoff/pending](signoff/pending) lists
-nothing.
+Release 1.1 (tag `release-1.1`) moves the APB clock `clk_apb` to the
+southwest corner with the other clocks, holds the APB budgets at that pin,
+and re-closes the top from the same RTL; the slice's layout is that of
+release 1.0 ([runs/apb-clock-southwest.rst](runs/apb-clock-southwest.rst)).
+The figures below come from the whole sign-off runs with `--record` of this
+layout (top: this release's run; slice: release 1.0's run of the same slice
+layout) and the project's own checks on it, all passing. The design is
+signed off, and [signoff/pending](signoff/pending) lists nothing.
+
+Release 1.0 (tag `release-1.0`, commit `36e2566`) remains buildable as the
+earlier release; its record is [runs/release-1.0.rst](runs/release-1.0.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.810 ns, top +0.792 ns, flat +0.679 ns | sign-off, flat timing |
-| Hold at slow and fast | 0 ns | slice +0.088 ns, top +0.106 ns, flat +0.076 ns | sign-off, flat timing |
-| Port budgets: samples, APB, results | 22, 11, 4.3 ns | met in every mode and corner | top sign-off (sdc, slack) |
-| Core clock insertion from the pin, flat, slow | 5.1 ns | 2.120 to 2.435 ns | flat timing |
-| Core clock skew, flat, registers and macros | 0.6 ns | 0.315 ns slow, 0.178 ns fast | flat timing |
-| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.67% VDD, 0.72% VSS; slice 0.11% VDD, 0.09% VSS | sign-off ir, memory estimates added |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.810 ns, top +0.875 ns, flat +0.559 ns | sign-off, flat timing |
+| Hold at slow and fast | 0 ns | slice +0.088 ns, top +0.092 ns, flat +0.076 ns | sign-off, flat timing |
+| Port budgets: samples, APB, results | 22, 11, 4.3 ns | met in every mode and corner; APB also at the `clk_apb` pin (input hold +0.428 ns, output setup +10.790 ns) | top sign-off (sdc, slack), flat timing |
+| Core clock insertion from the pin, flat, slow | 5.1 ns | 2.111 to 2.360 ns | flat timing |
+| APB clock insertion from the southwest pin | none | 1.242 to 1.255 ns slow, 0.615 to 0.622 ns fast | flat timing |
+| Core clock skew, flat, registers and macros | 0.6 ns | 0.249 ns slow, 0.159 ns fast | flat timing |
+| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.69% VDD, 0.73% VSS; slice 0.11% VDD, 0.09% VSS | sign-off ir, memory estimates added |
 | Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 22.0% (top TopMetal2 at a tap) | own check on sign-off currents |
 | Hypotheses in real time per sample of width | 21.6 | 21.75 (1,044 at W = 48) | testbench workload |
 | Hypotheses in real time at the built width | 1,037 | 1,044 at W = 48; 1,152 at W = 53, 1,392 at W = 64 | testbench workload, `make widths` |
@@ -43,6 +47,7 @@ nothing.
 | Aspect, channels | 1.2 to 1.5, 40 um | 1.32; 30 um south, 10 um between the slice pairs | own floorplan check |
 | Slice cells (planned) | 16,000 | 18,819 synthesized at W = 48, the nearest accepted width (21,446 at 64) | sign-off size, `make width-study` |
 | Top cells (planned) | 12,000 | 10,883 synthesized | sign-off size |
+| Clock pins at the southwest corner, APB and results on the north edge's west half | requirements | `clk_core`, `clk_smp`, `clk_apb` at the southwest corner; `rst_apb_n` with the APB bus | own floorplan check |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Scan chains | 4 a slice, 4 at the top | 20 chains shift clean | own scan shift simulation |
 | Memory BIST | March C- on all 17 SRAMs | 5,137 cycles; a stuck bit in any memory raises `mbist_fail` | testbench, `make mbist-unit` |
@@ -58,16 +63,25 @@ levels. The mutant draws caught 27 of 30 and 17 of 20 at the slice and 26 of
 ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)). `make handoff`
 builds the views that chip integration takes (doc/integration.rst).
 
-The floorplan was redesigned for this release. The slices' pins now lie at
-the north end of their spine-facing edge and the north slices are mirrored,
-so that all four pin regions meet at the die's middle; the spine is sized
-from the top's cells
-([runs/top-pins-at-middle.rst](runs/top-pins-at-middle.rst)). Its review is
-section 6 of [doc/design_review.rst](doc/design_review.rst).
+Release 1.1 changes the clock plan: `clk_apb` enters at the southwest corner
+and its trunk runs through the south channel and up the spine to the APB
+slave, while `rst_apb_n` stays with the APB bus on the north edge. The APB
+budgets are timed at the `clk_apb` pin as well as against the registers'
+mean arrival, so the APB inputs carry hold delay cells. The change was
+reviewed before the layout was accepted (section 7 of
+[doc/design_review.rst](doc/design_review.rst)). The supply taps now stand in
+the top's sign-off limits, which the grid script reads. The floorplan of
+release 1.0, with the slices' pins at the die's middle, is unchanged
+([runs/top-pins-at-middle.rst](runs/top-pins-at-middle.rst)).
+
+The access time of ordinary registers is now specified as a bound in
+`clk_apb` cycles from both clock periods, and the testbench checks it at
+APB periods of 25 ns and 20 ns.
 
 Open: the items under Known weaknesses. None of them is a sign-off miss.
 
-The RTL is frozen at commit `e5b88b8`. From then on an RTL change needs a
+The RTL is frozen at commit `e5b88b8`, and from release 1.0 it is part of the
+sign-off lock; release 1.1 changes no RTL. From then on an RTL change needs a
 reason from a sign-off report, a review finding or a failing test. The
 correlator width was set from 64 to 48 at `d49e197`, because 48 is the
 accepted width nearest the planned cell count
@@ -77,7 +91,7 @@ accepted width nearest the planned cell count
 
 These were found by tests, reviews or reasoning, and are not fixed:
 
-- Global routing of the top leaves 18 gcell edges over capacity by one track
+- Global routing of the top leaves 25 gcell edges over capacity by one track
   each, at the ends of the slices' pin regions and beside the assistance
   table; detailed routing completes them with no violation. The margin there
   is thin.
@@ -125,8 +139,6 @@ These were found by tests, reviews or reasoning, and are not fixed:
 - The equivalence proof in CI runs with its clock and reset control rule off
   (no flop in the kit sets, so registers that reset to one are stored
   inverted); glitches on clocks and resets are not checked by it.
-- The APB clock and reset enter on the north edge with the APB bus, not at
-  the southwest corner with the core and sample clocks (design review P6).
 - Scan capture and test patterns are not simulated; only shift is.
 - Sign-off's DRC did not check metal density, and the layout has no metal
   fill.

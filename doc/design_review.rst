@@ -290,12 +290,12 @@ and the run that covers it.
 ==== =============================================== ======== ========================================= ===================================
 ID   Failing case                                    Severity Fix                                       Test or run
 ==== =============================================== ======== ========================================= ===================================
-A1   The spine's cut table predates the change, and  medium   ``rst_apb_n`` stays on the north edge      Cut counts and global route of the
+A1   The spine's cut table predates the change, and  medium   ``rst_apb_n`` stays on the north edge     Cut counts and global route of the
      both APB nets would cross every cut: beside              (A2), so only the trunk crosses; the      rebuilt top (run record
      the table 328 to 330 of about 340 tracks. The            cuts are counted again on the routed      ``apb-clock-southwest``)
      plan did not say which rule the trunk keeps in           top, and the trunk's rule in the spine
      the spine.                                               is stated (specification 5.2, 6)
-A2   ``rst_apb_n`` at the southwest corner            medium   ``rst_apb_n`` enters with the bus on the  The floorplan check holds
+A2   ``rst_apb_n`` at the southwest corner           medium   ``rst_apb_n`` enters with the bus on the  The floorplan check holds
      contradicts the requirements, which put the              north edge's west half; the reason is     ``rst_apb_n`` on the north edge's
      APB interface on the north edge, and the                 rewritten (specification 6)               west half; reset-domain and
      stated reason did not hold: a 3.5 mm net                                                           four-state reset checks

@@ -598,7 +598,13 @@ The hand-off parasitics at maximum   The corners follow the sign-off command's o
 and minimum RC are the nominal       derivation, not separate extraction rules.
 extraction with capacitance scaled
 by 1.12 and 0.88.
-The APB access time bound holds    Near a ratio where 2 or 3 core periods are a whole
+The hand-off constraints hold the    Timed with the hand-off constraints, the APB
+APB budgets' mean clock arrival as   input setup and output hold are about 0.6 ns
+a number taken without parasitics    easier than sign-off timed them; use the figures
+(0.654 ns at the slow corner; the    of section 7 for the chip's budget.
+extracted tree gives about 1.25
+ns).
+The APB access time bound holds      Near a ratio where 2 or 3 core periods are a whole
 for synchronizers that sample at     number of APB periods, a metastable stage can add
 the clock edge, as the simulator     a cycle beyond the bound. The testbench checks the
 does, and is tested at two APB       bound at 25 ns and 20 ns only.

@@ -276,14 +276,14 @@ the north end of their west edge, and the top turns each slice so that its
 pin edge faces the spine and its pin region lies next to the die's
 horizontal centre line.
 
-=========== ========== ============= ============================================
-Instance    Place      Orientation   Pin region (die y, um)
-=========== ========== ============= ============================================
+============ ========== ============= ============================================
+Instance     Place      Orientation   Pin region (die y, um)
+============ ========== ============= ============================================
 ``u_slice0`` southwest  MY            east edge, 882.2 to 1,067.3
 ``u_slice1`` northwest  R180          east edge, 1,097.4 to 1,282.5
 ``u_slice2`` southeast  R0            west edge, 882.2 to 1,067.3
 ``u_slice3`` northeast  MX            west edge, 1,097.4 to 1,282.5
-=========== ========== ============= ============================================
+============ ========== ============= ============================================
 
 The four pin regions lie within 401 um of each other at the die's middle, so the top's
 logic that serves all four slices (sample broadcast, window and code buses,

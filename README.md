@@ -18,14 +18,19 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 
 ## Release 1.1
 
-Release 1.1 (tag `release-1.1`) moves the APB clock `clk_apb` to the
-southwest corner with the other clocks, holds the APB budgets at that pin,
-and re-closes the top from the same RTL; the slice's layout is that of
-release 1.0 ([runs/apb-clock-southwest.rst](runs/apb-clock-southwest.rst)).
-The figures below come from the whole sign-off runs with `--record` of this
-layout (top: this release's run; slice: release 1.0's run of the same slice
-layout) and the project's own checks on it, all passing. The design is
-signed off, and [signoff/pending](signoff/pending) lists nothing.
+Release 1.1 is commit `2688ff3` (tag `release-1.1`). It moves the APB clock
+`clk_apb` to the southwest corner with the other clocks, holds the APB
+budgets at that pin, and re-closes the top from the same RTL; the slice's
+layout is that of release 1.0
+([runs/apb-clock-southwest.rst](runs/apb-clock-southwest.rst)). Every figure
+below comes from one `make signoff` run from a clean checkout of that
+commit, which gave SIGNOFF PASS at both levels with every project check
+passing; `signoff run --release` then passed at both levels on the same
+build, and `make handoff` built the views
+([runs/release-1.1.rst](runs/release-1.1.rst), excerpts in
+[runs/signoff/](runs/signoff/)). The commits after it add that record. The
+design is signed off, and [signoff/pending](signoff/pending) lists
+nothing.
 
 Release 1.0 (tag `release-1.0`, commit `36e2566`) remains buildable as the
 earlier release; its record is [runs/release-1.0.rst](runs/release-1.0.rst).
@@ -139,6 +144,12 @@ These were found by tests, reviews or reasoning, and are not fixed:
 - The equivalence proof in CI runs with its clock and reset control rule off
   (no flop in the kit sets, so registers that reset to one are stored
   inverted); glitches on clocks and resets are not checked by it.
+- The hand-off constraints of release 1.1 hold the APB budgets' mean clock
+  arrival as a number taken without parasitics (0.654 ns at the slow corner,
+  where sign-off's extracted tree gives about 1.25 ns), so in those files the
+  APB input setup and output hold are easier by about 0.6 ns than sign-off
+  timed them. Sign-off reads the constraints with the extracted layout and is
+  not affected.
 - Scan capture and test patterns are not simulated; only shift is.
 - Sign-off's DRC did not check metal density, and the layout has no metal
   fill.
@@ -164,8 +175,8 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff` | After `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF at three RC corners, SDC per mode, and the drop, tap-current and electromigration report of both levels in `build/handoff/` |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took 16 minutes on 6 cores from an empty build folder (CI run
-from a fresh clone of commit `36e2566`); `make signoff` took 46 minutes on 8 cores; `make slice top` takes about a minute and a half.
+the repository. `make test` took 18 minutes on 6 cores from an empty build folder (CI run
+from a fresh clone of commit `2688ff3`); `make signoff` took 52 minutes on 8 cores; `make slice top` takes about a minute and a half.
 
 ## Documents
 

@@ -333,3 +333,47 @@ hold repair sized at the fast corner, which leaves margin at typical and slow,
 the input setup and output budgets at the slow corner, and chain 19's shift
 timing on its local tree. The repeater row's supply and crosstalk between the
 three trunks were not examined.
+
+8. Review of the drift fix of release 1.2
+=========================================
+
+The change of specification 3.6, first with only the top 11 bits of the
+dropped fraction passed to the slice in beat 2, was read by a reviewer who
+saw only the requirements, both specifications and the change, and worked
+it at the limits: positive, negative and zero drift, the largest drift, a
+start with ``Delta`` near 2^31, the first and last chunk of the longest
+window and a start on a symbol boundary. The table gives each fault shown,
+with its fix and the run that covers it.
+
+==== =============================================== ======== ========================================= ===================================
+ID   Failing case                                    Severity Fix                                       Test or run
+==== =============================================== ======== ========================================= ===================================
+D1   With 11 bits the slice's fraction misses up to  medium   The whole fraction ``F`` (32 bits) goes   The testbench's peak column figure
+     2^21 of ``F``, so with small drift the replica           in beat 5 bits 63:32 and the slice        (0 over seven windows of negative,
+     stays one sample behind for up to 2^21/|drift|           starts at it; the replica then equals     zero and positive drift); the
+     samples: ``Delta`` = 2^31 - 1, drift = +2 puts           the sampled index at every chunk's start  reference model's cases; the ECO's
+     8,526 of a one-symbol window's 8,527 chunks              (specification 3.6; interface 6.2, 10.2)  equivalence proofs
+     one behind and the peak one column late.
+D2   The account of release 1.1's error said that    low      Restated: the error held on about the     None needed (wording)
+     positive drift was off only near steps; with             share ``F / 2^32`` of the chunks for
+     ``f`` = 0.9 and 5 ppm it was off on 90% of the           either sign once the drift spans a few
+     chunks, as with negative drift.                          samples (specification 3.6)
+D3   For ``Delta`` of 2^31 or more the width of      low      Phases are undefined outside the          The testbench keeps every window's
+     ``A`` was not given, so ``q0`` could not be              interface's range (interface 5.2)         ``Delta`` inside the range
+     predicted (4,093 or 20,457 for one case).
+D4   Nothing at the ports tells release 1.1 from     low      None: the ECO keeps to the drift path;    None
+     1.2, so software cannot tell which rule                  the release is named with the hand-off
+     applies.                                                 views
+D5   The documents did not say which flops the ECO   low      Specification 9 lists every edit, the     Sign-off's frozen, equiv and rtl
+     adds, whether they are scanned, or how the top           new flops (not scanned) and the top's     checks of both changed levels; the
+     drives the new bits.                                     beat 5 load                               scan shift simulation
+==== =============================================== ======== ========================================= ===================================
+
+Found sound: the sign of ``F`` for negative products, the product's range
+for every legal ``Delta`` (under 2^54), the first chunk (``K(0)`` = 0 for
+any ``F``), at most one carry or borrow a chunk at the largest drift, the
+longest window's ``K`` (about 328,000 samples, 20 bits signed) and ``Y``
+(28 bits), and the symbol count at a start on a symbol boundary, which the
+change leaves as it was at the first chunk. No directed case exercises drift
+of a few units with ``Delta`` near 2^31; the whole-fraction rule is exact
+there by construction.

@@ -330,14 +330,15 @@ entry is taken. It advances the entry's phases to ``S``:
 
 * ``Delta = S - REF_SAMPLE`` modulo 2^32, taken as unsigned,
 * ``A = code_phase + Delta + floor(Delta * drift / 2^32)``,
+* ``F = (Delta * drift) mod 2^32``, taken as unsigned, the fraction of a
+  sample that the floor drops (from release 1.2),
 * ``q0 = A mod 2L`` and ``m = floor(A / 2L)``,
 * ``kp0 = (pilot_phase + m) mod (pilot_len_m1 + 1)``,
 * ``kd0 = (data_phase + m) mod (data_len_m1 + 1)``.
 
 It then sends the window command of section 10.2 to the slice. Software
 keeps ``REF_SAMPLE`` at or before every window's start and less than 2^31
-samples (about 105 s) before it; otherwise the phases follow from ``Delta``
-modulo 2^32 as written and are wrong. The carrier
+samples (about 105 s) before it; otherwise the phases are undefined. The carrier
 frequency of row ``r`` is ``f(r) = IF_FREQ + doppler + r * doppler_step``,
 modulo 2^24.
 
@@ -366,10 +367,22 @@ chunk ``c`` the ``W`` samples are indexed ``n = 0 .. W-1``.
 ---------------
 
 **Code drift.** Chunk ``c`` has the code offset
-``K(c) = floor(c * W * drift / 2^32)`` samples. The slice accumulates it: a
-32-bit fraction starts at 0, gains ``W * drift`` at each chunk, and each carry
-out of or borrow into the fraction moves ``K`` by one sample. ``K`` changes by
-at most one sample from one chunk to the next.
+``K(c) = floor((F + c * W * drift) / 2^32)`` samples. The slice accumulates
+it: a 32-bit fraction starts at ``F``, gains ``W * drift`` at each chunk, and
+each carry out of or borrow into the fraction moves ``K`` by one sample. ``K``
+changes by at most one sample from one chunk to the next.
+
+For a satellite in column 0, the received code's sample index at sample
+``S + t`` is ``floor(P + t + t * drift / 2^32)`` with
+``P = code_phase + Delta + Delta * drift / 2^32`` (not floored). At the first
+sample of every chunk the replica's index ``A + cW + K(c)`` equals it exactly.
+Within a chunk the received code moves ``W * drift / 2^32`` samples against
+the replica, at most 0.094 samples at ``W = 48``, so on the samples of a chunk
+after the received index steps the replica is one sample off. In release 1.1
+the fraction started at 0, so ``F`` was lost, and the replica was one sample
+behind the received index on about the share ``F / 2^32`` of the chunks
+whatever the drift's sign, and on nearly all chunks of a window with small
+negative drift; the peak then came one column late.
 
 **Replica.** For slot column ``j`` in chunk ``c``, sample ``n`` meets code
 sample index ``u = (q0 + j + cW + K(c) + n) mod 2L`` and the chips
@@ -683,6 +696,7 @@ Beat  Bits    Field
 3     63:0    ``pilot_code_lo``
 4     63:0    ``pilot_code_hi``
 5     31:0    ``data_code``
+5     63:32   ``F``, start of the drift fraction (from release 1.2)
 ===== ======= ===================================================
 
 Unlisted bits are 0. The top never drives ``win_valid`` while ``win_abort`` is

@@ -190,6 +190,39 @@ Instance        Macro                              Content
 The code memory holds 320 words, 32 pilot chips in bits 31:0 and 32 data chips
 in bits 63:32. It is written only while the slice is idle.
 
+3.6 Code drift at a window's start
+----------------------------------
+
+The scheduler advances the entry's code phase to the window's start sample
+with ``floor(Delta * drift / 2^32)``, and the slice then adds the drift of
+each chunk from a 32-bit fraction. Up to release 1.1 that fraction started
+at 0, so the part ``f`` of ``Delta * drift / 2^32`` below a whole sample was
+lost. A received code with drift ``y`` samples since the start has its
+sampled index ``floor(f + y)`` samples past the floored start, while the
+replica counted ``floor(y)``, one less wherever the fractions of ``f`` and
+``y`` add up to a whole sample or more. Once ``y`` spans a few samples that
+holds on about the share ``f`` of the chunks for either sign of the drift;
+with small negative drift it holds on nearly every chunk, and the peak came
+one column late.
+
+From release 1.2 the scheduler passes the whole dropped fraction ``F`` (32
+bits) in bits 63:32 of the window command's beat 5, which were 0, and the
+slice starts its fraction at ``F``. The replica's index then equals the
+received code's sampled index at the first sample of every chunk. Within a
+chunk the received code moves by ``W * drift / 2^32`` samples, at most 0.094
+samples at ``W = 48``, as before. The slice's ports stay as they are, so the
+top's routing to the four slices is unchanged. Two other fixes were weighed.
+Rounding the start to the nearest sample and starting the fraction at one
+half gives a replica one sample ahead of the sampled index whenever ``f`` is
+at least one half, because the received code is sampled. Passing only the
+top 11 bits of ``F`` in beat 2's unused bits leaves the replica one sample
+behind for up to ``2^21 / |drift|`` samples after the start, which with a
+drift of a few units is longer than a one-symbol window.
+
+The change is made as a functional ECO on the routed databases of release
+1.1 (section 9). Nothing at the ports tells the releases apart. The ECO
+adds no scan flop, so the chains keep their lengths.
+
 4. Top
 ======
 
@@ -555,3 +588,45 @@ busy at the request starts its controller only when its window has ended and
 its report has been taken, and ``mbist_done`` is later by that wait. The
 testbench's ``mbist`` run and the BIST unit test (``make mbist-unit``) measure
 these counts on the RTL.
+
+9. Functional ECO of release 1.2
+================================
+
+Release 1.2 is release 1.1 with the change of section 3.6, made on release
+1.1's routed databases. The frozen RTL and the flow's scripts stay as they
+are, so ``make`` still rebuilds release 1.1. The change to the RTL, the
+reference model, the cases and the testbench is a set of patches in
+``eco/``, which ``make`` applies to a copy of the sources in
+``build/eco/src``. The patched RTL is synthesized with the flow's own script
+as the reference that the final netlists are proved against.
+
+An ECO round on each level reads that level's routed database, makes the
+edits of its script in ``eco/``, places the new cells with every standing
+cell locked, clears and reroutes every net whose pins changed, and writes the
+level's views as the flow does. No timing repair runs in the round, so no
+standing cell is resized or moved. The edits are the smallest that the
+change needs:
+
+============ ==================================================================
+Level        Edits
+============ ==================================================================
+``acq_slice`` 32 flops for beat 5 bits 63:32 on beat 5's gated clock, under four
+             new leaf buffers of the same master on that tree's root net, and
+             four tie cells for their reset pins, which the RTL does not have;
+             an AND-OR cell on each of the fraction's 32 D inputs, which adds
+             the new flop's value under the window start, where the old
+             next-state is 0; four copies of the start condition
+``acq_top``  an AND-OR cell on each of the command register's bits 63:32, which
+             adds the product's fraction bit under a beat 5 load, where the old
+             next-state is 0; the beat 5 load from the register's existing beat
+             5 and hold selects, in four buffered copies
+============ ==================================================================
+
+The new flops carry no scan. The slice's level is changed once, and the top
+takes its new abstract, timing views and layout. Each level has a sign-off
+configuration of its own (``signoff/acq_slice_eco.toml`` and
+``signoff/acq_top_eco.toml``) with the same locked limits and a ``[frozen]``
+table whose start is release 1.1's routed layout: ports, pins, pin order,
+outline, placement and the clock tree are kept, with the new flops and
+leaf buffers listed as the only clock tree changes. The peak column figure
+of the testbench is held to 0 there as a goal.

@@ -8,6 +8,7 @@ JOBS     ?= 8
 PYTHON   ?= python3
 
 include mk/flow.mk
+include mk/eco.mk
 
 .PHONY: all test ci function bench widths checks early-all signoff signoff-slice \
         signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
@@ -24,7 +25,7 @@ all: handoff
 # netlist, the early constraint check of both levels, the floorplan and scan
 # rules, the four-state reset check, the reset domains of both synthesized
 # levels, the reference model's cases and the memory BIST unit test.
-test ci: function widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit
+test ci: function widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit eco-test
 
 function:
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
@@ -110,15 +111,17 @@ width-study:
 # The model driver runs every case of tests/cases, and its results must equal
 # the committed expectations.
 MODEL_DIR      := build/model
-MODEL_FILES    := $(MODEL_DIR)/files.f
-MODEL_SOURCES  := model/acq_model.sv model/acq_case.sv model/acq_model_cases.sv
-MODEL_CASES    := $(sort $(basename $(notdir $(wildcard tests/cases/*.case))))
-MODEL_EXPECTED ?= tests/cases
+MODEL_FILES     = $(abspath $(MODEL_DIR))/files.f
+MODEL_SOURCES  ?= model/acq_model.sv model/acq_case.sv model/acq_model_cases.sv
+MODEL_CASE_DIR ?= tests/cases
+MODEL_CASES    := $(sort $(basename $(notdir $(wildcard $(MODEL_CASE_DIR)/*.case))))
+MODEL_EXPECTED ?= $(MODEL_CASE_DIR)
+MODEL_ROOT     ?= .
 
 # One case, named by the shell variable name. A run counts only with a clean
 # exit, the driver's closing line, its summary, two beats and two grids a window.
-model_run = out=$(MODEL_DIR)/$$name; rm -rf $$out; mkdir -p $$out; \
-  $(SIM_MODEL) +case=tests/cases/$$name.case +out=$$out > $$out/sim.log 2>&1 \
+model_run = out=$(abspath $(MODEL_DIR))/$$name; rm -rf $$out; mkdir -p $$out; \
+  ( cd $(MODEL_ROOT) && $(SIM_MODEL) +case=tests/cases/$$name.case +out=$$out > $$out/sim.log 2>&1 ) \
   && grep -qx 'MODEL DONE' $$out/sim.log && [ -s $$out/$$name.expected ] \
   && windows=$$(grep -c '^window ' $$out/$$name.expected) && [ $$windows -gt 0 ] \
   && [ $$(grep -c . $$out/beats.hex) -eq $$((2 * windows)) ] \
@@ -126,7 +129,7 @@ model_run = out=$(MODEL_DIR)/$$name; rm -rf $$out; mkdir -p $$out; \
 
 $(MODEL_FILES): $(MODEL_SOURCES)
 	mkdir -p $(@D)
-	printf '%s\n' $^ > $@
+	printf '%s\n' $(abspath $^) > $@
 
 model: $(MODEL_FILES)
 	@[ -n "$(MODEL_CASES)" ] || { echo "model: no case in tests/cases"; exit 1; }
@@ -200,9 +203,10 @@ mbist-unit-%:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every level from a clean checkout to GDS, ECOs included, then the sign-off
-# command on each level and the project's own checks.
-signoff: signoff-slice signoff-top own-checks
+# Every level from a clean checkout to GDS, ECO rounds included, then the
+# sign-off command on each level and the project's own checks: first release
+# 1.1's levels, then release 1.2's, which the functional ECO makes from them.
+signoff: signoff-slice signoff-top own-checks signoff-slice-eco signoff-top-eco eco-own-checks
 
 signoff-slice: slice slice-eco
 	$(SIGNOFF) run signoff/acq_slice.toml -j $(JOBS)

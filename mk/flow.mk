@@ -192,10 +192,13 @@ HANDOFF         := build/handoff
 HANDOFF_LEVELS  := acq_top acq_slice
 HANDOFF_CORNERS := slow typ fast
 
-# Drop and current tables come from each level's sign-off run: the whole run,
-# or a run of power,ir alone with its own --out.
-HANDOFF_RUN_acq_top   ?= build/signoff/acq_top
-HANDOFF_RUN_acq_slice ?= build/signoff/acq_slice
+# The hand-off carries the current release, release 1.2, whose levels the
+# functional ECO writes (eco.mk). Drop and current tables come from each
+# level's sign-off run: the whole run, or a run of power,ir alone with its own
+# --out.
+HANDOFF_FROM          ?= build/eco
+HANDOFF_RUN_acq_top   ?= build/signoff/acq_top_eco
+HANDOFF_RUN_acq_slice ?= build/signoff/acq_slice_eco
 
 # The hand-off constraints must read without the sign-off installation, so
 # none may name its folder, its run folders or its clock arrival commands.
@@ -203,11 +206,11 @@ SIGNOFF_TRACES := /opt/signoff|build/signoff|sdc\.tcl|at_mean_arrival|mean_clock
 
 define handoff_block
 	@mkdir -p $(HANDOFF)
-	@cp build/$(1)/final.gds $(HANDOFF)/$(1).gds
-	@cp build/$(1)/$(1).lef $(HANDOFF)/
-	@cp build/$(1)/final.v $(HANDOFF)/$(1).v
-	@for corner in $(HANDOFF_CORNERS); do cp build/$(1)/$(1)_$$corner.lib $(HANDOFF)/ || exit 1; done
-	@for mode in $(MODES); do cp build/$(1)/$(1).$$mode.sdc $(HANDOFF)/ || exit 1; done
+	@cp $(HANDOFF_FROM)/$(1)/final.gds $(HANDOFF)/$(1).gds
+	@cp $(HANDOFF_FROM)/$(1)/$(1).lef $(HANDOFF)/
+	@cp $(HANDOFF_FROM)/$(1)/final.v $(HANDOFF)/$(1).v
+	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_FROM)/$(1)/$(1)_$$corner.lib $(HANDOFF)/ || exit 1; done
+	@for mode in $(MODES); do cp $(HANDOFF_FROM)/$(1)/$(1).$$mode.sdc $(HANDOFF)/ || exit 1; done
 endef
 
 define handoff_sdc_check
@@ -224,7 +227,7 @@ endef
 # Parasitics at each RC corner, extracted from the routed DEF with sign-off's
 # rules and scaling, one corner a session. The corners must differ, with the
 # most capacitance at slow and the least at fast, over the same nets.
-$(HANDOFF)/%.spef.sha: build/%/final.def $(FLOW_LIB)/spef.tcl $(FLOW_LIB)/common.tcl flow/$$*/setup.tcl FORCE
+$(HANDOFF)/%.spef.sha: $(HANDOFF_FROM)/%/final.def $(FLOW_LIB)/spef.tcl $(FLOW_LIB)/common.tcl flow/$$*/setup.tcl FORCE
 	$(stamp)
 
 $(HANDOFF)/%.spef.done: $(HANDOFF)/%.spef.sha
@@ -232,7 +235,7 @@ $(HANDOFF)/%.spef.done: $(HANDOFF)/%.spef.sha
 	@mkdir -p $(HANDOFF)/logs
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "flow: parasitics $* $$corner"; \
-	  FLOW_BLOCK=$* FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_RESULT=build/$* FLOW_SDC=$($*_SDC) FLOW_HANDOFF=$(HANDOFF) \
+	  FLOW_BLOCK=$* FLOW_BUILD=$(FLOW_BUILD)/$* FLOW_RESULT=$(HANDOFF_FROM)/$* FLOW_SDC=$($*_SDC) FLOW_HANDOFF=$(HANDOFF) \
 	    FLOW_CORNER=$$corner $(EXTRACTION) $(FLOW_LIB)/spef.tcl > $(HANDOFF)/logs/spef_$*_$$corner.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/logs/spef_$*_$$corner.log; exit 1; }; \
 	done
@@ -281,7 +284,7 @@ early: build/acq_slice/placed.def build/acq_top/synth.v
 build/acq_top/synth.v: $(FLOW_BUILD)/acq_top/1_synth.v
 
 # The views are collected in a second make, after both levels are built.
-handoff: slice top
+handoff: eco
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).spef.done $(HANDOFF)/$(level).power.txt)

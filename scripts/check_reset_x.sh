@@ -6,14 +6,15 @@ set -u
 
 tools_mk=${TOOLS_MK:-tools/tools.mk}
 work=${RESET_X_DIR:-build/checks/reset_x}
+sources=${RESET_X_SOURCES:-.}
 mkdir -p "$work"
 
 # Sources, package first, then the kit's models of the memories and cells.
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 {
-    echo rtl/acq_pkg.sv
-    ls rtl/*.sv | grep -v '^rtl/acq_pkg.sv$'
-    echo tb/acq_reset_x_tb.sv
+    echo "$sources/rtl/acq_pkg.sv"
+    ls "$sources"/rtl/*.sv | grep -v '/acq_pkg.sv$'
+    echo "$sources/tb/acq_reset_x_tb.sv"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     for memory in 1P_512x64 1P_512x32 1P_256x64 2P_512x32; do

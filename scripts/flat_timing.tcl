@@ -52,8 +52,10 @@ set top_netlist   [setting FLAT_TOP_NETLIST   build/acq_top/final.v]
 set slice_netlist [setting FLAT_SLICE_NETLIST build/acq_slice/final.v]
 # A SPEF setting may hold %s for the corner (slow, typ or fast), such as
 # build/handoff/acq_top.%s.spef.
-set top_spef      [format [setting FLAT_TOP_SPEF   build/signoff/acq_top/parasitics/${cells}.spef] $corner]
-set slice_spef    [format [setting FLAT_SLICE_SPEF build/signoff/acq_slice/parasitics/${cells}.spef] $corner]
+set top_run       [setting FLAT_TOP_RUN   build/signoff/acq_top]
+set slice_run     [setting FLAT_SLICE_RUN build/signoff/acq_slice]
+set top_spef      [format [setting FLAT_TOP_SPEF   $top_run/parasitics/${cells}.spef] $corner]
+set slice_spef    [format [setting FLAT_SLICE_SPEF $slice_run/parasitics/${cells}.spef] $corner]
 set sdc           [setting FLAT_SDC           constraints/acq_top.func.sdc]
 set slices        {u_slice0 u_slice1 u_slice2 u_slice3}
 

@@ -365,8 +365,9 @@ D4   Nothing at the ports tells release 1.1 from     low      None: the ECO keep
      1.2, so software cannot tell which rule                  the release is named with the hand-off
      applies.                                                 views
 D5   The documents did not say which flops the ECO   low      Specification 9 lists every edit, the     Sign-off's frozen, equiv and rtl
-     adds, whether they are scanned, or how the top           new flops (not scanned) and the top's     checks of both changed levels; the
-     drives the new bits.                                     beat 5 load                               scan shift simulation
+     adds, whether they are scanned, or how the top           new scan flops and the chain they join    checks of both changed levels; the
+     drives the new bits.                                     (chain 3, 928 flops), and the top's       scan shift simulation of all 20
+                                                              beat 5 load                               chains
 ==== =============================================== ======== ========================================= ===================================
 
 Found sound: the sign of ``F`` for negative products, the product's range

@@ -220,8 +220,7 @@ behind for up to ``2^21 / |drift|`` samples after the start, which with a
 drift of a few units is longer than a one-symbol window.
 
 The change is made as a functional ECO on the routed databases of release
-1.1 (section 9). Nothing at the ports tells the releases apart. The ECO
-adds no scan flop, so the chains keep their lengths.
+1.1 (section 9). Nothing at the ports tells the releases apart.
 
 4. Top
 ======
@@ -610,9 +609,11 @@ change needs:
 ============ ==================================================================
 Level        Edits
 ============ ==================================================================
-``acq_slice`` 32 flops for beat 5 bits 63:32 on beat 5's gated clock, under four
-             new leaf buffers of the same master on that tree's root net, and
-             four tie cells for their reset pins, which the RTL does not have;
+``acq_slice`` 32 scan flops for beat 5 bits 63:32 on beat 5's gated clock, under
+             four new leaf buffers of the same master on that tree's root net,
+             with four tie cells for their reset pins, which the RTL does not
+             have, and scan enables from existing enable nets with room; they
+             join chain 3 right after ``beat5_q[31]``;
              an AND-OR cell on each of the fraction's 32 D inputs, which adds
              the new flop's value under the window start, where the old
              next-state is 0; four copies of the start condition
@@ -622,7 +623,8 @@ Level        Edits
              5 and hold selects, in four buffered copies
 ============ ==================================================================
 
-The new flops carry no scan. The slice's level is changed once, and the top
+Every new flop is a scan flop, so scan stays full: chain 3 of each slice
+grows from 896 to 928 flops. The slice's level is changed once, and the top
 takes its new abstract, timing views and layout. Each level has a sign-off
 configuration of its own (``signoff/acq_slice_eco.toml`` and
 ``signoff/acq_top_eco.toml``) with the same locked limits and a ``[frozen]``

@@ -2,7 +2,8 @@
 # acq_slice.tcl : slice edits, start of the drift fraction from beat 5
 # ------------------------------------------------------------------------------
 
-# Beat 5 bits 63:32 are caught by new flops on beat 5's gated clock, and each
+# Beat 5 bits 63:32 are caught by new scan flops on beat 5's gated clock, in
+# the chain of the other beat 5 flops, and each
 # bit of the drift fraction takes its flop's value where the window start
 # loaded 0. The old next-state of the fraction is 0 in exactly that case, so
 # an AND-OR cell on each D input adds the new value:
@@ -62,8 +63,55 @@ for {set bit 32} {$bit <= 63} {incr bit} {
 }
 set sources [lsort -real -index 2 [lsort -real -index 1 $sources]]
 
+# Scan enable nets with room, each by the place of its driver, for the new
+# flops, which are scan flops like every other one
+set enable_room {}
+set enable_nets {}
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce eq "NULL" || [$sce getNet] eq "NULL"} {
+    continue
+  }
+  set net [$sce getNet]
+  if {[dict exists $enable_nets [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  dict set enable_nets [$net getName] [list $net {*}[eco_location $driver]]
+  dict set enable_room [$net getName] [expr {$fanout_limit - [llength [$net getITerms]] + 1}]
+}
+
+proc nearest_enable {x y} {
+  set best ""
+  set best_distance 1e9
+  dict for {name entry} $::enable_nets {
+    if {[dict get $::enable_room $name] <= 0} {
+      continue
+    }
+    lassign $entry net dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "ECO: no scan enable net has room"
+  }
+  dict incr ::enable_room $best -1
+  return [lindex [dict get $::enable_nets $best] 0]
+}
+
 # Tie cells for the new flops' resets, which the RTL does not have
-set tie_nets {}
+set order {}
 foreach group {0 1 2 3} {
   set members [lrange $sources [expr {$group * 8}] [expr {$group * 8 + 7}]]
   set cx 0.0
@@ -79,11 +127,59 @@ foreach group {0 1 2 3} {
   foreach member $members {
     lassign $member bit x y source
     set beat_net [eco_new_net "u_win_if.beat5_q\\\[$bit\\\]"]
-    eco_cell sg13g2_dfrbpq_1 [flop_name u_win_if.beat5_q $bit _DFF_P_] $x $y \
-      [list D $source CLK $leaf RESET_B $tie Q $beat_net]
+    set flop [eco_cell sg13g2_sdfrbpq_1 [flop_name u_win_if.beat5_q $bit _DFF_P_] $x $y \
+      [list D $source CLK $leaf RESET_B $tie SCE [nearest_enable $x $y] Q $beat_net]]
     dict set beat_nets $bit $beat_net
+    lappend order $flop
   }
 }
+
+# ------------------------------------------------------------------------------
+# Scan chain
+# ------------------------------------------------------------------------------
+# The new flops join the chain that holds beat5_q[31], right after it, in
+# the order of their places.
+set chain_file $::env(FLOW_START_CHAINS)
+set handle [open $chain_file]
+set lines [split [string trimright [read $handle] "\n"] "\n"]
+close $handle
+set anchor_name [flop_name u_win_if.beat5_q 31 _DFF_P_]
+set at [lsearch -exact [lmap line $lines {string trim $line}] $anchor_name]
+if {$at < 0} {
+  flow_fail "ECO: $anchor_name is in no chain of $chain_file"
+}
+set next_name [string trim [lindex $lines [expr {$at + 1}]]]
+if {$next_name eq "" || [string match "chain *" $next_name]} {
+  flow_fail "ECO: $anchor_name ends its chain; the new flops need a flop after it"
+}
+set anchor_net [pin_net $anchor_name Q]
+set next_flop [eco_inst $next_name]
+if {[[$next_flop findITerm SCD] getNet] ne $anchor_net} {
+  flow_fail "ECO: $next_name's scan input is not $anchor_name's output, so the chain file is stale"
+}
+set previous $anchor_net
+foreach flop $order {
+  [$flop findITerm SCD] connect $previous
+  set previous [[$flop findITerm Q] getNet]
+}
+eco_reconnect $next_flop SCD $previous
+
+# The chain file of the changed level, with the chain's new length
+set header_at $at
+while {![string match "chain *" [lindex $lines $header_at]]} {
+  incr header_at -1
+}
+set header [lindex $lines $header_at]
+regexp {(\d+)\s*$} $header -> length
+regsub {\d+\s*$} $header [expr {$length + [llength $order]}] header
+lset lines $header_at $header
+set indent [string range [lindex $lines $at] 0 [expr {[string first $anchor_name [lindex $lines $at]] - 1}]]
+set lines [linsert $lines [expr {$at + 1}] {*}[lmap flop $order {string cat $indent [$flop getName]}]]
+file mkdir $flow_result
+set handle [open $flow_result/scan_chains.txt w]
+puts $handle [join $lines "\n"]
+close $handle
+puts "eco: [llength $order] flops join \"$header\" after $anchor_name"
 
 # ------------------------------------------------------------------------------
 # AND-OR cells on the fraction's D inputs

@@ -140,6 +140,11 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set standing [eco_snapshot]
+
+# The level's chains as they stand; a level whose edits join a chain writes
+# its own.
+file mkdir $flow_result
+file copy -force $::env(FLOW_START_CHAINS) $flow_result/scan_chains.txt
 set ::eco_added 0
 
 # ------------------------------------------------------------------------------

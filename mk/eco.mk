@@ -49,17 +49,17 @@ $(ECO_FLOW)/%/1_synth.v: $(ECO_FLOW)/%/1_synth.sha
 # ------------------------------------------------------------------------------
 # ECO round on the frozen routed database
 # ------------------------------------------------------------------------------
-$(ECO_FLOW)/%/10_functional.sha: $(FLOW_BUILD)/%/9_eco.odb $(ECO_FLOW)/%/1_synth.v eco/stage.tcl eco/$$*.tcl \
+$(ECO_FLOW)/%/10_functional.sha: $(FLOW_BUILD)/%/9_eco.odb build/%/scan_chains.txt $(ECO_FLOW)/%/1_synth.v eco/stage.tcl eco/$$*.tcl \
   $$(eco_$$*_EXTRA_LIBS) $$(eco_$$*_EXTRA_LEFS) $(STAGE_COMMON) FORCE
 	$(stamp)
 $(ECO_FLOW)/%/10_functional.odb: $(ECO_FLOW)/%/10_functional.sha
 	@echo "eco: functional round $*"
 	@mkdir -p $(@D)/logs
 	@$(eco_$*_VIEWS) FLOW_BLOCK=$* FLOW_BUILD=$(@D) FLOW_RESULT=$(ECO_DIR)/$* FLOW_SDC=$($*_SDC) \
-	  FLOW_START=$(FLOW_BUILD)/$*/9_eco.odb $(PLACE_ROUTE) eco/stage.tcl > $(@D)/logs/10_functional.log 2>&1 \
+	  FLOW_START=$(FLOW_BUILD)/$*/9_eco.odb FLOW_START_CHAINS=build/$*/scan_chains.txt \
+	  $(PLACE_ROUTE) eco/stage.tcl > $(@D)/logs/10_functional.log 2>&1 \
 	  || { tail -n 40 $(@D)/logs/10_functional.log; exit 1; }
 	@grep -h '^eco: ' $(@D)/logs/10_functional.log
-	@cp build/$*/scan_chains.txt $(ECO_DIR)/$*/scan_chains.txt
 
 # ------------------------------------------------------------------------------
 # Views of the changed levels

@@ -70,7 +70,7 @@ $(ECO_DIR)/%/final.gds: $(ECO_FLOW)/%/10_functional.odb $(FLOW_LIB)/gds_merge.py
 	  -rd macros="$($*_MACROS)" -rd extra_lefs="$(eco_$*_EXTRA_LEFS)" -rd extra_gds="$(eco_$*_EXTRA_GDS)" \
 	  > $(ECO_FLOW)/$*/logs/gds.log 2>&1 || { tail -n 40 $(ECO_FLOW)/$*/logs/gds.log; exit 1; }
 
-$(ECO_DIR)/%/timing.done: $(ECO_FLOW)/%/10_functional.odb eco/views.tcl $(FLOW_LIB)/sdc.tcl
+$(ECO_DIR)/%/timing.done: $(ECO_FLOW)/%/10_functional.odb eco/views.tcl eco/sdc.tcl
 	@for corner in slow typ fast; do \
 	  echo "eco: timing view $* $$corner"; \
 	  $(eco_$*_VIEWS) FLOW_BLOCK=$* FLOW_BUILD=$(ECO_FLOW)/$* FLOW_RESULT=$(ECO_DIR)/$* FLOW_SDC=$($*_SDC) \
@@ -79,8 +79,8 @@ $(ECO_DIR)/%/timing.done: $(ECO_FLOW)/%/10_functional.odb eco/views.tcl $(FLOW_L
 	done
 	@for mode in $(MODES); do \
 	  echo "eco: constraints $* $$mode"; \
-	  FLOW_BLOCK=$* FLOW_BUILD=$(ECO_FLOW)/$* FLOW_RESULT=$(ECO_DIR)/$* FLOW_SDC=constraints/$*.$$mode.sdc \
-	    FLOW_MODE=$$mode $(PLACE_ROUTE) $(FLOW_LIB)/sdc.tcl > $(ECO_FLOW)/$*/logs/sdc_$$mode.log 2>&1 \
+	  $(eco_$*_VIEWS) FLOW_BLOCK=$* FLOW_BUILD=$(ECO_FLOW)/$* FLOW_RESULT=$(ECO_DIR)/$* FLOW_SDC=constraints/$*.$$mode.sdc \
+	    FLOW_MODE=$$mode $(PLACE_ROUTE) eco/sdc.tcl > $(ECO_FLOW)/$*/logs/sdc_$$mode.log 2>&1 \
 	    || { tail -n 40 $(ECO_FLOW)/$*/logs/sdc_$$mode.log; exit 1; }; \
 	done
 	@touch $@

@@ -606,22 +606,22 @@ level's views as the flow does. No timing repair runs in the round, so no
 standing cell is resized or moved. The edits are the smallest that the
 change needs:
 
-============ ==================================================================
-Level        Edits
-============ ==================================================================
+============= ==================================================================
+Level         Edits
+============= ==================================================================
 ``acq_slice`` 32 scan flops for beat 5 bits 63:32 on beat 5's gated clock, under
-             four new leaf buffers of the same master on that tree's root net,
-             with four tie cells for their reset pins, which the RTL does not
-             have, and scan enables from existing enable nets with room; they
-             join chain 3 right after ``beat5_q[31]``;
-             an AND-OR cell on each of the fraction's 32 D inputs, which adds
-             the new flop's value under the window start, where the old
-             next-state is 0; four copies of the start condition
-``acq_top``  an AND-OR cell on each of the command register's bits 63:32, which
-             adds the product's fraction bit under a beat 5 load, where the old
-             next-state is 0; the beat 5 load from the register's existing beat
-             5 and hold selects, in four buffered copies
-============ ==================================================================
+              four new leaf buffers of the same master on that tree's root net,
+              with four tie cells for their reset pins, which the RTL does not
+              have, and scan enables from existing enable nets with room; they
+              join chain 3 right after ``beat5_q[31]``;
+              an AND-OR cell on each of the fraction's 32 D inputs, which adds
+              the new flop's value under the window start, where the old
+              next-state is 0; four copies of the start condition
+``acq_top``   an AND-OR cell on each of the command register's bits 63:32, which
+              adds the product's fraction bit under a beat 5 load, where the old
+              next-state is 0; the beat 5 load from the register's existing beat
+              5 and hold selects, in four buffered copies
+============= ==================================================================
 
 Every new flop is a scan flop, so scan stays full: chain 3 of each slice
 grows from 896 to 928 flops. The slice's level is changed once, and the top

@@ -350,7 +350,7 @@ ID   Failing case                                    Severity Fix               
 ==== =============================================== ======== ========================================= ===================================
 D1   With 11 bits the slice's fraction misses up to  medium   The whole fraction ``F`` (32 bits) goes   The testbench's peak column figure
      2^21 of ``F``, so with small drift the replica           in beat 5 bits 63:32 and the slice        (0 over seven windows of negative,
-     stays one sample behind for up to 2^21/|drift|           starts at it; the replica then equals     zero and positive drift); the
+     stays one sample behind for up to 2^21/drift             starts at it; the replica then equals     zero and positive drift); the
      samples: ``Delta`` = 2^31 - 1, drift = +2 puts           the sampled index at every chunk's start  reference model's cases; the ECO's
      8,526 of a one-symbol window's 8,527 chunks              (specification 3.6; interface 6.2, 10.2)  equivalence proofs
      one behind and the peak one column late.

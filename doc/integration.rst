@@ -14,8 +14,23 @@ for a 1.2 V supply. It contains four placed copies of the hardened slice
 ``acq_slice`` and 17 SRAM macros. The chip places ``acq_top`` alone. The
 slice's views are supplied so that the chip can time the block flat.
 
-Every measured figure below comes from the release 1.1 sign-off runs: the
-sign-off command, whole, on ``acq_slice`` and on ``acq_top``, the project's
+The block is delivered as release 1.2: release 1.1's layout with one
+functional fix, made as an ECO on its routed levels. The slice's code drift
+fraction starts at the fraction of a sample that the advance to the window's
+start drops, which the top passes in beat 5 of the window command. At the
+first sample of every chunk the replica's code index now equals the sampled
+index of the received code; within a chunk the received code moves at most
+``W * |drift| / 2^32`` samples against it (0.094 samples at ``W = 48``), so
+on the samples of a chunk after the received index steps the replica is one
+sample off. With a satellite's drift compensated, the reported peak lies on
+its true column for positive, negative and zero drift. In release 1.1 the
+replica ran one sample behind on a share of the chunks equal to the dropped
+fraction, and on nearly all of them with small negative drift, so the peak
+could come one column late.
+
+Every measured figure below comes from the release 1.2 sign-off runs: the
+sign-off command, whole, on ``acq_slice`` and on ``acq_top`` as the ECO
+changed them, the project's
 own checks on the same layout (flat timing, electromigration, scan shift
 simulation, four-state reset simulation, reset domains, strict antenna and
 floorplan), and the drop report that ``make handoff`` writes from the two
@@ -32,20 +47,20 @@ together on their parasitics.
 Run             Corner    Setup slack (ns)   Hold slack (ns)
 =============== ========= ================== =================
 slice sign-off  slow      +0.810             +0.272
-slice sign-off  typical   +3.250             +0.167
-slice sign-off  fast      +3.730             +0.088
-top sign-off    slow      +0.875             +0.262
-top sign-off    typical   +2.210             +0.158
+slice sign-off  typical   +3.264             +0.167
+slice sign-off  fast      +3.729             +0.089
+top sign-off    slow      +0.714             +0.262
+top sign-off    typical   +2.209             +0.158
 top sign-off    fast      +2.869             +0.092
-flat timing     slow      +0.559             +0.248
-flat timing     typical   +2.055             +0.148
-flat timing     fast      +2.722             +0.076
+flat timing     slow      +0.484             +0.248
+flat timing     typical   +2.059             +0.148
+flat timing     fast      +2.718             +0.076
 =============== ========= ================== =================
 
 2. Deliverables
 ===============
 
-``make handoff`` builds both levels and collects their views in
+``make handoff`` builds both levels of release 1.2 and collects their views in
 ``build/handoff/``. The views are rebuilt from the repository and are never
 committed. The table lists the views of ``acq_top``.
 
@@ -88,8 +103,8 @@ installation.
 -----------
 
 Both levels are rectangles with their origin at the southwest corner. The
-outlines are those of the abstracts of the release 1.1 sign-off runs, the
-same as release 1.0's.
+outlines are those of the abstracts of the release 1.2 sign-off runs, the
+same as release 1.0's and 1.1's.
 
 ============== ===================== ============
 Level          Outline (um)          Area (mm2)
@@ -161,10 +176,11 @@ fill.
 =======
 
 The signal pins are 0.2 um wide and reach 0.72 um into the outline on their
-layer. They stand on two edges, as read from the abstract of the release 1.1
-sign-off runs. From release 1.1 ``clk_apb`` enters at the southwest corner
-with the other clocks, while ``rst_apb_n`` stays with the APB bus. The table gives pin centres, and the die's middle is at
-x = 1,420.32 um.
+layer. They stand on two edges, as read from the abstract of the release 1.2
+sign-off runs, which the ECO kept as release 1.1 had them. From release 1.1
+``clk_apb`` enters at the southwest corner with the other clocks, while
+``rst_apb_n`` stays with the APB bus. The table gives pin centres, and the
+die's middle is at x = 1,420.32 um.
 
 =================================== ====== ====================== =========================
 Pins                                Edge   x (um)                 Layers
@@ -229,31 +245,31 @@ counts with the power of its own run.
 Item                            Power (mW)   Current a net    Run
                                              (mA at 1.2 V)
 =============================== ============ ================ ==========================
-one slice                       49.66        41.4             slice sign-off
-block, four slices included     219.80       183.2            top sign-off
-block at 1.25 times the power   274.74       228.9            derived
+one slice                       49.67        41.4             slice sign-off
+block, four slices included     219.83       183.2            top sign-off
+block at 1.25 times the power   274.79       229.0            derived
 =============================== ============ ================ ==========================
 
 The table below gives each tap's share of that current, from the hand-off
 drop report of the same top run. Each net's taps together deliver the
-current that the net draws (183.163 mA), to within 0.01%.
+current that the net draws (183.192 mA), to within 0.01%.
 
 ====== ====== =========== ================ ================
 Net    Edge   Height (um) Current (mA)     At 1.25 times
                                            (mA)
 ====== ====== =========== ================ ================
-VDD    west   350         31.484           39.36
-VDD    west   1,070       26.886           33.61
-VDD    west   1,790       32.959           41.20
-VDD    east   350         31.609           39.51
-VDD    east   1,070       27.073           33.84
-VDD    east   1,790       33.144           41.43
-VSS    west   380         35.230           44.04
-VSS    west   1,100       27.085           33.86
-VSS    west   1,820       29.965           37.46
-VSS    east   380         34.652           43.31
-VSS    east   1,100       26.716           33.40
-VSS    east   1,820       29.516           36.89
+VDD    west   350         31.488           39.36
+VDD    west   1,070       26.892           33.62
+VDD    west   1,790       32.972           41.22
+VDD    east   350         31.623           39.53
+VDD    east   1,070       27.078           33.85
+VDD    east   1,790       33.147           41.43
+VSS    west   380         35.234           44.04
+VSS    west   1,100       27.089           33.86
+VSS    west   1,820       29.968           37.46
+VSS    east   380         34.666           43.33
+VSS    east   1,100       26.721           33.40
+VSS    east   1,820       29.519           36.90
 ====== ====== =========== ================ ================
 
 5.3 Drop and electromigration
@@ -279,8 +295,8 @@ Level       Net   Drop (mV) Drop     Share  Worst place                 Run
 =========== ===== ========= ======== ====== =========================== ==============
 acq_top     VDD   8.26      0.688%   1.0%   1,302.24, 1,655.64 (Metal1) top sign-off
 acq_top     VSS   8.76      0.730%   1.0%   1,532.16, 699.30 (Metal1)   top sign-off
-acq_slice   VDD   1.32      0.110%   0.6%   1,253.96, 393.44 (Metal1)   slice sign-off
-acq_slice   VSS   1.09      0.091%   0.6%   706.32, 645.99 (Metal1)     slice sign-off
+acq_slice   VDD   1.32      0.110%   0.6%   1,251.84, 393.12 (Metal1)   slice sign-off
+acq_slice   VSS   1.09      0.091%   0.6%   699.36, 646.38 (Metal1)     slice sign-off
 =========== ===== ========= ======== ====== =========================== ==============
 
 The top's figures use 69% (VDD) and 73% (VSS) of its 1.0% share. Both worst
@@ -307,12 +323,12 @@ and is loaded in the top's run.
 Level       Layer      Net   Use       Current (mA)  Worst place (um)
 =========== ========== ===== ========= ============= =============================
 acq_top     TopMetal2  VSS   22.0%     35.230        5.00, 380.00 (a west tap)
-acq_top     Metal1     VDD   14.1%     0.062         1,348.25, 22.68 (channel row)
+acq_top     Metal1     VDD   14.2%     0.063         1,348.25, 22.68 (channel row)
 acq_top     TopMetal1  VDD   11.1%     3.670         2,736.04, 1,606.08
-acq_top     TopVia2    VDD   8.4%      21.034        2,830.64, 1,790.00 (east bar)
-acq_top     Via1-Via4  VDD   3.9%      0.077         1,357.41, 22.68
+acq_top     TopVia2    VDD   8.4%      21.037        2,830.64, 1,790.00 (east bar)
+acq_top     Via1-Via4  VDD   3.9%      0.078         1,357.41, 22.68
 acq_top     Metal4     VSS   3.5%      0.199         1,355.00, 82.81
-acq_top     TopVia1    VDD   2.8%      0.077         1,357.41, 22.68
+acq_top     TopVia1    VDD   2.8%      0.078         1,357.41, 22.68
 acq_slice   Metal1     VSS   11.5%     0.051         466.66, 638.82
 acq_slice   TopVia1    VDD   7.5%      0.209         1,109.80, 199.28
 acq_slice   Metal5     VDD   5.9%      0.235         880.25, 947.44
@@ -361,12 +377,12 @@ arrival at the ``clk_core`` pin.
 Corner  Registers (ns)   Memory clock pins  Skew, all    Skew, registers
                          (ns)               sinks (ns)   alone (ns)
 ======= ================ ================= ============ ====================
-slow    2.199 to 2.360   2.111 to 2.328     0.249        0.161
-typical 1.414 to 1.572   1.378 to 1.552     0.194        0.158
-fast    0.966 to 1.116   0.957 to 1.102     0.159        0.150
+slow    2.203 to 2.407   2.115 to 2.332     0.292        0.205
+typical 1.417 to 1.608   1.381 to 1.554     0.227        0.191
+fast    0.968 to 1.138   0.959 to 1.104     0.178        0.169
 ======= ================ ================= ============ ====================
 
-There are 16,273 register clock pins and 25 memory clock pins. The memory
+There are 16,401 register clock pins and 25 memory clock pins. The memory
 clock pins are balanced with their read-data registers or ahead of them, so
 they set the earliest arrival.
 
@@ -382,7 +398,7 @@ insertion in the same way as the core clock's.
 Corner  Registers (ns)
 ======= ====================
 slow    1.242 to 1.255
-typical 0.849 to 0.858
+typical 0.849 to 0.859
 fast    0.615 to 0.622
 ======= ====================
 
@@ -464,13 +480,13 @@ interface. The APB rows hold the budgets at the ``clk_apb`` pin as well
 Ports                               Clock      Budget      Setup slack (ns)     Hold slack (ns)
 =================================== ========== =========== ==================== ====================
 ``smp_i``, ``smp_q``                clk_smp    in 22 ns    +22.579              +0.475
-``apb_*`` inputs                    clk_apb    in 11 ns    +9.699               +0.428
-``apb_*`` outputs                   clk_apb    out 11 ns   +10.790              +0.129
-``res_ready``                       clk_core   in 4.3 ns   +0.857               +0.185
-``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.295               +0.100
-``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +3.000               +0.200
-``scan_in``                         chain's    in 4.3 ns   +1.010               +0.209
-``scan_out``                        chain's    out 4.3 ns  +0.920               +0.120
+``apb_*`` inputs                    clk_apb    in 11 ns    +9.699               +0.427
+``apb_*`` outputs                   clk_apb    out 11 ns   +10.789              +0.129
+``res_ready``                       clk_core   in 4.3 ns   +0.856               +0.182
+``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.295               +0.102
+``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +2.999               +0.202
+``scan_in``                         chain's    in 4.3 ns   +1.008               +0.206
+``scan_out``                        chain's    out 4.3 ns  +0.898               +0.122
 ``mbist_en``                        async      8.695 ns    not timed here       none
                                                at most
 ``rst_core_n``, ``rst_smp_n``,      async      8.695 ns    not timed here       none
@@ -496,22 +512,23 @@ Scan is full mux-D scan. For shift, ``test_mode`` and ``scan_en`` are 1,
 every clock pin runs at 25 MHz and the resets are held inactive. In test
 mode the reset synchronizers are bypassed and every clock gate is open. The
 chains stay within one clock domain and need no lockup latch. The chain
-lengths below are from the chain lists of the release 1.1 build.
+lengths below are from the chain lists of the release 1.2 build.
 
 ================= ============================ =========== ============
 ``scan_in`` bit   Chain                        Clock       Flops
 ================= ============================ =========== ============
 0, 4, 8, 12       chain 0 of ``u_slice0`` to   clk_core    895 each
                   ``u_slice3``
-1-3, 5-7, 9-11,   chains 1 to 3 of each slice  clk_core    896 each
-13-15
+1, 2, 5, 6, 9,    chains 1 and 2 of each slice clk_core    896 each
+10, 13, 14
+3, 7, 11, 15      chain 3 of each slice        clk_core    928 each
 16                top                          clk_core    970
 17                top                          clk_core    971
 18                top                          clk_smp     50
 19                top                          clk_apb     89
 ================= ============================ =========== ============
 
-The block holds 16,412 scan flops. The longest chain, 971 flops, loads in
+The block holds 16,540 scan flops. The longest chain, 971 flops, loads in
 38.84 us at 25 MHz. ``scan_out`` bit n is the end of the chain that
 ``scan_in`` bit n starts. The scan shift simulation shifted every chain at
 these lengths without error.
@@ -599,11 +616,11 @@ and minimum RC are the nominal       derivation, not separate extraction rules.
 extraction with capacitance scaled
 by 1.12 and 0.88.
 The hand-off constraints hold the    Timed with the hand-off constraints, the APB
-APB budgets' mean clock arrival as   input setup and output hold are about 0.6 ns
-a number taken without parasitics    easier than sign-off timed them; use the figures
-(0.654 ns at the slow corner; the    of section 7 for the chip's budget.
-extracted tree gives about 1.25
-ns).
+APB budgets' mean clock arrival as   input setup and output hold are about 0.2 ns
+a number from the flow's own         easier than sign-off timed them; use the figures
+extraction (1.040 ns at the slow     of section 7 for the chip's budget.
+corner, where sign-off measures
+about 1.25 ns).
 The APB access time bound holds      Near a ratio where 2 or 3 core periods are a whole
 for synchronizers that sample at     number of APB periods, a metastable stage can add
 the clock edge, as the simulator     a cycle beyond the bound. The testbench checks the
@@ -629,7 +646,4 @@ not simulated.
 The equivalence proof in CI runs     Glitches on clocks and resets are not checked by
 with its clock and reset control     it.
 rule off.
-The scheduler floors the code drift  With negative drift the peak can come one column
-at a window's start.                 late. The drift runs stayed within 1 dB of the
-                                     drift-free case.
 ==================================== ==================================================

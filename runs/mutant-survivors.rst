@@ -172,3 +172,16 @@ mutant applied by hand to a copy of the controller, it fails::
 
 Sign-off's mutant check runs the top's testbench alone, so the mutant still
 counts as a survivor there.
+
+8 After the drift ECO of release 1.2
+====================================
+
+The ECO's configurations draw their mutants from the patched RTL. The
+whole runs with ``--record`` caught 27 of 30 and 17 of 20 at the slice and
+26 of 30 and 16 of 20 at the top, as on release 1.1. The survivors are the
+same kinds as before (resets of registers that the logic always loads before
+use, BIST enables, the BIST fail path of section 7, and the slot row
+counter's high bit), and none lies in the changed logic: the beat 5 field,
+the slice's new flops, the fraction's start, or the scheduler's beat 5 load.
+The drift run's peak column check catches a fraction that starts wrong,
+since release 1.1's RTL, whose fraction starts at 0, fails it.

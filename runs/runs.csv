@@ -54,3 +54,5 @@ release-1.1-slice-2688ff3,signoff,0.810,0.000,0.088,-,0,1319296
 release-1.1-top-2688ff3,signoff,0.875,0.000,0.092,25,0,6098968
 drift-eco-slice-record,signoff,0.810,0.000,0.089,-,0,1319296
 drift-eco-top-record,signoff,0.714,0.000,0.092,25,0,6098968
+release-1.2-slice-eco-0cb0ffe,signoff,0.810,0.000,0.089,-,0,1319296
+release-1.2-top-eco-0cb0ffe,signoff,0.714,0.000,0.092,25,0,6098968

@@ -18,7 +18,7 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 
 ## Release 1.2
 
-Release 1.2 (tag `release-1.2`) is release 1.1 with one functional fix,
+Release 1.2 is commit `0cb0ffe` (tag `release-1.2`): release 1.1 with one functional fix,
 made as an ECO on release 1.1's routed levels: the slice's code drift
 fraction now starts at the fraction of a sample that the scheduler's advance
 to the window's start drops, which the top passes in beat 5 of the window
@@ -29,9 +29,15 @@ and resized none, and kept every pin, the outline and the clock tree. The
 RTL, model, testbench and case changes are patches in [eco/](eco/), which
 `make` applies to a copy, so `make` still rebuilds release 1.1 as it was.
 The figures below come from the ECO's whole sign-off runs with `--record`
-of both changed levels (SIGNOFF PASS, 30 and 31 checks passed) and the
-project's own checks on them, all passing; the clean-checkout run of the
-release commit is recorded after it.
+of both changed levels and the project's own checks on them. One
+`make signoff` from a clean checkout of that commit then rebuilt release
+1.1's levels and the ECO from committed files and gave SIGNOFF PASS on all
+four configurations (30 and 31 checks passed on the changed levels, record
+included) with every own check passing on both releases, with the same
+figures; `make handoff` built release 1.2's views from it, and CI passed
+from a fresh clone ([runs/release-1.2.rst](runs/release-1.2.rst), excerpts
+in [runs/signoff/](runs/signoff/)). The commits after it add that record.
+`signoff run --release` was not run on release 1.2.
 
 Release 1.1 (tag `release-1.1`, commit `2688ff3`) moved `clk_apb` to the
 southwest corner ([runs/release-1.1.rst](runs/release-1.1.rst)); release 1.0
@@ -192,8 +198,8 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff` | After `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF at three RC corners, SDC per mode, and the drop, tap-current and electromigration report of both levels of release 1.2 in `build/handoff/` |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took 18 minutes on 6 cores from an empty build folder (CI run
-from a fresh clone of commit `2688ff3`); `make signoff` took 52 minutes on 8 cores; `make slice top` takes about a minute and a half.
+the repository. `make test` took 27 minutes on 4 cores from an empty build folder (CI run
+from a fresh clone of commit `0cb0ffe`); `make signoff` took 78 minutes on 11 cores for both releases; `make slice top` takes about a minute and a half.
 
 ## Documents
 

@@ -72,11 +72,12 @@ set pdn_macro_m5_offset  8.0
 # ------------------------------------------------------------------------------
 # Spares
 # ------------------------------------------------------------------------------
-# Groups by module, each at the centre of its share of the module's registers
-# (specification, floorplan section). Every input of a group is tied low,
-# eight pins to a tie cell.
-set spare_groups         {u_slot_seq 2 u_win_if 2 u_coh_update 3}
-set spare_mix            {sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21o_1 sg13g2_mux2_1 sg13g2_sdfrbp_1 sg13g2_buf_2 sg13g2_tiehi}
+# Groups by module at the k-means centres of the module's registers, enough
+# of them for 90% of the registers to lie within 120 um of a group
+# (specification, floorplan section). Every input is tied low, eight pins to
+# a tie cell.
+set spare_groups         {u_slot_seq 10 u_win_if 6 u_coh_update 14}
+set spare_mix            {sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_2 sg13g2_a21o_2 sg13g2_mux2_1 sg13g2_sdfrbp_1 sg13g2_buf_4 sg13g2_tiehi}
 set spare_tie_low        sg13g2_tielo
 set spare_tie_loads      8
 

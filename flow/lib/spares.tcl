@@ -33,8 +33,9 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Centres of the module's registers split into equal parts along the axis of
-# their larger spread, one centre a group.
+# Centres of the module's registers by k-means on Manhattan distance, each
+# centre the median of its cluster. The start splits the registers into equal
+# parts along the axis of their larger spread, so that runs repeat exactly.
 proc group_centres {module groups} {
   set points {}
   foreach inst [module_registers $module] {
@@ -49,17 +50,42 @@ proc group_centres {module groups} {
   set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$x_spread >= $y_spread ? 0 : 1}]
   set sorted [lsort -integer -index $axis $points]
-  set size [expr {double([llength $sorted]) / $groups}]
   set centres {}
   for {set group 0} {$group < $groups} {incr group} {
-    set part [lrange $sorted [expr {int(round($group * $size))}] [expr {int(round(($group + 1) * $size)) - 1}]]
-    set x_sum 0
-    set y_sum 0
-    foreach point $part {
-      incr x_sum [lindex $point 0]
-      incr y_sum [lindex $point 1]
+    lappend centres [lindex $sorted [expr {int(($group + 0.5) * [llength $sorted] / $groups)}]]
+  }
+
+  for {set round 0} {$round < 100} {incr round} {
+    set members [lrepeat $groups {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset members $best [concat [lindex $members $best] [list $point]]
     }
-    lappend centres [list [expr {$x_sum / [llength $part]}] [expr {$y_sum / [llength $part]}]]
+    set moved {}
+    foreach centre $centres part $members {
+      if {[llength $part] == 0} {
+        lappend moved $centre
+        continue
+      }
+      set middle [expr {[llength $part] / 2}]
+      lappend moved [list [lindex [lsort -integer [lmap point $part {lindex $point 0}]] $middle] \
+        [lindex [lsort -integer [lmap point $part {lindex $point 1}]] $middle]]
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
   }
   return $centres
 }
@@ -128,6 +154,74 @@ proc spare_group {name centre} {
   return [llength $cells]
 }
 
+# The pair goes on legal sites in the row nearest the cell in use, abutted,
+# the free cell to the east, and both locked, so that no later placement
+# separates them or puts another tie cell between them.
+proc place_tie_pair {used free} {
+  set block [ord::get_db_block]
+  lassign [$used getLocation] x y
+  set width [expr {[[$used getMaster] getWidth] + [[$free getMaster] getWidth]}]
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set row_y [$box yMin]
+    set distance [expr {abs($row_y - $y)}]
+    if {[llength $best] && $distance >= [lindex $best 0]} {
+      continue
+    }
+    set start [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+      set left [expr {$start + $step * $site}]
+      if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+        continue
+      }
+      if {![site_span_blocked $left $row_y [expr {$left + $width}] [$box yMax]]} {
+        set best [list $distance $left $row_y [$row getOrient]]
+        break
+      }
+    }
+  }
+  if {![llength $best]} {
+    flow_fail "spares: no free sites for the tie pair of [$used getName]"
+  }
+  lassign $best distance left row_y orient
+  $used setOrient $orient
+  $used setLocation $left $row_y
+  $free setOrient $orient
+  $free setLocation [expr {$left + [[$used getMaster] getWidth]}] $row_y
+  $used setPlacementStatus LOCKED
+  $free setPlacementStatus LOCKED
+  global fixed_boxes
+  lappend fixed_boxes [list $left $row_y [expr {$left + $width}] [expr {$row_y + [[$used getMaster] getHeight]}]]
+}
+
+# Fixed cells and placement blockages over a span of sites
+proc site_span_blocked {x1 y1 x2 y2} {
+  global fixed_boxes
+  if {![info exists fixed_boxes]} {
+    set block [ord::get_db_block]
+    set fixed_boxes {}
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed]} {
+        set box [$inst getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach box $fixed_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$xmin < $x2 && $x1 < $xmax && $ymin < $y2 && $y1 < $ymax} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # ------------------------------------------------------------------------------
 # Metal revision ties
 # ------------------------------------------------------------------------------
@@ -166,9 +260,7 @@ dict for {prefix cells} $pairs {
   if {[llength $used] != 1} {
     flow_fail "spares: revision bit $prefix has [llength $used] tie cells with loads"
   }
-  set location [[lindex $used 0] getLocation]
-  [lindex $free 0] setLocation [expr {[lindex $location 0] + [[[lindex $used 0] getMaster] getWidth]}] [lindex $location 1]
-  [lindex $free 0] setPlacementStatus PLACED
+  place_tie_pair [lindex $used 0] [lindex $free 0]
 }
 puts "spares: [dict size $pairs] metal revision bits"
 if {[dict size $pairs] != $metal_bits} {

@@ -11,7 +11,8 @@ include mk/flow.mk
 
 .PHONY: all test ci function bench widths checks early-all signoff signoff-slice \
         signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
-        model model-expected width-study mbist-unit long-cases
+        model model-expected width-study mbist-unit long-cases spare-reach metal-ties unclocked-check \
+        layout-utilization
 
 all: handoff
 
@@ -215,7 +216,8 @@ signoff-slice: slice slice-eco
 signoff-top: top top-eco
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
 
-own-checks: flat-timing scan-sim reset-sim reset-domains em antenna-strict handoff-apb-check
+own-checks: flat-timing scan-sim reset-sim reset-domains em antenna-strict handoff-apb-check \
+            spare-reach metal-ties unclocked-check layout-utilization
 	$(PYTHON) scripts/check_floorplan.py acq_slice
 	$(PYTHON) scripts/check_floorplan.py acq_top
 
@@ -229,10 +231,59 @@ em:
 	$(PYTHON) scripts/check_em.py acq_slice
 	$(PYTHON) scripts/check_em.py acq_top
 
+# Spare groups and revision ties of the routed levels. SPARE_FROM holds
+# LEVEL/final.def, final.odb and the slice's timing view, and SPARE_SETUP
+# each level's flow settings.
+SPARE_FROM  ?= build
+SPARE_SETUP ?= flow
+SPARE_OUT   ?= build/spare-checks
+SPARE_LEVELS := acq_slice acq_top
+
+spare-reach:
+	@status=0; \
+	for level in $(SPARE_LEVELS); do \
+	  $(PYTHON) scripts/check_spares.py reach $$level --def $(SPARE_FROM)/$$level/final.def \
+	    --setup $(SPARE_SETUP)/$$level/setup.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The revision ties lie in the top's register file only.
+metal-ties:
+	$(PYTHON) scripts/check_spares.py ties acq_top --def $(SPARE_FROM)/acq_top/final.def \
+	  --setup $(SPARE_SETUP)/acq_top/setup.tcl
+
+# Only the spare flops may lack a clock, one in each group.
+unclocked-check:
+	@mkdir -p $(SPARE_OUT)
+	@status=0; \
+	for level in $(SPARE_LEVELS); do \
+	  log=$(SPARE_OUT)/unclocked_$$level.log; \
+	  UNCLOCKED_LEVEL=$$level UNCLOCKED_FROM=$(SPARE_FROM) UNCLOCKED_SETUP=$(SPARE_SETUP)/$$level/setup.tcl \
+	    UNCLOCKED_OUT=$(SPARE_OUT) $(PLACE_ROUTE) scripts/check_unclocked.tcl > $$log 2>&1; \
+	  code=$$?; \
+	  grep '^PASS\|^FAIL\|^unclocked-check' $$log; \
+	  if [ $$code -ne 0 ] || ! grep -qx "unclocked-check $$level: PASS" $$log; then \
+	    echo "unclocked-check $$level: FAIL, exit $$code (log $$log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Share of the rows in logic, spares and decaps
+layout-utilization:
+	$(PYTHON) scripts/layout_utilization.py acq_slice --def $(SPARE_FROM)/acq_slice/final.def
+	$(PYTHON) scripts/layout_utilization.py acq_top --def $(SPARE_FROM)/acq_top/final.def
+
 # The top's layout, slices included, under antenna rules that count a diode
 # only from the layer that joins it (about 12 minutes on 4 threads).
 antenna-strict: build/acq_top/final.gds
 	scripts/check_antenna_strict.sh acq_top
+
+# Slow-corner delay that an enable fix made of spare cells adds, for each
+# distance to a group. It informs the spare plan and is not one of the checks
+# above.
+.PHONY: spare-fix-delay
+spare-fix-delay:
+	sta -no_splash -exit scripts/spare_fix_delay.tcl
 
 # ------------------------------------------------------------------------------
 # Helpers

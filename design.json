@@ -83,6 +83,10 @@
       "tests/cases/drift_negative.expected",
       "tests/cases/drift_far_start.case",
       "tests/cases/drift_far_start.expected",
+      "tests/cases/drift_small_negative.case",
+      "tests/cases/drift_small_negative.expected",
+      "tests/cases/drift_early_carry.case",
+      "tests/cases/drift_early_carry.expected",
       "tests/cases/full_code.case",
       "tests/cases/full_code.expected",
       "tests/cases/one_symbol_offset.case",
@@ -96,7 +100,7 @@
       "+test=workload",
       "+test=symbols +case=one_symbol_offset",
       "+test=saturate",
-      "+test=drift +case=drift,drift_negative,drift_far_start",
+      "+test=drift +case=drift,drift_negative,drift_far_start,drift_small_negative,drift_early_carry",
       "+test=resets",
       "+test=mbist",
       "+test=two_slices +case=two_satellites",

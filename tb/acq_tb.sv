@@ -2285,6 +2285,132 @@ module acq_tb;
     finish_window(run_index, 20000.0);
   endtask
 
+  // random delay after a rising clk_apb edge, away from both edges
+  function automatic real apb_phase_ns();
+    int phase;
+    phase = $urandom_range(1, 998);
+    if (phase >= 500)
+      phase++;
+    return period_apb * real'(phase) / 1000.0;
+  endfunction
+
+  // minimum-length core reset from a random phase of clk_apb
+  task automatic pulse_core_reset();
+    @(posedge clk_apb);
+    #(apb_phase_ns());
+    rst_core_n = 1'b0;
+    #(150.0);
+    rst_core_n = 1'b1;
+  endtask
+
+  function automatic string read_result(bit error, logic [31:0] rdata);
+    return error ? $sformatf("pslverr, %h", rdata) : $sformatf("%h", rdata);
+  endfunction
+
+  // A register read refused during or just after a core reset returns 0. An answer must carry the value.
+  function automatic bit read_consistent(bit done, bit error, logic [31:0] rdata, logic [31:0] expected);
+    return done && (error ? rdata == 0 : rdata == expected);
+  endfunction
+
+  // REVISION read beginning in each clk_apb cycle of a minimum-length core reset
+  task automatic revision_in_core_reset();
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    realtime     fall_ns;
+    realtime     rise_ns;
+    for (int k = 0; k < 6; k++) begin
+      @(posedge clk_apb);
+      #(apb_phase_ns());
+      fall_ns = $realtime;
+      fork
+        begin
+          rst_core_n = 1'b0;
+          #(150.0);
+          rise_ns    = $realtime;
+          rst_core_n = 1'b1;
+        end
+        begin
+          repeat (k) @(negedge clk_apb);
+          apb_xfer(1'b0, REG_REVISION, '0, rdata, error, done);
+        end
+      join
+      $display("%t REVISION read beginning in clk_apb cycle %0d of a core reset (%.2f ns after the fall): %s",
+               $realtime, k, apb_setup_ns - fall_ns, read_result(error, rdata));
+      bench_log::check(apb_setup_ns > fall_ns && apb_setup_ns < rise_ns,
+            $sformatf("REVISION read meant for cycle %0d of a core reset began %.2f ns after the fall", k,
+                      apb_setup_ns - fall_ns));
+      bench_log::check(done && error && rdata == 0,
+            $sformatf("REVISION read beginning in cycle %0d of a core reset: done %0b error %0b data %h", k, done,
+                      error, rdata));
+    end
+    read_after_core_release(REG_REVISION, REVISION_VALUE, "REVISION first after resets met by REVISION reads");
+  endtask
+
+  // REVISION read beginning in each of the first six clk_apb cycles after a core reset, one reset each.
+  // Within four cycles it may be refused, and later it must be answered.
+  task automatic revision_after_core_release();
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    real         offset;
+    for (int k = 0; k < 6; k++) begin
+      pulse_core_reset();
+      repeat (k) @(negedge clk_apb);
+      apb_xfer(1'b0, REG_REVISION, '0, rdata, error, done);
+      offset = apb_setup_ns - core_release_ns;
+      $display("%t REVISION read beginning in clk_apb cycle %0d after a core reset (%.2f ns after the release): %s",
+               $realtime, k, offset, read_result(error, rdata));
+      bench_log::check(read_consistent(done, error, rdata, REVISION_VALUE) && (offset < 4.0 * period_apb || !error),
+            $sformatf("REVISION read beginning in cycle %0d after a core reset (%.2f ns): done %0b error %0b data %h",
+                      k, offset, done, error, rdata));
+    end
+  endtask
+
+  // Software tells release 1.3 from earlier ones by ID, REVISION and ID back to back, and takes a refused
+  // REVISION between two clean reads of the ID value for release 1.2 or earlier. Release 1.3 must never
+  // read that way, from whichever clk_apb cycle after a core reset the three reads begin.
+  task automatic identify_after_core_release();
+    logic [31:0] id_first;
+    logic [31:0] revision;
+    logic [31:0] id_second;
+    bit          error      [3];
+    bit          done       [3];
+    real         offset;
+    bit          older;
+    string       verdict;
+    for (int k = 0; k < 6; k++) begin
+      pulse_core_reset();
+      repeat (k) @(negedge clk_apb);
+      apb_xfer(1'b0, REG_ID, '0, id_first, error[0], done[0]);
+      offset    = apb_setup_ns - core_release_ns;
+      apb_chain = 1;
+      apb_xfer(1'b0, REG_REVISION, '0, revision, error[1], done[1]);
+      apb_xfer(1'b0, REG_ID, '0, id_second, error[2], done[2]);
+      apb_chain = 0;
+      older = done[0] && !error[0] && id_first == ID_VALUE && done[2] && !error[2] && id_second == ID_VALUE &&
+              done[1] && error[1];
+      if (older)
+        verdict = "release 1.2 or earlier";
+      else if (!error[1] && revision == REVISION_VALUE)
+        verdict = "release 1.3";
+      else
+        verdict = "no conclusion";
+      $display("%t ID, REVISION, ID from clk_apb cycle %0d after a core reset (%.2f ns after the release): %s; %s; %s; %s",
+               $realtime, k, offset, read_result(error[0], id_first), read_result(error[1], revision),
+               read_result(error[2], id_second), verdict);
+      bench_log::check(read_consistent(done[0], error[0], id_first, ID_VALUE) &&
+                       read_consistent(done[1], error[1], revision, REVISION_VALUE) &&
+                       read_consistent(done[2], error[2], id_second, ID_VALUE),
+            $sformatf("ID, REVISION, ID from cycle %0d after a core reset: %s; %s; %s", k,
+                      read_result(error[0], id_first), read_result(error[1], revision),
+                      read_result(error[2], id_second)));
+      bench_log::check(!older,
+            $sformatf("ID, REVISION, ID from cycle %0d after a core reset (%.2f ns) read as release 1.2 or earlier",
+                      k, offset));
+    end
+  endtask
+
   task automatic run_resets();
     int          repended;
     int          run_a;
@@ -2511,6 +2637,12 @@ module acq_tb;
     rst_core_n = 1'b1;
     read_after_core_release(REG_CTRL, 0, "first access after a long core reset");
     apb_expect(REG_CTRL, 0, '1, "CTRL written during core reset");
+
+    // REVISION and the identification reads around minimum-length core resets
+    revision_in_core_reset();
+    revision_after_core_release();
+    identify_after_core_release();
+    read_after_core_release(REG_CTRL, 0, "first access after the identification reads");
 
     // all three at their minimum lengths, from running traffic
     prepare(4'b1010, 512);

@@ -349,11 +349,14 @@ with its fix and the run that covers it.
 ID   Failing case                                    Severity Fix                                       Test or run
 ==== =============================================== ======== ========================================= ===================================
 D1   With 11 bits the slice's fraction misses up to  medium   The whole fraction ``F`` (32 bits) goes   The testbench's peak column figure
-     2^21 of ``F``, so with small drift the replica           in beat 5 bits 63:32 and the slice        (0 over seven windows of negative,
-     stays one sample behind for up to 2^21/drift             starts at it; the replica then equals     zero and positive drift); the
-     samples: ``Delta`` = 2^31 - 1, drift = +2 puts           the sampled index at every chunk's start  reference model's cases; the ECO's
-     8,526 of a one-symbol window's 8,527 chunks              (specification 3.6; interface 6.2, 10.2)  equivalence proofs
-     one behind and the peak one column late.
+     2^21 of ``F``, so with small drift the replica           in beat 5 bits 63:32 and the slice        (0 over ten windows of negative,
+     stays one sample behind for up to 2^21/drift             starts at it; the replica then equals     zero and positive drift, with the
+     samples: ``Delta`` = 2^31 - 1, drift = +2 puts           the sampled index at every chunk's start  directed cases drift_far_start,
+     8,526 of a one-symbol window's 8,527 chunks              (specification 3.6; interface 6.2, 10.2)  drift_small_negative and
+     one behind and the peak one column late.                                                           drift_early_carry, each one column
+                                                                                                        late on release 1.1's RTL); the
+                                                                                                        reference model's cases; the ECO's
+                                                                                                        equivalence proofs (release 1.2)
 D2   The account of release 1.1's error said that    low      Restated: the error held on about the     None needed (wording)
      positive drift was off only near steps; with             share ``F / 2^32`` of the chunks for
      ``f`` = 0.9 and 5 ppm it was off on 90% of the           either sign once the drift spans a few
@@ -384,55 +387,76 @@ there by construction.
 
 A fresh reviewer read only the requirements and the plan as changed for
 release 1.3 (revision register, spare cells, decoupling, the drift fix in
-the RTL) and worked the cases through. The findings below are recorded as
-found; none is fixed yet, and release 1.3 is not released until each has a
-fix and a covering run.
+the RTL) and worked the cases through. Each finding is listed below with its
+fix and the test or run that covers it. Where a test that the finding asks
+for was not run, the last column says so.
 
 ==== ============================================== ======== ======================================== ==============================
 ID   Failing case                                   Severity Fix                                      Test or run
 ==== ============================================== ======== ======================================== ==============================
-E1   A spare gate 300 um from its logic (the plan's medium   open: more, smaller-reach groups or      none yet
-     90% reach) adds 0.94 to 1.26 ns to a path with          reach stated per path slack; not yet
-     0.8 ns of slack, counting the wire out and              changed
-     back and the derate; a NAND falls in 0.53 ns
-     and a NOR rises in 0.68 ns at that load, not
-     0.4 ns
-E2   Decap cells cut every Metal1 track of their    medium   open: specification 7.1 to be corrected; flow runs, routing and DRC of
-     row, and Metal1 carries signals in the slice;           detailed routing with the decaps gave 0  the slice's sign-off run
-     they go in after global routing, so the                 violations at both levels (flow runs of
-     overflowed edges were shown routable only               this release)
-     without them
-E3   After the fill no gap keeps more than 3 free   medium   open: leave free sites beside each spare none yet
-     sites, so a buffer or delay cell needs the              group, state the metal-only reach across
-     fillers and decaps removed; the spine has no            the spine
-     vertical track left across y = 800 um
-E4   Nothing keeps a revision tie pair adjacent     medium   open: lock the pair after placement and  none yet
-     after legalization and mirroring, and two               check adjacency and values in the flow
-     cells of one value can end up side by side,
-     which makes the edit a no-op
-E5   The plan gives no procedure for a metal        low      open: a section on the edit procedure    none yet
-     revision edit: RTL value, equivalence
-     reference, testbench, model and LVS netlist
-E6   An error at 0x06C does not prove release 1.0   medium   open: interface 4.6 to tell software to  none yet
-     to 1.2: release 1.3 answers the same during a           read after the core is up (STATUS) and
-     core reset and just after it, and 1.0 to 1.2            to drop the value column
-     never specified the read data
-E7   A release made as a base-layer ECO, like 1.2,  medium   open: revision rule for base-layer ECOs  none yet
-     falls under neither revision rule, so two
-     releases can read alike again
-E8   Specification 3.6 says REVISION tells the      low      open: wording                            none yet
-     releases apart; interface 4.6 says 1.0 to 1.2
-     read alike
-E9   Interface 4.6 names positive drift with F near low      open: wording to follow 6.2              drift run, drift_negative case
-     2^32 as the only difference of 1.1 and 1.2;
-     with F = 2^31 and drift -5 release 1.1 is late
-     on every chunk
-E10  The spare flops are unclocked registers in     low      open: reason in the specification; sign- slice sign-off constrained
-     every timing run with no written reason, and            off's constrained check passes with the  check
-     using one needs three scan connections, not             clocks tied
-     one
-E11  The decap need counts macro and leakage power  low      open: basis to be restated               scripts/decap_capacitance.sh
-     and the 1.25 margin without a reason; on
-     standard cells alone the top reaches 20.7%,
-     not 13.6%
+E1   A spare gate 300 um from its logic (the plan's medium   Groups at k-means centres of each        ``make spare-reach`` (own
+     90% reach) adds 0.94 to 1.26 ns to a path with          module's registers, enough for 90% of    check, seen failing on the
+     0.8 ns of slack, counting the wire out and              them within 120 um: 30 groups in the     first layouts); run records
+     back and the derate; a NAND falls in 0.53 ns            slice, 32 at the top; double-drive       ``spare-fix-delay`` (0.05 to
+     and a NOR rises in 0.68 ns at that load, not            NAND, inverter and AND-OR and a buf_4 in 0.23 ns left at 120 um) and
+     0.4 ns                                                  the mix (specification 5.4)              ``spare-checks``; no trial fix
+                                                                                                      through a spare was routed
+E2   Decap cells cut every Metal1 track of their    medium   Specification 7.1 corrected: the slice   Flow runs of release 1.3 as
+     row, and Metal1 carries signals in the slice;           may route on Metal1 and no wire crosses  built (0 detailed-routing
+     they go in after global routing, so the                 a decap there; decaps stay after global  violations at both levels,
+     overflowed edges were shown routable only               routing and antenna repair, before       routing and ECO round); sign-
+     without them                                            detailed routing, as the kit's cells     off routing and DRC of both
+                                                             need                                     levels; pin-access counts not
+                                                                                                      recorded
+E3   After the fill no gap keeps more than 3 free   medium   Specification 7.1: no cell is placed     The ECO round of every flow
+     sites, so a buffer or delay cell needs the              after ``insert_decap`` except in a round run (remove, place locked,
+     fillers and decaps removed; the spine has no            that first runs ``remove_fillers``, as   decap and fill again, route);
+     vertical track left across y = 800 um                   the ECO round does; a metal-only change  no tracks are reserved in the
+                                                             uses spares only; no track reserve in    spine, a known limit
+                                                             the spine, stated as a limit
+E4   Nothing keeps a revision tie pair adjacent     medium   The spare stage places each pair         ``make metal-ties`` (own
+     after legalization and mirroring, and two               abutted on legal sites in one row and    check, seen failing on the
+     cells of one value can end up side by side,             locks it; the free cell's output drives  first top and on edited
+     which makes the edit a no-op                            nothing                                  copies); run record
+                                                                                                      ``trial-revision-edit``: bit 0
+                                                                                                      set in metal, 0 router
+                                                                                                      violations
+E5   The plan gives no procedure for a metal        low      Specification 9.2: every release changes Run record
+     revision edit: RTL value, equivalence                   ``REVISION``; the edit, the patch of     ``trial-revision-edit``: the
+     reference, testbench, model and LVS netlist             ``METAL_REVISION``, equivalence, bench   edited netlist equals the RTL
+                                                             and LVS on the patched copy; the masks   with ``METAL_REVISION`` 1 and
+                                                             that change (Via1, Metal2, and Via2 and  differs from 0; Via1, Metal2,
+                                                             Metal3 where the net rises)              Via2 and Metal3 changed; LVS
+                                                                                                      and whole-die DRC of the edit
+                                                                                                      not run
+E6   An error at 0x06C does not prove release 1.0   medium   Interface 4.6: ``ID``, ``REVISION``,     Testbench resets run (reads in
+     to 1.2: release 1.3 answers the same during a           ``ID`` after the core is up; an error    each of six cycles of and after
+     core reset and just after it, and 1.0 to 1.2            marks 1.2 or earlier only between two    a core reset, and the sequence
+     never specified the read data                           clean ``ID`` reads; a register written   from each, never read as an
+                                                             before it shows a reset in between; data earlier release); run record
+                                                             of 1.0 to 1.2 not specified              ``revision-after-reset``
+E7   A release made as a base-layer ECO, like 1.2,  medium   Specification 9.2: a base-layer ECO      None until such a release
+     falls under neither revision rule, so two               release changes ``BASE_REVISION`` in
+     releases can read alike again                           its RTL patch and restarts the metal
+                                                             revision at 0
+E8   Specification 3.6 says REVISION tells the      low      Specification 3.6: ``REVISION`` marks    None needed (wording)
+     releases apart; interface 4.6 says 1.0 to 1.2           1.3 and later; 1.1 and 1.2 differ only
+     read alike                                              in a window's result
+E9   Interface 4.6 names positive drift with F near low      Interface 4.6 follows 6.2: small         Testbench drift run, cases
+     2^32 as the only difference of 1.1 and 1.2;             negative drift with ``F`` above          ``drift_small_negative`` and
+     with F = 2^31 and drift -5 release 1.1 is late          ``c W |drift|``, positive drift with     ``drift_early_carry``, one
+     on every chunk                                          ``F`` within ``c W drift`` of 2^32       column late on release 1.1 and
+                                                                                                      in their own column now (run
+                                                                                                      record ``drift-distinguishing-
+                                                                                                      cases``)
+E10  The spare flops are unclocked registers in     low      Specification 5.4: the reason (clock     ``make unclocked-check`` (own
+     every timing run with no written reason, and            tied low, no launch or capture), and the check: only spare flops, one a
+     using one needs three scan connections, not             connections for using one, scan          group; seen failing on edited
+     one                                                     included, with a new scan shift run      databases); sign-off
+                                                                                                      constrained check
+E11  The decap need counts macro and leakage power  low      Specification 7.1: the need from the     ``scripts/decap_capacitance.sh``
+     and the 1.25 margin without a reason; on                standard cells' dynamic power alone,     (both bases, seen failing on
+     standard cells alone the top reaches 20.7%,             macros listed apart, the 1.25 dropped,   bad inputs): 32.8% and 24.8%
+     not 13.6%                                               no share of the supply tolerance claimed of the need
 ==== ============================================== ======== ======================================== ==============================
+

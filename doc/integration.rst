@@ -636,32 +636,47 @@ words and then writes ``START``. A write to a pending entry is refused with
 9.1 Spare cells and metal revision
 ----------------------------------
 
-Each level carries seven groups of 14 spare cells for a later metal-only
-change (specification, section 5.4). A group holds two ``sg13g2_nand2_1``,
-two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, one each of ``sg13g2_a21o_1``,
-``sg13g2_mux2_1``, ``sg13g2_sdfrbp_1`` and ``sg13g2_buf_2``, one
-``sg13g2_tiehi`` and three ``sg13g2_tielo`` that tie every input low. Outputs
-are open, and the spare flop's clock is tied low and on no scan chain. The
-cells are named ``spare_MODULE_GROUP_cellN`` and ``spare_MODULE_GROUP_tieN``
-and stand at the places below, in um in the level's own coordinates, from the
-flow build of the sources at commit ``e467813`` (the places move with each
+The slice carries 30 groups of 14 spare cells and the top 32 for a later
+metal-only change (specification, section 5.4). A group holds one each of
+``sg13g2_nand2_1``, ``sg13g2_nand2_2``, ``sg13g2_inv_1``, ``sg13g2_inv_2``,
+``sg13g2_a21o_2``, ``sg13g2_mux2_1``, ``sg13g2_sdfrbp_1``, ``sg13g2_buf_4``
+and ``sg13g2_tiehi``, two ``sg13g2_nor2_1``, and three ``sg13g2_tielo`` that
+tie every input low. Outputs are open, and the spare flop's clock is tied low
+and on no scan chain. The cells are named ``spare_MODULE_GROUP_cellN`` and
+``spare_MODULE_GROUP_tieN``, the flop being ``cell8``. Their places are
+listed below as the mean of each group's cells, in um in the level's own
+coordinates, from the flow build of the sources at commit ``b6763fc``
+(written by ``scripts/spare_groups_table.py``; the places move with each
 placement run).
 
-============= ================= ======================================
-Level         Module            Group centres (x, y)
-============= ================= ======================================
-``acq_slice`` ``u_slot_seq``    (115, 650), (271, 563)
-``acq_slice`` ``u_win_if``      (127, 680), (133, 931)
-``acq_slice`` ``u_coh_update``  (361, 344), (873, 308), (1110, 306)
-``acq_top``   ``u_reg_file``    (1412, 1181), (1417, 1502)
-``acq_top``   ``u_scheduler``   (1513, 489), (1437, 954), (1468, 1406)
-``acq_top``   ``u_peak_sorter`` (1437, 1767), (1442, 2004)
-============= ================= ======================================
+============= ================= ====== =========================================================
+Level         Module            Groups Group centres (x, y)
+============= ================= ====== =========================================================
+``acq_slice`` ``u_coh_update``      14 (176, 458), (212, 362), (489, 243), (556, 235),
+                                       (667, 390), (823, 390), (773, 246), (956, 251),
+                                       (956, 351), (1010, 359), (1094, 256), (1131, 346),
+                                       (1104, 390), (1239, 388)
+``acq_slice`` ``u_slot_seq``        10 (54, 724), (95, 631), (138, 522), (103, 794), (166, 927),
+                                       (232, 756), (197, 561), (173, 643), (249, 600),
+                                       (388, 263)
+``acq_slice`` ``u_win_if``           6 (70, 438), (107, 714), (186, 761), (187, 903), (82, 864),
+                                       (139, 994)
+``acq_top``   ``u_peak_sorter``      6 (1518, 1741), (1516, 1890), (1379, 1761), (1373, 1944),
+                                       (1386, 2082), (1514, 2046)
+``acq_top``   ``u_reg_file``        10 (1393, 1100), (1506, 1185), (1361, 1169), (1437, 1198),
+                                       (1362, 1258), (1490, 1317), (1348, 1349), (1485, 1456),
+                                       (1365, 1565), (1463, 1723)
+``acq_top``   ``u_scheduler``       16 (1519, 179), (1513, 294), (1489, 446), (1522, 601),
+                                       (1518, 724), (1505, 843), (1529, 897), (1373, 900),
+                                       (1498, 967), (1377, 1026), (1515, 1093), (1495, 1267),
+                                       (1495, 1363), (1498, 1499), (1367, 1481), (1478, 1648)
+============= ================= ====== =========================================================
 
-The metal revision (``REVISION[3:0]``, interface description 4.6) comes from
-the tie pairs ``u_reg_file.g_metal[N].u_metal_bit.u_tie_low`` and
-``u_tie_high``, which stand side by side. A metal-only change sets bit N by
-moving its read-path input from one cell of the pair to the other.
+The metal revision (``REVISION[3:0]``, interface specification 4.6) comes
+from the tie pairs ``u_reg_file.g_metal[N].u_metal_bit.u_tie_low`` and
+``u_tie_high``, which abut in one row and are locked. A metal-only change
+sets bit N by moving its read-path input from one cell of the pair to the
+other, and specification 9.2 gives what else the change must carry.
 
 10. Known weaknesses
 ====================

@@ -287,29 +287,56 @@ set the pending bit again (section 8.2).
 4.6 Revision
 ------------
 
-``REVISION`` tells software which release it runs on. The base-layer revision
-changes with each release that is built from RTL, and the metal revision with
-each change made in metal alone on those base layers. Each metal-revision bit
-is driven by a tie cell that has a tie cell of the other value beside it, so
-that a metal-only change can set the field. The values read are listed below.
+``REVISION`` tells software which release it runs on, from release 1.3 on,
+and every release changes it. The base-layer revision in bits 15:8 changes
+with each release whose base layers change, whether built from RTL or made
+as an ECO, and the metal revision in bits 3:0 counts the releases made in
+metal alone on those base layers, from 0. The values read are listed below.
 
 ============ =============================================== ===============
 Release      Read of ``0x06C``                               Value
 ============ =============================================== ===============
-1.0 to 1.2   no register, completes with ``apb_pslverr``     0
+1.0 to 1.2   no register, completes with ``apb_pslverr``     not specified
 1.3          completes without error                         ``0x0000_1300``
 ============ =============================================== ===============
 
-A read of ``0x06C`` without ``apb_pslverr`` therefore marks release 1.3 or
-later, and its fields name the release. Releases 1.1 and 1.2 read alike at
-every offset, since release 1.2 changed only the start of the drift fraction
-(sections 5.2 and 6.2), which no register shows. They differ only in a
-window's result: with positive drift, a satellite whose start fraction ``F``
-lies near 2^32 is reported one column late by release 1.1 and in its own
-column by release 1.2. Release 1.0 reads as release 1.1. ``REVISION`` is
-a constant, so it reads the same after every reset, and like every register
-it completes with ``apb_pslverr`` and returns 0 while the core domain is in
-reset (section 4.1).
+``REVISION`` is a constant, so it reads the same after every reset, and like
+every register it completes with ``apb_pslverr`` and returns 0 while the core
+domain is in reset, and it may do so in the first four ``clk_apb`` cycles
+after ``rst_core_n`` rises (sections 4.1 and 8.2). An error at ``0x06C``
+alone therefore does not mark an earlier release. Software
+identifies the release with three reads in order, ``ID``, ``REVISION`` and
+``ID`` again, once the core domain is out of reset, which is more than four
+``clk_apb`` cycles after ``rst_core_n`` rises. A ``REVISION`` read without
+``apb_pslverr`` marks release 1.3 or later, and its fields name the release.
+A ``REVISION`` read with ``apb_pslverr`` marks release 1.2 or earlier only
+when both ``ID`` reads complete without ``apb_pslverr`` and return
+``0x41435131``. Otherwise the sequence is repeated. A core reset that begins
+and ends between the two ``ID`` reads is not seen by them, so the sequence
+must not overlap a core reset. Software that cannot rule one out reads,
+after the second ``ID``, a register that it wrote with a value other than
+its reset value before the sequence (``IF_FREQ``, for example): its reset
+value there marks a core reset in between, and the sequence is repeated.
+
+Releases 1.1 and 1.2 read alike at every offset, since release 1.2 changed
+only the start of the drift fraction (sections 5.2 and 6.2), which no
+register shows. They differ only in a window's result. Release 1.1 started
+the fraction at 0 instead of the start fraction ``F`` (section 6.2), so in
+chunk ``c >= 1`` its replica is one sample behind
+the received code when ``F + ((c * W * drift) mod 2^32) >= 2^32``, where
+release 1.2's is not. While ``c * W * |drift|`` stays below 2^32 over the
+window, this gives two cases:
+
+- With negative drift, release 1.1 is behind in every chunk with
+  ``c * W * |drift| <= F``, so a satellite whose ``F`` is more than
+  ``c * W * |drift|`` over the whole window is reported one column late by
+  release 1.1 and in its own column by release 1.2.
+- With positive drift, release 1.1 is behind only in the chunks with
+  ``F >= 2^32 - c * W * drift``, that is when ``F`` lies within
+  ``c * W * drift`` of 2^32.
+
+With larger drift release 1.1 is behind on about the share ``F / 2^32`` of
+the chunks. Release 1.0 reads as release 1.1.
 
 5. Assistance table entries
 ===========================

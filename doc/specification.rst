@@ -220,8 +220,9 @@ behind for up to ``2^21 / |drift|`` samples after the start, which with a
 drift of a few units is longer than a one-symbol window.
 
 Release 1.2 made the change as a functional ECO on release 1.1's routed
-databases (section 9). From release 1.3 it is part of the RTL, and the
-``REVISION`` register tells the releases apart (interface description,
+databases (section 9.1), and from release 1.3 it is part of the RTL. The
+``REVISION`` register marks release 1.3 and later. Releases 1.1 and 1.2
+read alike and differ only in a window's result (interface specification,
 section 4.6).
 
 4. Top
@@ -262,15 +263,16 @@ core go down. The data words that cross with the APB handshake have no reset,
 so a reset on one side never changes them under the other side's clock. A
 project script checks the rule on the synthesized netlists of both levels.
 
-``REVISION`` holds a base-layer revision, set in the RTL, and a metal
-revision of four bits. Each metal-revision bit comes from a wrapper,
-``acq_metal_bit``, that holds a tie cell of each value and passes one of them
-to the register's read path. Synthesis keeps the wrapper whole, so neither
-tie cell is merged with another or folded into the read logic, and the flow
-keeps both cells from repair and places the free one beside the one in use
-(section 5.4). A metal-only change sets a bit by moving the read path's input
-from one tie cell to its neighbour. Release 1.3 reads base-layer revision
-``0x13`` and metal revision 0.
+``REVISION`` holds a base-layer revision and a metal revision of four bits,
+set in the RTL by the register file's constants ``BASE_REVISION`` and
+``METAL_REVISION``. Each metal-revision bit comes from a wrapper,
+``acq_metal_bit``, that holds a tie cell of each value and passes the one
+that its ``VALUE`` parameter selects to the register's read path. Synthesis
+keeps the wrapper whole, so neither tie cell is merged with another or folded
+into the read logic, and the flow keeps both cells from repair and places the
+free one beside the one in use (section 5.4). A metal-only change sets a bit by moving the read path's input
+from one tie cell to its neighbour (section 9.2). Release 1.3 reads
+base-layer revision ``0x13`` and metal revision 0.
 
 A core reset can meet a write to the assistance table or a code memory, and
 the macro can then store a wrong word, because the address and enable
@@ -374,8 +376,12 @@ Cut (die y, um) Nets across  Vertical tracks
 =============== ============ ================
 
 At the middle 88% of the tracks are needed and beside the table's top all of
-them. Global routing leaves 25 gcell edges over capacity by one track at
-these places, and detailed routing completes them with no violation. The spine's
+them. Global routing left 25 gcell edges over capacity by one track at
+these places in release 1.1. In release 1.3, with the drift fix's fraction
+nets and the spare groups in the spine, it leaves 217 edges over by one to
+three tracks, nearly all vertical between y = 700 and 1,100 um (run record
+``top-congestion-fold``). Detailed routing completes them with no violation
+in both releases. The spine's
 TopMetal1 pairs stand 151.2 um apart (section 7), because each strap's via
 stacks block tracks at the places where the slices' pins enter.
 
@@ -423,66 +429,104 @@ likely in control logic: the slice's slot sequencer, its window interface
 and the coherent grid's read-modify-write, and in the spine the register
 file, the scheduler, which holds the top's side of the window command, and
 the peak sorter at the result interface. A control fix takes a few gates and
-at most one register, so one group is sized for one such fix, and each of
-these modules gets two groups, for two fixes or one of twice the size.
+at most one register, so one group is sized for one such fix.
 
 The mix of one group is listed below. Every input of a group is tied low,
 eight pins at most to a tie cell (the Liberty fanout limit), and every output
 is open. The tie-low cells also give a fix its constant 0 and the tie-high
-cell its constant 1.
+cell its constant 1. One cell of each kind that a fix drives a wire with has
+twice the drive, because the wire back to the logic is the fix's largest
+load.
 
 ====================== ===== ========================
 Cell                   Count Use
 ====================== ===== ========================
-``sg13g2_nand2_1``         2 two-input gates
+``sg13g2_nand2_1``         1 two-input gate
+``sg13g2_nand2_2``         1 two-input gate, double drive
 ``sg13g2_nor2_1``          2 two-input gates
-``sg13g2_inv_1``           2 inverters
-``sg13g2_a21o_1``          1 AND-OR
+``sg13g2_inv_1``           1 inverter
+``sg13g2_inv_2``           1 inverter, double drive
+``sg13g2_a21o_2``          1 AND-OR, double drive
 ``sg13g2_mux2_1``          1 multiplexer
 ``sg13g2_sdfrbp_1``        1 scan flop with reset
-``sg13g2_buf_2``           1 buffer
+``sg13g2_buf_4``           1 buffer
 ``sg13g2_tiehi``           1 constant 1
 ``sg13g2_tielo``           3 input ties, constant 0
 ====================== ===== ========================
 
-A group is 14 cells and 177.8 um2. The flow's spare stage, between global
-placement and repair, finds each module's registers by name, splits them
-into equal parts along the axis of their larger spread, and places a group
-at the centre of each part. A group's wire to the logic it serves then stays
-short: a spare two-input gate driving 300 um of Metal2 or Metal3 (about
-65 fF) switches in about 0.4 ns at the slow corner, within the levels' setup
-slack of about 0.8 ns. The grid's read-modify-write spreads across the slice's width beside
-its two grids, and the scheduler over about 1,000 um of the spine, so each
-gets a third group. The groups and their reach in release 1.3's layouts are
-given below, as the distance from each register of the module to the nearest
-group.
+A group is 14 cells and 190.5 um2. The number of groups follows from the
+delay that a fix adds. The typical fix qualifies an enable with one more term
+(``en & qual``), so the enable runs from its driver to the group and the
+result runs back to the register, twice the distance between them. At the
+slow corner with the late derate, such a fix on a path with 0.8 ns of slack
+leaves 0.05 to 0.23 ns when the group is 120 um away (Manhattan), 0.12 to
+0.30 ns at 100 um, and misses by up to 0.04 ns at 150 um, depending on which
+of the group's cells make the AND (run record ``spare-fix-delay``). The
+budget is therefore 120 um from 90% of each module's registers to the nearest
+group. The remaining registers are farther away, and a fix there needs a path
+with more slack or a wire on a faster layer.
 
-================= ===== ====== ========= =========== ========
-Module            Level Groups Registers Median (um) 90% (um)
-================= ===== ====== ========= =========== ========
-``u_slot_seq``    slice      2       227         113      243
-``u_win_if``      slice      2       461         110      244
-``u_coh_update``  slice      3       200         151      300
-``u_reg_file``    top        2       360         137      230
-``u_scheduler``   top        3       871         165      275
-``u_peak_sorter`` top        2       486         119      189
-================= ===== ====== ========= =========== ========
+The flow's spare stage, between global placement and repair, finds each
+module's registers by name and places one group at each centre that k-means
+clustering on Manhattan distance gives for them. It starts from equal parts
+along the axis of the registers' larger spread, so that runs repeat exactly.
+The number of groups per module is the least that meets the budget on the
+routed layout, where ``make spare-reach`` measures it from each register to
+the centre of the nearest group and fails above 120 um. The table below
+gives the groups and their reach in release 1.3's layouts.
 
-Each level has 7 groups, 98 cells, which is 0.43% of the slice's 22,924
-cells and 0.66% of the top's 14,836 (tap and antenna cells counted, fill and
-decap cells not). The gates, buffers and tie cells are marked so that timing
-repair, buffer removal and the ECO rounds leave them, and their tie nets get
-no buffers. The spare flop is not marked, because the tree builder stops on
-a marked flop, but its pins lie on the marked tie nets, so repair does not
-change it either. The spare flop's clock pin is tied low, so it lies outside
-the clock tree, and it is on no scan chain: a chain would need its clock.
-A metal-only change that uses it connects its clock pin to a nearby leaf net
-of the tree and can add it to the chain it sits in by moving one scan input.
-Until then the unused spare cells are not tested, which costs no coverage of
-the logic in use.
+================= ===== ====== ========= =========== ======== ========
+Module            Level Groups Registers Median (um) 90% (um) Max (um)
+================= ===== ====== ========= =========== ======== ========
+``u_slot_seq``    slice     10       227          49       81      619
+``u_win_if``      slice      6       461          60      113      657
+``u_coh_update``  slice     14       200          40       89      199
+``u_reg_file``    top       10       360          54      101      465
+``u_scheduler``   top       16       871          60      102      349
+``u_peak_sorter`` top        6       486          68      110      155
+================= ===== ====== ========= =========== ======== ========
+
+The slice has 30 groups, 420 cells, which is 1.8% of its 22,940 cells, and
+the top has 32 groups, 448 cells, 3.1% of its 14,688 (tap and antenna cells
+counted, fill and decap cells not). The table below gives the share of the
+rows that the cells take with and without the spares and the decap cells
+(``scripts/layout_utilization.py`` on release 1.3's routed layouts).
+
+=================== ========= ================ ===========
+Level               Logic     Logic and spares With decaps
+=================== ========= ================ ===========
+``acq_slice``           57.6%            58.3%       96.5%
+``acq_top``             55.5%            56.8%       91.2%
+=================== ========= ================ ===========
+
+The gates, buffers and tie cells are marked so that timing repair, buffer
+removal and the ECO rounds leave them, and their tie nets get no buffers.
+The spare flop is not marked, because the tree builder stops on a marked
+flop, but its pins lie on the marked tie nets, so repair does not change it
+either.
+
+The spare flop's clock pin is tied low, so the flop lies outside the clock
+tree, and timing analysis lists its clock pin as an unclocked register pin.
+This is not a timing exception: the flop launches and captures nothing, and
+its output is open. ``make unclocked-check`` fails on any unclocked register
+that is not a spare flop (``spare_*_cell8``). The spare flop is on no scan
+chain, because a chain needs its clock. A metal-only change that uses it
+makes five connections: the clock pin to a nearby leaf net of the core tree,
+``RESET_B`` to the domain's synchronized reset, ``D`` to the fix, and for
+scan ``SCD`` from the previous element of the chain that it joins, the next
+element's ``SCD`` from its ``Q``, and ``SCE`` to ``scan_en``. Such a change
+must put the flop on its chain and run the scan shift simulation and the
+coverage estimate again. Until then the unused spare cells are not tested,
+which costs no coverage of the logic in use.
 
 The same stage marks the eight tie cells of the metal revision bits
-(section 4) and places each free tie cell in the site beside the one in use.
+(section 4), places each pair in the row nearest the cell in use, abutted on
+legal sites with the free cell to the east, and locks both, so that later
+placement neither separates the pair nor puts another tie cell between its
+cells. The free cell's output drives nothing. ``make metal-ties`` checks on
+the routed layout that each pair abuts in one row, is locked, and has its
+free output unconnected and its used cell of the value that ``METAL_REVISION``
+gives.
 
 6. Clock
 ========
@@ -610,35 +654,44 @@ workload already gives, as a stated estimate.
 7.1 Decoupling capacitance
 --------------------------
 
-From release 1.3, decap cells (``sg13g2_decap_8`` and
-``sg13g2_decap_4``) take the free row space of both levels before detailed
-routing. They are sized from the charge that one cycle draws at the peak
-workload. Sign-off analyses static drop only, so the supply droop within a
-cycle is not checked, and every figure in this section is an estimate.
+From release 1.3, decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
+take the free row space of both levels. They are sized from the charge that
+the standard cells draw in one cycle of the peak workload. Sign-off analyses
+static drop only, so the supply droop within a cycle is not checked, and
+every figure in this section is an estimate.
 
-The power P is 1.25 times the workload's power in release 1.2's sign-off run
-(typical corner, with the memories at the full-rate access power that the
-drop runs use), as for drop and electromigration. The top level alone is the die less its four
-slices, 21.15 mW at the workload, of which 7.20 mW is the assistance table.
+The power P is the standard cells' dynamic power at the workload in release
+1.2's sign-off runs (typical corner), whose power reports split each level's
+power between standard cells and macros. A macro draws its cycle charge first
+from its own array capacitance, so the macros are listed apart, with the code
+memory, the noncoherent grid and the assistance table at the full-rate access
+power that the drop runs use. Leakage draws no charge burst and is left out
+(5 uW in the slice, 3 uW at the top). The requirements put a factor of 1.25
+on the power for the static drop and electromigration limits only. No limit
+is set on droop, so the need is taken at the workload's power itself. Note
+that sign-off's activity comes from a simulation without cell delays, which
+leaves glitch power out of P.
+
 At V = 1.2 V and f = 115 MHz the switched capacitance is
-C_sw = P / (V^2 f), and one cycle draws the charge Q = P / (V f).
-
-The decap must supply that charge before the grid and the package respond,
-with a droop of at most 5% of VDD (60 mV), so it needs C = Q / 0.06 V, which
-is 20 times C_sw. Setup is signed off at 1.08 V, 10% below the nominal
-supply. The static drop takes up to 2% at this power, and the 5% bound keeps
-drop and droop together at 7%, inside that 10%. The common rule of ten times
-C_sw gives half the need and is shown for comparison.
+C_sw = P / (V^2 f), and one cycle draws the charge Q = P / (V f). The decap
+must supply that charge before the grid and the package respond, with a droop
+of at most 5% of VDD (60 mV), so it needs C = Q / 0.06 V, which is 20 times
+C_sw. The 5% bound serves for sizing only. The block is not given the
+supply's tolerance at its taps, so no share of the 10% between the nominal
+supply and sign-off's 1.08 V is claimed for drop and droop together.
 
 The table below gives the derived figures for each level.
 
-================= ====== ========= ======= ========= ============
-Level             P (mW) C_sw (pF)  Q (pC) Need (nF) 10 C_sw (nF)
-================= ====== ========= ======= ========= ============
-``acq_slice``      62.09     374.9   449.9      7.50         3.75
-``acq_top`` alone  26.43     159.6   191.5      3.19         1.60
-die, four slices  274.79   1,659.3 1,991.2     33.19        16.59
-================= ====== ========= ======= ========= ============
+================= ========== =========== ========= ====== =========
+Level             Cells (mW) Macros (mW) C_sw (pF) Q (pC) Need (nF)
+================= ========== =========== ========= ====== =========
+``acq_slice``          19.71       29.96     119.0  142.8      2.38
+``acq_top`` alone      13.94        7.20      84.2  101.0      1.68
+die, four slices       92.77      127.03     560.2  672.3     11.20
+================= ========== =========== ========= ====== =========
+
+Counted on the whole power, macros and leakage included, the need would be
+6.00 nF in the slice, 2.55 nF at the top alone and 26.55 nF for the die.
 
 The cells' capacitance between VDD and VSS was measured in ngspice with the
 kit's transistor models and the cells' netlists, by an AC analysis at 115 MHz,
@@ -654,42 +707,70 @@ Cell               Slow (fF) Typ (fF) Fast (fF) Sites Area (um2) Typ (fF/um2)
 ================== ========= ======== ========= ===== ========== ============
 
 ``sg13g2_decap_8`` gives 5.07 fF a site against 4.48 fF for
-``sg13g2_decap_4``, so it is placed first. The free row space is the
-filler area of release 1.2's routed layouts. Abutting fillers in a row form
-one gap, and each gap takes as many ``sg13g2_decap_8`` as fit and then
-``sg13g2_decap_4``. The table below gives the capacitance that each level
-holds at the typical corner when every gap is filled this way, and its share
-of the need.
+``sg13g2_decap_4``, so it is placed first. The free row space is the sites
+that filler and decap cells take in release 1.3's routed layouts. Abutting
+cells of either kind in a row form one gap, and each gap takes as many
+``sg13g2_decap_8`` as fit and then ``sg13g2_decap_4``. The decap cells in
+both layouts are exactly those of this rule. The table below gives them,
+their capacitance at the typical corner, and its share of the need and of
+the need counted on the whole power.
 
-================= ========== ======= ======= ======= ======= ==========
-Level             Free (um2) decap_8 decap_4  C (pF) Of need Of 10 C_sw
-================= ========== ======= ======= ======= ======= ==========
-``acq_slice``        309,094  20,446   3,586   789.5   10.5%      21.1%
-``acq_top`` alone    174,282  10,968   2,562   434.9   13.6%      27.2%
-die, four slices   1,410,658  92,752  16,906 3,592.9   10.8%      21.7%
-================= ========== ======= ======= ======= ======= ==========
+================= ========== ======= ======= ======= ======= =============
+Level             Free (um2) decap_8 decap_4  C (pF) Of need Of whole need
+================= ========== ======= ======= ======= ======= =============
+``acq_slice``        307,044  20,117   3,732   780.4   32.8%         13.0%
+``acq_top`` alone    167,583  10,502   2,494   417.2   24.8%         16.3%
+die, four slices   1,395,759  90,970  17,422 3,538.8   31.6%         13.3%
+================= ========== ======= ======= ======= ======= =============
 
-Free space sets the limit. Filled completely, the rows hold about twice the
-switched capacitance of each level, so the decap cells alone cannot supply a
-whole cycle, and the grid must deliver most of each cycle's charge within the
-cycle. The rest of the need is left to capacitance that this estimate does
-not count, such as the idle cells, the n-wells, the SRAM arrays and the
-package, and no check of the project measures it. Gaps shorter than four
-sites keep their fillers (3.0% of the slice's free sites and 3.4% of the
-top's), and with the ends of longer gaps 7.6% and 9.4% of the free sites take
-no decap. The macro halos and placement blockages hold no rows, so every free
-site counted is legal for a decap cell. The decap cells carry only supply
-shapes on Metal1, below the signal layers. Their leakage from the Liberty
-views is 0.40 and 0.79 nW a cell at the typical corner, about 18 uW for a
-full slice.
+Free space sets the limit. Filled completely, the rows hold 6.6 times the
+standard cells' switched capacitance in the slice and 5.0 times at the top,
+against the 20 times of the need. The decap cells alone therefore hold about
+a third of a cycle's charge within 60 mV in the slice and a quarter at the
+top, and the grid must deliver the rest within the cycle. Capacitance that
+this estimate does not count, such as the idle cells and the n-wells, adds
+to theirs, and no check of the project measures it. Gaps shorter than four
+sites keep their fillers (3.2% of the slice's free sites and 3.6% of the
+top's), and with the ends of longer gaps 8.0% and 9.6% of the free sites
+take no decap. The macro halos and placement blockages hold no rows, so
+every free site counted is legal for a decap cell. The decap cells' leakage
+from the Liberty views is 0.40 and 0.79 nW a cell at the typical corner,
+about 18 uW for a full slice.
 
-Each level runs ``insert_decap`` after antenna repair and before filler
-placement, following ``analyze_power_grid`` on VDD in the same session. The
-tool fills gaps nearest the worst drop first until it reaches its target. The
-target is the level's need, which the rows cannot hold, so the target never
-stops the insertion early and the drop map sets only the order. Target and cell values are in
-pF, the capacitance unit of the kit's Liberty views, and the cells carry their
-typical capacitance.
+A decap cell carries more than its rails on Metal1. VDD fingers reach down
+from the upper rail and VSS fingers up from the lower rail, and their heights
+overlap, so the cell cuts every horizontal Metal1 track of its row (kit LEF).
+The slice may route signals on Metal1, and no signal wire can cross a decap
+cell there. The flow gives the router Metal2 as its lowest signal layer at
+both levels, and release 1.3's layouts have no Metal1 wire beyond the via
+landings on cell pins.
+
+Each level runs ``insert_decap`` after global routing and antenna repair,
+following ``analyze_power_grid`` on VDD in the same session, and then places
+its fillers. The kit gives the decap cells the fillers' class (CORE SPACER),
+so they go in after the last step that places cells and before the fillers
+take the remaining sites. Detailed routing follows with the decap cells in
+place and routes around their fingers. In release 1.3's flow runs it ends
+with no violation at either level, in the routing stage and in the ECO round.
+Global routing runs before the decap cells exist, which leaves its capacity
+unchanged, because it routes on Metal2 and above.
+
+No cell is placed after ``insert_decap`` except in a round that first runs
+``remove_fillers``, which removes the decap cells with the fillers because
+they share a class. The ECO round does that before its repair, places the
+new cells with every standing cell locked, and runs ``insert_decap`` and
+filler placement again before it routes. Any other step would find no more
+than three free sites together, because no gap keeps more. A metal-only
+change uses only the spare cells (section 5.4) and needs no free site. No
+vertical tracks are reserved in the spine for its wires, so a metal-only
+change whose wires must cross the spine where its vertical tracks are all in
+use (section 5.2) may find no track there. This is a known limit.
+
+The tool fills gaps nearest the worst drop first until it reaches its
+target. The targets below lie above the capacitance that the rows can hold,
+so they never stop the insertion early, and the drop map sets only the
+order. Target and cell values are in pF, the capacitance unit of the kit's
+Liberty views, and the cells carry their typical capacitance.
 
 ============= =============== =================================================
 Level         ``-target_cap`` ``-cells``
@@ -698,12 +779,9 @@ Level         ``-target_cap`` ``-cells``
 ``acq_top``              3190 ``{sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}``
 ============= =============== =================================================
 
-The kit gives the decap cells the fillers' class (CORE SPACER), so
-``remove_fillers`` removes them too. An ECO round that removes the fillers must therefore run
-``insert_decap`` again after placing its cells and before its filler
-placement. The cell capacitance, the free space and the decap counts above
-are made by ``scripts/decap_capacitance.sh``, which reads the kit and the
-routed layouts at run time.
+The cell capacitance, the free space, the decap counts, the power split and
+the shares above are made by ``scripts/decap_capacitance.sh``, which reads
+the kit, the routed layouts and the sign-off runs' power reports at run time.
 
 8. Test
 =======
@@ -768,8 +846,11 @@ its report has been taken, and ``mbist_done`` is later by that wait. The
 testbench's ``mbist`` run and the BIST unit test (``make mbist-unit``) measure
 these counts on the RTL.
 
-9. Functional ECO of release 1.2
-================================
+9. ECO releases
+===============
+
+9.1 Release 1.2
+---------------
 
 Release 1.2 was release 1.1 with the change of section 3.6, made as a
 functional ECO on release 1.1's routed databases. The frozen RTL and flow
@@ -783,3 +864,34 @@ at the top. Each level had a sign-off configuration of its own, with the same
 limits and a frozen table that held the ports, pins, outline, placement and
 clock tree of release 1.1. Release 1.3 takes the change into the RTL and is
 built from it, and release 1.2 is built from its tag.
+
+9.2 Releases after 1.3
+----------------------
+
+Every release changes ``REVISION``, so that software can tell it from the
+releases before it (interface specification, section 4.6). The frozen RTL
+stays as it is, and each release sets its value in a patch in ``eco/``,
+which the build applies to a copy of the sources with the rest of the
+release's change.
+
+A metal-only release keeps the base layers of the release before it and
+changes the metal revision in bits 3:0, which counts from 0 on each base
+layer. Its ECO round moves the read path's input of each changed bit to the
+other tie cell of its pair, and its patch sets ``METAL_REVISION`` in the
+register file to the same value, which gives each ``acq_metal_bit`` its
+``VALUE``. The patch also sets the testbench's expected ``REVISION``.
+Equivalence and the testbench run on the patched copy, and LVS compares the
+edited layout against the edited netlist. The first metal-only release on
+release 1.3's base layers reads ``0x0000_1301``.
+
+Each tie output is a Metal1 pin among the Metal1 obstructions of its cell
+(``sg13g2_tiehi`` and ``sg13g2_tielo`` in the kit's LEF), and the read path
+reaches it through a Via1 from Metal2, the router's lowest signal layer.
+Moving the input therefore changes the Via1 and Metal2 masks at least, and
+Via2 and Metal3 as well where the routed net rises to Metal3.
+
+A base-layer ECO release, made as release 1.2 was by placing cells on the
+routed databases of the release before it, changes the base-layer revision
+in bits 15:8 through ``BASE_REVISION`` in its RTL patch. Its ECO round makes
+the read path's constant bits follow, and its metal revision starts again
+at 0.

@@ -56,6 +56,12 @@ one site of padding on each side            151         +0.903    0
 placement density 0.60 and 0.70             42, 164     --        0
 release 1.3 as built, with decap in slice   45          +1.006    0
 seven spare groups, spare clocks tied       141         +0.691    0
+20 k-means spare groups                     262         +0.931    0
+same, 200 congestion iterations             262         --        --
+same, full reroute after repair             251         --        --
+same, density cap 40% on the band           472         +0.647    --
+32 k-means spare groups (slice 28)          129         +0.815    0
+32 k-means spare groups (slice 30), built   217         +0.924    0
 ==========================================  ==========  ========  ==========
 
 WNS is the flow's own after the ECO round. With the old RTL the figure
@@ -79,3 +85,27 @@ and its demand by the RTL, whose only change is the drift fix. The target
 therefore stays open with its figure. Decap cells go in after global routing,
 so they do not change this figure, and in the free rows they carry only
 Metal1 supply shapes.
+
+4 Router effort and the band's density
+======================================
+
+With the spare plan of specification 5.4 (groups at k-means centres, 20 and
+then 32 at the top), the figure rose to 129 to 262. Two further attempts
+aimed at the router and at the band itself, each on the same placement.
+The global router's congestion iterations were raised from 50 to 200 in the
+first routing, and a second variant routed every net again after the
+repair instead of the repaired nets alone: the figure stayed at 262 and fell
+to 251. The tightest gcell read 115% of what detailed routing can fill in
+every variant, so the router does not leave free capacity unused. A partial
+placement blockage of 40% density over the spine between y = 800 and
+1,100 um during global placement moved the cells beside the table's north
+end, into the 105 um beside the table, and the figure rose to 472 with the
+tightest gcell at y = 749 um.
+
+Neither attempt was kept. The band's demand is the spine's crossing nets
+and the logic that lies in it, and its capacity is set by the floorplan,
+which this release keeps. The overflow stays open in signoff/pending with
+its figure from the layout as built (217), detailed routing ends with no
+violation at both levels, and sign-off's routing and DRC checks judge the
+routed result.
+

@@ -7,7 +7,11 @@ set -euo pipefail
 out=${DECAP_DIR:-build/checks/decap_capacitance}
 slice_def=${SLICE_DEF:-build/acq_slice/final.def}
 top_def=${TOP_DEF:-build/acq_top/final.def}
+slice_run=${SLICE_RUN:-build/signoff/acq_slice}
+top_run=${TOP_RUN:-build/signoff/acq_top}
 frequency=115e6
+nominal_supply=1.2
+droop=0.06
 
 fail() { echo "decap_capacitance: FAIL $*"; exit 1; }
 
@@ -17,10 +21,12 @@ models=$kit/libs.tech/ngspice/models/cornerMOSlv.lib
 spiceinit=$kit/libs.tech/ngspice/.spiceinit
 cells=$kit/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice
 lef=$kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-for file in "$models" "$spiceinit" "$cells" "$lef" "$kit/libs.tech/ngspice/osdi/psp103.osdi" "$slice_def" "$top_def"; do
+for file in "$models" "$spiceinit" "$cells" "$lef" "$kit/libs.tech/ngspice/osdi/psp103.osdi" "$slice_def" "$top_def" \
+    "$slice_run/report.json" "$slice_run/power/instances.tsv" "$top_run/report.json" "$top_run/power/instances.tsv"; do
     [[ -s $file ]] || fail "missing $file"
 done
 command -v ngspice > /dev/null || fail "ngspice not found"
+command -v python3 > /dev/null || fail "python3 not found"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -195,4 +201,116 @@ free_space() {
 } | tee -a "$out/decap.txt"
 
 grep -q "^acq_slice " "$out/decap.txt" && grep -q "^acq_top " "$out/decap.txt" || fail "free space table incomplete"
+
+# ------------------------------------------------------------------------------
+# Power split and need
+# ------------------------------------------------------------------------------
+# The standard cells' dynamic power sets the need. Macros draw their cycle
+# charge from their own arrays first and leakage draws none, so both are
+# shown apart and on a second basis only. The top's run counts its slices as
+# macros at the slice's power, which is taken off to leave the top alone.
+python3 - "$slice_run" "$top_run" "$out/placed.txt" "$nominal_supply" "$frequency" "$droop" > "$out/need.txt" << 'EOF' \
+    || fail "$(tail -n 1 "$out/need.txt")"
+import csv
+import json
+import math
+import re
+import sys
+
+slice_run, top_run, placed_path = sys.argv[1:4]
+supply, frequency, droop = (float(value) for value in sys.argv[4:7])
+
+
+def stop(message):
+    print(f"UNPARSED {message}")
+    sys.exit(1)
+
+
+def run_power(run):
+    path = f"{run}/report.json"
+    try:
+        report = json.load(open(path))
+        total = float(report["figures"]["power_mw"])
+        macros = float(report["figures"]["macro_power_mw"])
+        notes = " ".join(report["checks"]["power"].get("notes", []))
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        stop(f"{path}: {error!r}")
+    path = f"{run}/power/instances.tsv"
+    cells = leakage = 0.0
+    counts = {}
+    with open(path) as handle:
+        rows = csv.reader(handle, delimiter="\t")
+        if next(rows, None) != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+            stop(f"{path}: unexpected header")
+        for number, row in enumerate(rows, 2):
+            try:
+                internal, switching, leak = (float(value) for value in row[2:5])
+            except (ValueError, IndexError):
+                stop(f"{path} line {number}: {row}")
+            if not all(math.isfinite(value) for value in (internal, switching, leak)):
+                stop(f"{path} line {number}: {row}")
+            counts[row[1]] = counts.get(row[1], 0) + 1
+            if row[1].startswith("sg13g2_"):
+                cells += (internal + switching) * 1e3
+                leakage += leak * 1e3
+    if not cells:
+        stop(f"{path}: no standard cell")
+    return total, macros, cells, leakage, counts, notes
+
+
+slice_total, slice_macros, slice_cells, slice_leakage, _, _ = run_power(slice_run)
+top_total, top_macros, top_cells, top_leakage, top_counts, top_notes = run_power(top_run)
+slices = top_counts.get("acq_slice", 0)
+if not slices:
+    stop(f"{top_run}: no acq_slice instance in the power table")
+counted = re.search(r"each acq_slice counts with the ([0-9.]+) mW", top_notes)
+if not counted or abs(float(counted.group(1)) - slice_total) > 0.006:
+    stop(f"{top_run}: the top's run does not count the slice at the {slice_run} run's {slice_total:.3f} mW")
+top_total -= slices * slice_total
+top_macros -= slices * slice_total
+levels = {
+    "acq_slice": [slice_cells, slice_leakage, slice_macros, slice_total],
+    "acq_top": [top_cells, top_leakage, top_macros, top_total],
+}
+for level, (cells, leakage, macros, total) in levels.items():
+    if top_macros < 0 or abs(cells + leakage + macros - total) > 0.001 * total:
+        stop(f"{level}: cells {cells:.4f} + leakage {leakage:.4f} + macros {macros:.4f} mW"
+             f" is not the run's {total:.4f} mW; the runs disagree")
+levels["die"] = [slices * slice + top for slice, top in zip(levels["acq_slice"], levels["acq_top"])]
+
+placed = {}
+for line in open(placed_path):
+    fields = line.split()
+    if len(fields) == 5 and fields[1] == "placed":
+        placed[fields[0]] = float(fields[4])
+if set(placed) != {"acq_slice", "acq_top"}:
+    stop(f"{placed_path}: placed capacitance incomplete")
+placed["die"] = slices * placed["acq_slice"] + placed["acq_top"]
+
+
+def need_nf(power_mw):
+    return power_mw * 1e-3 / (supply * frequency) / droop * 1e9
+
+
+print(f"Power at the workload (mW) from {slice_run} and {top_run}, {slices} slices")
+print(f"Need for {droop * 1e3:.0f} mV of droop at {supply} V and {frequency / 1e6:.0f} MHz,"
+      " on the cells' dynamic power and on the whole power")
+print(f"{'level':10s} {'cells':>8s} {'leakage':>8s} {'macros':>8s} {'total':>8s} {'Csw_pF':>8s}"
+      f" {'Q_pC':>8s} {'need_nF':>8s} {'whole_nF':>8s}")
+for level, (cells, leakage, macros, total) in levels.items():
+    print(f"{level:10s} {cells:8.3f} {leakage:8.4f} {macros:8.3f} {total:8.3f}"
+          f" {cells * 1e-3 / (supply ** 2 * frequency) * 1e12:8.1f}"
+          f" {cells * 1e-3 / (supply * frequency) * 1e12:8.1f} {need_nf(cells):8.3f} {need_nf(total):8.3f}")
+print()
+print("Placed decap capacitance (pF at typ) and its share of the need")
+print(f"{'level':10s} {'placed':>9s} {'of_cells':>9s} {'of_whole':>9s}")
+for level, (cells, leakage, macros, total) in levels.items():
+    print(f"{level:10s} {placed[level]:9.1f} {placed[level] / need_nf(cells) / 10:8.1f}%"
+          f" {placed[level] / need_nf(total) / 10:8.1f}%")
+EOF
+{
+    echo
+    cat "$out/need.txt"
+} | tee -a "$out/decap.txt"
+
 echo "decap_capacitance: PASS, results in $out/decap.txt"

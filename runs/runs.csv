@@ -56,3 +56,15 @@ drift-eco-slice-record,signoff,0.810,0.000,0.089,-,0,1319296
 drift-eco-top-record,signoff,0.714,0.000,0.092,25,0,6098968
 release-1.2-slice-eco-0cb0ffe,signoff,0.810,0.000,0.089,-,0,1319296
 release-1.2-top-eco-0cb0ffe,signoff,0.714,0.000,0.092,25,0,6098968
+release-1.3-rtl-no-spares-top,9_eco,0.641,0.000,-,77,0,6098968
+release-1.3-seven-groups-slice,9_eco,0.852,0.000,0.102,-,0,1319296
+release-1.3-seven-groups-top,9_eco,0.691,0.000,0.105,141,0,6098968
+spares-kmeans-20-slice,9_eco,0.867,0.000,0.101,-,0,1319296
+spares-kmeans-20-top,9_eco,0.931,0.000,0.102,262,0,6098968
+top-groute-200-iterations,6_groute,-,-,-,262,-,6098968
+top-groute-full-reroute,6_groute,-,-,-,251,-,6098968
+top-band-density-cap-40,6_groute,0.647,0.000,0.095,472,-,6098968
+spares-kmeans-28-slice,9_eco,0.811,0.000,0.099,-,0,1319296
+spares-kmeans-32-top,9_eco,0.815,0.000,0.105,129,0,6098968
+release-1.3-slice-b6763fc,9_eco,0.845,0.000,0.101,-,0,1319296
+release-1.3-top-b6763fc,9_eco,0.924,0.000,0.104,217,0,6098968

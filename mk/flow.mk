@@ -84,7 +84,7 @@ $(FLOW_BUILD)/%/1_synth.v: $(FLOW_BUILD)/%/1_synth.sha
 	  || { tail -n 40 $(@D)/logs/1_synth.log; exit 1; }
 	@mkdir -p build/$* && cp $@ build/$*/synth.v
 
-$(FLOW_BUILD)/%/2_floorplan.sha: $(FLOW_BUILD)/%/1_synth.v flow/$$*/floorplan.tcl flow/$$*/pins.tcl $(FLOW_LIB)/floorplan.tcl $(STAGE_COMMON) FORCE
+$(FLOW_BUILD)/%/2_floorplan.sha: $(FLOW_BUILD)/%/1_synth.v flow/$$*/floorplan.tcl flow/$$*/pins.tcl flow/$$*/pins_kept.tcl $(FLOW_LIB)/floorplan.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/2_floorplan.sha
 	$(call run_stage,floorplan,2_floorplan)
@@ -94,7 +94,7 @@ $(FLOW_BUILD)/%/3_pdn.sha: $(FLOW_BUILD)/%/2_floorplan.odb flow/$$*/pdn.tcl $(FL
 $(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/3_pdn.sha
 	$(call run_stage,pdn,3_pdn)
 
-$(FLOW_BUILD)/%/4_1_gplace.sha: $(FLOW_BUILD)/%/3_pdn.odb flow/$$*/pins.tcl $(FLOW_LIB)/gplace.tcl $(STAGE_COMMON) FORCE
+$(FLOW_BUILD)/%/4_1_gplace.sha: $(FLOW_BUILD)/%/3_pdn.odb flow/$$*/pins.tcl flow/$$*/pins_kept.tcl $(FLOW_LIB)/gplace.tcl $(STAGE_COMMON) FORCE
 	$(stamp)
 $(FLOW_BUILD)/%/4_1_gplace.odb: $(FLOW_BUILD)/%/4_1_gplace.sha
 	$(call run_stage,gplace,4_1_gplace)

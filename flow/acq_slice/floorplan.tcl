@@ -27,6 +27,11 @@ set core_area   [expr {$cell_area / $core_utilization + $macro_area}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros and halos %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
+if {[info exists core_rows]} {
+  set core_height [expr {$core_rows * $row_height}]
+  puts [format "floorplan: core kept at %d rows, %.2f um, starting utilization %.3f" \
+    $core_rows $core_height [expr {$cell_area / ($core_width * $core_height - $macro_area)}]]
+}
 
 # The die is one row taller than the core at the south and the north edge.
 # Rails on the die's edge would put half their width, and the via stacks and

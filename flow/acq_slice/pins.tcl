@@ -19,6 +19,11 @@ foreach bterm [$block getBTerms] {
 set_io_pin_constraint -pin_names $signal_pins -region "left:$pin_low-$pin_high"
 set_io_pin_constraint -pin_names $clock_port \
   -region "left:[expr {$pin_middle - 2}]-[expr {$pin_middle + 2}]"
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
-  -min_distance $pin_min_distance -corner_avoidance 0
+# From release 1.3 every signal pin stays where releases 1.1 and 1.2 had it.
+if {[file exists $flow_dir/pins_kept.tcl]} {
+  source $flow_dir/pins_kept.tcl
+} else {
+  place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
+    -min_distance $pin_min_distance -corner_avoidance 0
+}
 pin_keepout left $pin_low $pin_high $pin_keepout_depth

@@ -18,6 +18,10 @@ set dont_use_cells       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfr
 # across and two high around the spine, an aspect of about 1.4.
 set core_utilization     0.52
 set core_width           1260.0
+
+# From release 1.3 the outline stays that of releases 1.0 to 1.2 (275 rows of
+# core), however many cells the RTL adds.
+set core_rows            275
 set site_name            CoreSite
 set row_height           3.78
 set site_width           0.48

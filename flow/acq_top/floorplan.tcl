@@ -50,6 +50,10 @@ set spine_rows    [expr {$die_height - 2 * $row_height}]
 set repeater_area [expr {2 * $slice_width * $row_height}]
 set spine [expr {($free_need + $macro_area - $repeater_area) / $spine_rows + 2 * $macro_halo_pin_edge}]
 set die_width   [expr {ceil((2 * $slice_width + $spine + 2 * $slice_edge_margin) / $site_width) * $site_width}]
+if {[info exists die_width_kept]} {
+  puts [format "floorplan: die width %.2f um from the cells, kept at %.2f um" $die_width $die_width_kept]
+  set die_width $die_width_kept
+}
 set spine       [expr {$die_width - 2 * $slice_width - 2 * $slice_edge_margin}]
 puts [format "floorplan: top cells %.0f um2, free rows needed %.0f um2, spine %.1f um, die %.2f x %.2f um, aspect %.2f" \
   $cell_area $free_need $spine $die_width $die_height [expr {$die_width / $die_height}]]

@@ -42,5 +42,10 @@ set east_high  [expr {$spine_east - $macro_halo_pin_edge}]
 set_io_pin_constraint -pin_names $north_east -region "top:$east_low-$east_high"
 pin_keepout top $east_low $east_high $pin_keepout_depth
 
-place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
-  -min_distance $pin_min_distance -corner_avoidance 0
+# From release 1.3 every signal pin stays where releases 1.1 and 1.2 had it.
+if {[file exists $flow_dir/pins_kept.tcl]} {
+  source $flow_dir/pins_kept.tcl
+} else {
+  place_pins -hor_layers $pin_layers_hor -ver_layers $pin_layers_ver \
+    -min_distance $pin_min_distance -corner_avoidance 0
+}

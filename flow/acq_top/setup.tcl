@@ -35,6 +35,10 @@ set north_margin         10.0
 # Margin beyond each slice's outer end, which carries the TopMetal1 bars
 set slice_edge_margin    30.0
 
+# From release 1.3 the die keeps the width of releases 1.0 to 1.2, however
+# many cells the RTL adds to the spine.
+set die_width_kept       2840.64
+
 # Slices by column and row. The pins lie at the north end of a slice's west
 # edge, so the west column is mirrored about y and the north row about x:
 # every slice then faces the spine with its pin edge, and every pin region

@@ -12,7 +12,7 @@ include mk/flow.mk
 .PHONY: all test ci function bench widths checks early-all signoff signoff-slice \
         signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
         model model-expected width-study mbist-unit long-cases spare-reach metal-ties unclocked-check \
-        layout-utilization
+        layout-utilization kept-pins
 
 all: handoff
 
@@ -217,7 +217,7 @@ signoff-top: top top-eco
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
 
 own-checks: flat-timing scan-sim reset-sim reset-domains em antenna-strict handoff-apb-check \
-            spare-reach metal-ties unclocked-check layout-utilization
+            spare-reach metal-ties unclocked-check layout-utilization kept-pins
 	$(PYTHON) scripts/check_floorplan.py acq_slice
 	$(PYTHON) scripts/check_floorplan.py acq_top
 
@@ -267,6 +267,11 @@ unclocked-check:
 	  fi; \
 	done; \
 	exit $$status
+
+# Outline and signal pins of both levels as releases 1.1 and 1.2 had them
+kept-pins:
+	$(PYTHON) scripts/check_kept_pins.py acq_slice $(SPARE_FROM)/acq_slice/final.def flow/acq_slice/pins_kept.tcl
+	$(PYTHON) scripts/check_kept_pins.py acq_top $(SPARE_FROM)/acq_top/final.def flow/acq_top/pins_kept.tcl
 
 # Share of the rows in logic, spares and decaps
 layout-utilization:

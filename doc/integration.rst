@@ -645,31 +645,31 @@ tie every input low. Outputs are open, and the spare flop's clock is tied low
 and on no scan chain. The cells are named ``spare_MODULE_GROUP_cellN`` and
 ``spare_MODULE_GROUP_tieN``, the flop being ``cell8``. Their places are
 listed below as the mean of each group's cells, in um in the level's own
-coordinates, from the flow build of the sources at commit ``b6763fc``
+coordinates, from the flow build of the sources at commit ``cef32a8``
 (written by ``scripts/spare_groups_table.py``; the places move with each
 placement run).
 
 ============= ================= ====== =========================================================
 Level         Module            Groups Group centres (x, y)
 ============= ================= ====== =========================================================
-``acq_slice`` ``u_coh_update``      14 (176, 458), (212, 362), (489, 243), (556, 235),
-                                       (667, 390), (823, 390), (773, 246), (956, 251),
-                                       (956, 351), (1010, 359), (1094, 256), (1131, 346),
-                                       (1104, 390), (1239, 388)
-``acq_slice`` ``u_slot_seq``        10 (54, 724), (95, 631), (138, 522), (103, 794), (166, 927),
-                                       (232, 756), (197, 561), (173, 643), (249, 600),
-                                       (388, 263)
-``acq_slice`` ``u_win_if``           6 (70, 438), (107, 714), (186, 761), (187, 903), (82, 864),
-                                       (139, 994)
-``acq_top``   ``u_peak_sorter``      6 (1518, 1741), (1516, 1890), (1379, 1761), (1373, 1944),
-                                       (1386, 2082), (1514, 2046)
-``acq_top``   ``u_reg_file``        10 (1393, 1100), (1506, 1185), (1361, 1169), (1437, 1198),
-                                       (1362, 1258), (1490, 1317), (1348, 1349), (1485, 1456),
-                                       (1365, 1565), (1463, 1723)
-``acq_top``   ``u_scheduler``       16 (1519, 179), (1513, 294), (1489, 446), (1522, 601),
-                                       (1518, 724), (1505, 843), (1529, 897), (1373, 900),
-                                       (1498, 967), (1377, 1026), (1515, 1093), (1495, 1267),
-                                       (1495, 1363), (1498, 1499), (1367, 1481), (1478, 1648)
+``acq_slice`` ``u_coh_update``      14 (143, 499), (193, 371), (333, 318), (373, 288),
+                                       (703, 390), (707, 247), (789, 274), (848, 266),
+                                       (907, 253), (888, 392), (1018, 386), (1108, 389),
+                                       (1139, 246), (1209, 389)
+``acq_slice`` ``u_slot_seq``        10 (69, 657), (98, 591), (98, 792), (125, 539), (148, 704),
+                                       (199, 931), (188, 646), (248, 787), (255, 688),
+                                       (315, 303)
+``acq_slice`` ``u_win_if``           6 (67, 435), (95, 763), (94, 875), (226, 865), (216, 982),
+                                       (130, 974)
+``acq_top``   ``u_peak_sorter``      6 (1371, 1693), (1511, 1737), (1386, 1822), (1518, 1913),
+                                       (1365, 1971), (1481, 2038)
+``acq_top``   ``u_reg_file``        10 (1373, 1091), (1389, 1152), (1487, 1182), (1422, 1234),
+                                       (1342, 1241), (1511, 1303), (1365, 1316), (1490, 1485),
+                                       (1366, 1571), (1466, 1804)
+``acq_top``   ``u_scheduler``       16 (1518, 181), (1517, 303), (1491, 495), (1524, 633),
+                                       (1514, 765), (1393, 865), (1347, 945), (1522, 906),
+                                       (1462, 953), (1396, 1026), (1517, 1092), (1507, 1331),
+                                       (1362, 1403), (1428, 1482), (1522, 1526), (1451, 1641)
 ============= ================= ====== =========================================================
 
 The metal revision (``REVISION[3:0]``, interface specification 4.6) comes

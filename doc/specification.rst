@@ -376,12 +376,12 @@ Cut (die y, um) Nets across  Vertical tracks
 =============== ============ ================
 
 At the middle 88% of the tracks are needed and beside the table's top all of
-them. Global routing left 25 gcell edges over capacity by one track at
-these places in release 1.1. In release 1.3, with the drift fix's fraction
-nets and the spare groups in the spine, it leaves 217 edges over by one to
-three tracks, nearly all vertical between y = 700 and 1,100 um (run record
-``top-congestion-fold``). Detailed routing completes them with no violation
-in both releases. The spine's
+them. Global routing leaves 25 gcell edges over capacity by one or two
+tracks at these places, in release 1.1 as in release 1.3, and detailed
+routing completes them with no violation. The figure holds only with the
+slices' pins where release 1.1 placed them: pins placed again from release
+1.3's placement gave 129 to 262 (section 5.3, run record
+``top-congestion-fold``). The spine's
 TopMetal1 pairs stand 151.2 um apart (section 7), because each strap's via
 stacks block tracks at the places where the slices' pins enter.
 
@@ -419,6 +419,15 @@ outline. Utilization is standard-cell area over the core less macros and
 halos, measured by the project's own floorplan check after global placement.
 It reads 0.52 on the top and 0.54 on the slice there, since placement adds
 buffers.
+
+From release 1.3 the outline and the pins no longer follow the netlist. The
+slice keeps its 275 rows of core and the top its width of 2,840.64 um, so
+both dies stay 1,260 by 1,047.06 um and 2,840.64 by 2,147.04 um, although the
+drift fix adds cells (the slice's core would otherwise grow by one row).
+Every signal pin of both levels stays where releases 1.1 and 1.2 placed it,
+from ``flow/LEVEL/pins_kept.tcl``, which ``scripts/kept_pins.py`` writes from
+release 1.2's routed DEF (built from its tag). The slice then starts at a
+utilization of 0.521.
 
 5.4 Spare cells
 ---------------
@@ -478,16 +487,16 @@ gives the groups and their reach in release 1.3's layouts.
 ================= ===== ====== ========= =========== ======== ========
 Module            Level Groups Registers Median (um) 90% (um) Max (um)
 ================= ===== ====== ========= =========== ======== ========
-``u_slot_seq``    slice     10       227          49       81      619
-``u_win_if``      slice      6       461          60      113      657
-``u_coh_update``  slice     14       200          40       89      199
-``u_reg_file``    top       10       360          54      101      465
-``u_scheduler``   top       16       871          60      102      349
-``u_peak_sorter`` top        6       486          68      110      155
+``u_slot_seq``    slice     10       227          44       84      452
+``u_win_if``      slice      6       461          65      114      329
+``u_coh_update``  slice     14       200          38       94      473
+``u_reg_file``    top       10       360          50      103      923
+``u_scheduler``   top       16       871          60      104      192
+``u_peak_sorter`` top        6       486          67      102      253
 ================= ===== ====== ========= =========== ======== ========
 
-The slice has 30 groups, 420 cells, which is 1.8% of its 22,940 cells, and
-the top has 32 groups, 448 cells, 3.1% of its 14,688 (tap and antenna cells
+The slice has 30 groups, 420 cells, which is 1.8% of its 23,002 cells, and
+the top has 32 groups, 448 cells, 3.1% of its 14,512 (tap and antenna cells
 counted, fill and decap cells not). The table below gives the share of the
 rows that the cells take with and without the spares and the decap cells
 (``scripts/layout_utilization.py`` on release 1.3's routed layouts).
@@ -495,8 +504,8 @@ rows that the cells take with and without the spares and the decap cells
 =================== ========= ================ ===========
 Level               Logic     Logic and spares With decaps
 =================== ========= ================ ===========
-``acq_slice``           57.6%            58.3%       96.5%
-``acq_top``             55.5%            56.8%       91.2%
+``acq_slice``           58.1%            58.8%       96.6%
+``acq_top``             55.1%            56.4%       91.2%
 =================== ========= ================ ===========
 
 The gates, buffers and tie cells are marked so that timing repair, buffer
@@ -718,20 +727,20 @@ the need counted on the whole power.
 ================= ========== ======= ======= ======= ======= =============
 Level             Free (um2) decap_8 decap_4  C (pF) Of need Of whole need
 ================= ========== ======= ======= ======= ======= =============
-``acq_slice``        307,044  20,117   3,732   780.4   32.8%         13.0%
-``acq_top`` alone    167,583  10,502   2,494   417.2   24.8%         16.3%
-die, four slices   1,395,759  90,970  17,422 3,538.8   31.6%         13.3%
+``acq_slice``        301,319  19,763   3,667   766.7   32.2%         12.8%
+``acq_top`` alone    169,499  10,662   2,458   422.2   25.1%         16.5%
+die, four slices   1,374,775  89,714  17,126 3,489.0   31.1%         13.1%
 ================= ========== ======= ======= ======= ======= =============
 
-Free space sets the limit. Filled completely, the rows hold 6.6 times the
+Free space sets the limit. Filled completely, the rows hold 6.4 times the
 standard cells' switched capacitance in the slice and 5.0 times at the top,
 against the 20 times of the need. The decap cells alone therefore hold about
 a third of a cycle's charge within 60 mV in the slice and a quarter at the
 top, and the grid must deliver the rest within the cycle. Capacitance that
 this estimate does not count, such as the idle cells and the n-wells, adds
 to theirs, and no check of the project measures it. Gaps shorter than four
-sites keep their fillers (3.2% of the slice's free sites and 3.6% of the
-top's), and with the ends of longer gaps 8.0% and 9.6% of the free sites
+sites keep their fillers (3.2% of the slice's free sites and 3.5% of the
+top's), and with the ends of longer gaps 7.9% and 9.6% of the free sites
 take no decap. The macro halos and placement blockages hold no rows, so
 every free site counted is legal for a decap cell. The decap cells' leakage
 from the Liberty views is 0.40 and 0.79 nW a cell at the typical corner,

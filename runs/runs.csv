@@ -68,3 +68,7 @@ spares-kmeans-28-slice,9_eco,0.811,0.000,0.099,-,0,1319296
 spares-kmeans-32-top,9_eco,0.815,0.000,0.105,129,0,6098968
 release-1.3-slice-b6763fc,9_eco,0.845,0.000,0.101,-,0,1319296
 release-1.3-top-b6763fc,9_eco,0.924,0.000,0.104,217,0,6098968
+outline-kept-slice,9_eco,0.831,0.000,0.100,-,0,1319296
+outline-kept-top,9_eco,0.706,0.000,0.103,145,0,6098968
+release-1.3-slice-cef32a8,9_eco,0.737,0.000,0.100,-,0,1319296
+release-1.3-top-cef32a8,9_eco,1.022,0.000,0.106,25,0,6098968

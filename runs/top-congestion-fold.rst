@@ -62,6 +62,7 @@ same, full reroute after repair             251         --        --
 same, density cap 40% on the band           472         +0.647    --
 32 k-means spare groups (slice 28)          129         +0.815    0
 32 k-means spare groups (slice 30), built   217         +0.924    0
+outline and pins of release 1.2 kept        25          +1.022    0
 ==========================================  ==========  ========  ==========
 
 WNS is the flow's own after the ECO round. With the old RTL the figure
@@ -79,12 +80,8 @@ site spread the spine's logic further along the table and lengthened the
 nets that cross the band. A higher density let the scheduler cluster, which
 once gave 42 and at 0.70 gave 164. None reaches 25, and none was kept.
 
-The band's capacity is set by the floorplan (the table's place and the
-spine's width) and by the grid's TopMetal1 pairs, which this release keeps,
-and its demand by the RTL, whose only change is the drift fix. The target
-therefore stays open with its figure. Decap cells go in after global routing,
-so they do not change this figure, and in the free rows they carry only
-Metal1 supply shapes.
+Each of these runs also placed the pins again and sized the slice from its
+cells. Section 5 gives the cause that this hid, and its fix.
 
 4 Router effort and the band's density
 ======================================
@@ -102,10 +99,32 @@ placement blockage of 40% density over the spine between y = 800 and
 end, into the 105 um beside the table, and the figure rose to 472 with the
 tightest gcell at y = 749 um.
 
-Neither attempt was kept. The band's demand is the spine's crossing nets
-and the logic that lies in it, and its capacity is set by the floorplan,
-which this release keeps. The overflow stays open in signoff/pending with
-its figure from the layout as built (217), detailed routing ends with no
-violation at both levels, and sign-off's routing and DRC checks judge the
-routed result.
+Neither attempt was kept.
+
+5 Cause and fix
+===============
+
+Every run above placed the levels' pins again from their own placement, and
+sized the slice's core from its cells. With the drift fix's cells the slice
+grew by one row (die 1,050.84 um high, the top 2,154.6 um), and the slice's
+pins and the top's moved: 221 of the slice's 231 signal pins and 159 of the
+top's 203 lay on another layer or place than in release 1.2's routed DEF.
+The slices' pins enter the spine at the band's north end, so every run
+placed the band's demand anew, which explains the spread between runs.
+
+The floorplan now keeps the outline of releases 1.0 to 1.2 (275 rows of
+slice core, a top 2,840.64 um wide) and places every signal pin where
+release 1.2 has it (``flow/LEVEL/pins_kept.tcl``, specification 5.3). With
+the spare groups and decaps of release 1.3 in place, the top then leaves 25
+gcell edges over their adjusted capacity by 26 tracks after the repair (20
+before it), release 1.2's figure. The tightest gcell stays in the band, at
+110% against 115% before::
+
+   [INFO GRT-9010] 25 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (1512.0, 907.2) (1540.8, 936.0) um: 110% of what detailed routing can fill; 0.5% of the die is above 100%.
+
+Detailed routing ends with no violation at both levels, and the flow's WNS
+is +0.737 ns in the slice and +1.022 ns at the top. ``make kept-pins`` fails
+on any pin or outline that differs from the kept ones, and failed on the
+layouts of the runs above (196 misses at the top).
 

@@ -336,7 +336,11 @@ def wire_width(index, net, layer, a, b):
 
 
 def in_cell(index, a, b):
-    return any(inside(rect, a, 1.0) and inside(rect, b, 1.0) for rect, _ in index["cells"].near("cell", a))
+    """Both nodes on cells' own supply shapes, such as the fingers of decap
+    cells in rows that share a rail."""
+    def on_cell(point):
+        return any(inside(rect, point, 1.0) for rect, _ in index["cells"].near("cell", point))
+    return on_cell(a) and on_cell(b)
 
 
 def nearest_via(index, net, bottom, top, a, b):

@@ -14,28 +14,32 @@ for a 1.2 V supply. It contains four placed copies of the hardened slice
 ``acq_slice`` and 17 SRAM macros. The chip places ``acq_top`` alone. The
 slice's views are supplied so that the chip can time the block flat.
 
-The block is delivered as release 1.2: release 1.1's layout with one
-functional fix, made as an ECO on its routed levels. The slice's code drift
-fraction starts at the fraction of a sample that the advance to the window's
-start drops, which the top passes in beat 5 of the window command. At the
-first sample of every chunk the replica's code index now equals the sampled
-index of the received code; within a chunk the received code moves at most
-``W * |drift| / 2^32`` samples against it (0.094 samples at ``W = 48``), so
-on the samples of a chunk after the received index steps the replica is one
-sample off. With a satellite's drift compensated, the reported peak lies on
-its true column for positive, negative and zero drift. In release 1.1 the
-replica ran one sample behind on a share of the chunks equal to the dropped
-fraction, and on nearly all of them with small negative drift, so the peak
-could come one column late.
+The block is delivered as release 1.3, built from RTL that carries the code
+drift fix which release 1.2 made as an ECO on release 1.1's layout. The
+changes against release 1.2 that the chip sees are listed below.
 
-Every measured figure below comes from the release 1.2 sign-off runs: the
-sign-off command, whole, on ``acq_slice`` and on ``acq_top`` as the ECO
-changed them, the project's
+=============================== ==============================================
+Change                          Effect for the chip
+=============================== ==============================================
+code drift fix in the RTL       a satellite's peak is reported on its true
+                                column for positive, negative and zero drift
+                                (specification, section 3.6), as in release
+                                1.2
+``REVISION`` register           ``0x06C`` reads ``0x0000_1300`` (section 9)
+spare cell groups               30 in the slice and 32 at the top, for a later
+                                metal-only change (section 9.1)
+decap cells                     in the free rows of both levels (section 5.4)
+outline and signal pins         as in releases 1.1 and 1.2 (sections 3 and 4)
+hand-off constraints            one file per mode and corner (section 2.2)
+=============================== ==============================================
+
+Every measured figure below comes from the release 1.3 sign-off runs: the
+sign-off command, whole, on ``acq_slice`` and on ``acq_top``, the project's
 own checks on the same layout (flat timing, electromigration, scan shift
-simulation, four-state reset simulation, reset domains, strict antenna and
-floorplan), and the drop report that ``make handoff`` writes from the two
-sign-off runs. Both levels gave SIGNOFF PASS and every own check passed, so
-the block is signed off.
+simulation, four-state reset simulation, reset domains, strict antenna,
+floorplan and kept pins), and the drop report that ``make handoff`` writes
+from the two sign-off runs. Both levels gave SIGNOFF PASS and every own
+check passed.
 
 The worst setup and hold slack of each run in the functional mode are given
 below. In both sign-off runs the BIST mode gives the same figures, and scan
@@ -46,15 +50,15 @@ together on their parasitics.
 =============== ========= ================== =================
 Run             Corner    Setup slack (ns)   Hold slack (ns)
 =============== ========= ================== =================
-slice sign-off  slow      +0.810             +0.272
-slice sign-off  typical   +3.264             +0.167
-slice sign-off  fast      +3.729             +0.089
-top sign-off    slow      +0.714             +0.262
-top sign-off    typical   +2.209             +0.158
-top sign-off    fast      +2.869             +0.092
-flat timing     slow      +0.484             +0.248
-flat timing     typical   +2.059             +0.148
-flat timing     fast      +2.718             +0.076
+slice sign-off  slow      +0.733             +0.272
+slice sign-off  typical   +3.466             +0.161
+slice sign-off  fast      +3.847             +0.094
+top sign-off    slow      +1.055             +0.282
+top sign-off    typical   +2.372             +0.167
+top sign-off    fast      +2.994             +0.101
+flat timing     slow      +0.707             +0.244
+flat timing     typical   +2.260             +0.146
+flat timing     fast      +2.888             +0.087
 =============== ========= ================== =================
 
 2. Deliverables
@@ -63,7 +67,7 @@ flat timing     fast      +2.718             +0.076
 2.1 Views
 ---------
 
-``make handoff`` builds both levels of release 1.2 and collects their views in
+``make handoff`` builds both levels of release 1.3 and collects their views in
 ``build/handoff/``. The views are rebuilt from the repository and are never
 committed. The table lists the views of ``acq_top``.
 
@@ -122,18 +126,18 @@ a number, because the inputs' hold and the outputs' setup are counted at the
 pin and a port takes one reference for both of its checks. The inputs' maximum
 delay is then 11 ns plus the mean, and the outputs' minimum delay is minus
 the mean. Since that number is the file's own corner's, a file must not be
-read at another corner. On release 1.2's layout the files hold 1.180 ns at
-slow, 0.804 ns at typical and 0.580 ns at fast, within 1 ps of the sign-off
-run's own means.
+read at another corner. On release 1.3's layout the files hold 1.088 ns at
+slow, 0.735 ns at typical and 0.529 ns at fast, within 1 ps of the top
+sign-off run's own means.
 
-Read with the sign-off run's parasitics, release 1.2's files rebuilt in this
-way give every APB port's setup and hold slack within 1 ps of the sign-off
-run's at slow and fast (run record *Hand-off APB budgets*). ``make
-handoff-apb-check`` holds a build's files to 10 ps of its top's sign-off
-run. The figures rest on the Liberty that the sign-off command reads, the
+Read with the top sign-off run's parasitics, release 1.3's files give every
+APB port's setup and hold slack within 0.5 ps of that run's at slow and fast
+(``make handoff-apb-check``, which fails on a port more than 10 ps off). The
+figures rest on the Liberty that the sign-off command reads, the
 OpenROAD flow platform's copy of the kit's cells (revision 0.1.3). The kit's
-own Liberty (revision 0.1.4) gives the same paths 10 to 24 ps less slack with
-the same constraints and parasitics, because its pin capacitances differ.
+own Liberty (revision 0.1.4) gave the same paths 10 to 24 ps less slack with
+the same constraints and parasitics on release 1.2's layout, because its pin
+capacitances differ. That comparison was not repeated on release 1.3.
 
 3. Outline and layers
 =====================
@@ -142,8 +146,10 @@ the same constraints and parasitics, because its pin capacitances differ.
 -----------
 
 Both levels are rectangles with their origin at the southwest corner. The
-outlines are those of the abstracts of the release 1.2 sign-off runs, the
-same as release 1.0's and 1.1's.
+outlines are those of the abstracts of the release 1.3 sign-off runs. They
+are the outlines of releases 1.0 to 1.2, which the floorplan keeps although
+the drift fix added cells (specification, section 5.3). The project's
+kept-pins check compared both routed layouts with them and passed.
 
 ============== ===================== ============
 Level          Outline (um)          Area (mm2)
@@ -215,11 +221,13 @@ fill.
 =======
 
 The signal pins are 0.2 um wide and reach 0.72 um into the outline on their
-layer. They stand on two edges, as read from the abstract of the release 1.2
-sign-off runs, which the ECO kept as release 1.1 had them. From release 1.1
-``clk_apb`` enters at the southwest corner with the other clocks, while
-``rst_apb_n`` stays with the APB bus. The table gives pin centres, and the
-die's middle is at x = 1,420.32 um.
+layer. They stand on two edges, as read from the abstract of the release 1.3
+sign-off runs. Every signal pin of both levels has the place and layer that
+it had in releases 1.1 and 1.2, as the kept-pins check found on both routed
+layouts, so the chip's routing to the block need not change. ``clk_apb``
+enters at the southwest corner with the other clocks, while ``rst_apb_n``
+stays with the APB bus. The table gives pin centres, and the die's middle is
+at x = 1,420.32 um.
 
 =================================== ====== ====================== =========================
 Pins                                Edge   x (um)                 Layers
@@ -284,31 +292,31 @@ counts with the power of its own run.
 Item                            Power (mW)   Current a net    Run
                                              (mA at 1.2 V)
 =============================== ============ ================ ==========================
-one slice                       49.67        41.4             slice sign-off
-block, four slices included     219.83       183.2            top sign-off
-block at 1.25 times the power   274.79       229.0            derived
+one slice                       49.99        41.7             slice sign-off
+block, four slices included     221.12       184.3            top sign-off
+block at 1.25 times the power   276.39       230.3            derived
 =============================== ============ ================ ==========================
 
 The table below gives each tap's share of that current, from the hand-off
 drop report of the same top run. Each net's taps together deliver the
-current that the net draws (183.192 mA), to within 0.01%.
+current that the net draws (184.263 mA), to within 0.01%.
 
 ====== ====== =========== ================ ================
 Net    Edge   Height (um) Current (mA)     At 1.25 times
                                            (mA)
 ====== ====== =========== ================ ================
-VDD    west   350         31.488           39.36
-VDD    west   1,070       26.892           33.62
-VDD    west   1,790       32.972           41.22
-VDD    east   350         31.623           39.53
-VDD    east   1,070       27.078           33.85
-VDD    east   1,790       33.147           41.43
-VSS    west   380         35.234           44.04
-VSS    west   1,100       27.089           33.86
-VSS    west   1,820       29.968           37.46
-VSS    east   380         34.666           43.33
-VSS    east   1,100       26.721           33.40
-VSS    east   1,820       29.519           36.90
+VDD    west   350         31.645           39.56
+VDD    west   1,070       27.042           33.80
+VDD    west   1,790       33.195           41.49
+VDD    east   350         31.774           39.72
+VDD    east   1,070       27.227           34.03
+VDD    east   1,790       33.379           41.72
+VSS    west   380         35.408           44.26
+VSS    west   1,100       27.249           34.06
+VSS    west   1,820       30.167           37.71
+VSS    east   380         34.840           43.55
+VSS    east   1,100       26.876           33.59
+VSS    east   1,820       29.716           37.15
 ====== ====== =========== ================ ================
 
 5.3 Drop and electromigration
@@ -332,51 +340,61 @@ of its four copies.
 =========== ===== ========= ======== ====== =========================== ==============
 Level       Net   Drop (mV) Drop     Share  Worst place                 Run
 =========== ===== ========= ======== ====== =========================== ==============
-acq_top     VDD   8.26      0.688%   1.0%   1,302.24, 1,655.64 (Metal1) top sign-off
-acq_top     VSS   8.76      0.730%   1.0%   1,532.16, 699.30 (Metal1)   top sign-off
-acq_slice   VDD   1.32      0.110%   0.6%   1,251.84, 393.12 (Metal1)   slice sign-off
-acq_slice   VSS   1.09      0.091%   0.6%   699.36, 646.38 (Metal1)     slice sign-off
+acq_top     VDD   8.85      0.738%   1.0%   1,430.65, 476.88 (Metal1)   top sign-off
+acq_top     VSS   8.66      0.721%   1.0%   1,533.37, 684.64 (Metal1)   top sign-off
+acq_slice   VDD   1.04      0.086%   0.6%   922.99, 650.65 (Metal1)     slice sign-off
+acq_slice   VSS   0.95      0.079%   0.6%   1,049.53, 645.92 (Metal1)   slice sign-off
 =========== ===== ========= ======== ====== =========================== ==============
 
-The top's figures use 69% (VDD) and 73% (VSS) of its 1.0% share. Both worst
-points of the top lie in the spine, the VDD point in its north half beside
-the west slices and the VSS point between ``u_assist`` and the east slices.
+The top's figures use 74% (VDD) and 72% (VSS) of its 1.0% share. Both worst
+points of the top lie in the spine's south part, between ``u_assist`` and
+the east slices.
 
 The allocation leaves no share of the 2% to the chip grid. The chip grid's
 own drop, from the chip's supply to the taps, comes on top of the block's
 figures above. Added together, the top's and the slice's worst drops are at
-most 9.58 mV (0.80%) on VDD and 9.85 mV (0.82%) on VSS at the workload's
+most 9.89 mV (0.82%) on VDD and 9.61 mV (0.80%) on VSS at the workload's
 power. Of the 1.6% (19.2 mV) that the limit allows at that power, the
-block's figures leave 9.62 mV (0.80%) on VDD and 9.35 mV (0.78%) on VSS
-unused, which is 12.0 mV and 11.7 mV of the 2% (24 mV) at 1.25 times the
+block's figures leave 9.31 mV (0.78%) on VDD and 9.59 mV (0.80%) on VSS
+unused, which is 11.6 mV and 12.0 mV of the 2% (24 mV) at 1.25 times the
 power. If the chip holds the 2% limit from its own supply to the cells, that
 remainder is all that the chip grid may drop to the taps.
 
 The worst electromigration use of each layer is given below, as a share of
 the layer's DC limit at the workload's power, against 56%. It is from the
-hand-off drop report of the runs named above. TopMetal1 inside the slice
-carries no current in the slice's run, which feeds the slice at those pins,
-and is loaded in the top's run.
+project's electromigration check (``make em``) on the sign-off runs named
+above. TopMetal1 inside the slice carries no current in the slice's run,
+which feeds the slice at those pins, and is loaded in the top's run.
 
 =========== ========== ===== ========= ============= =============================
 Level       Layer      Net   Use       Current (mA)  Worst place (um)
 =========== ========== ===== ========= ============= =============================
-acq_top     TopMetal2  VSS   22.0%     35.230        5.00, 380.00 (a west tap)
-acq_top     Metal1     VDD   14.2%     0.063         1,348.25, 22.68 (channel row)
-acq_top     TopMetal1  VDD   11.1%     3.670         2,736.04, 1,606.08
-acq_top     TopVia2    VDD   8.4%      21.037        2,830.64, 1,790.00 (east bar)
-acq_top     Via1-Via4  VDD   3.9%      0.078         1,357.41, 22.68
-acq_top     Metal4     VSS   3.5%      0.199         1,355.00, 82.81
-acq_top     TopVia1    VDD   2.8%      0.078         1,357.41, 22.68
-acq_slice   Metal1     VSS   11.5%     0.051         466.66, 638.82
+acq_top     TopMetal2  VSS   22.1%     35.410        5.00, 380.00 (a west tap)
+acq_top     Metal1     VSS   13.4%     0.059         1,470.59, 1,288.98
+acq_top     TopMetal1  VDD   11.2%     3.695         2,736.04, 1,606.08
+acq_top     TopVia2    VDD   8.5%      21.179        2,830.64, 1,790.00 (east bar)
+acq_top     Metal4     VSS   3.6%      0.200         1,355.00, 82.81
+acq_top     Via1-Via4  VDD   3.3%      0.066         1,508.61, 1,292.76
+acq_top     TopVia1    VDD   2.4%      0.066         1,508.61, 1,292.76
+acq_slice   Metal1     VDD   21.1%     0.093         1,093.03, 650.16
 acq_slice   TopVia1    VDD   7.5%      0.209         1,109.80, 199.28
 acq_slice   Metal5     VDD   5.9%      0.235         880.25, 947.44
 acq_slice   Metal4     VDD   3.4%      0.193         883.43, 113.67
-acq_slice   Via1-Via4  VSS   2.9%      0.057         694.00, 646.38
+acq_slice   Via1-Via4  VDD   2.6%      0.053         1,109.80, 650.16
 =========== ========== ===== ========= ============= =============================
 
 The chip's wire into each tap carries the tap's current of section 5.2, up to
-35.2 mA at the workload's power and 44.0 mA at 1.25 times.
+35.4 mA at the workload's power and 44.3 mA at 1.25 times.
+
+5.4 Decoupling
+--------------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) take the free row
+space of both levels, after the last step that places logic. Their
+capacitance, and its share of the charge that one cycle of the workload
+draws, are estimates of the design specification, section 7.1. Sign-off
+analyses static drop only, so the supply droop within a cycle is not
+checked, and the block states no droop figure (section 10).
 
 6. Clocks
 =========
@@ -416,9 +434,9 @@ arrival at the ``clk_core`` pin.
 Corner  Registers (ns)   Memory clock pins  Skew, all    Skew, registers
                          (ns)               sinks (ns)   alone (ns)
 ======= ================ ================= ============ ====================
-slow    2.203 to 2.407   2.115 to 2.332     0.292        0.205
-typical 1.417 to 1.608   1.381 to 1.554     0.227        0.191
-fast    0.968 to 1.138   0.959 to 1.104     0.178        0.169
+slow    2.321 to 2.497   2.200 to 2.456     0.297        0.176
+typical 1.512 to 1.689   1.430 to 1.618     0.259        0.177
+fast    1.045 to 1.219   0.992 to 1.132     0.227        0.174
 ======= ================ ================= ============ ====================
 
 There are 16,401 register clock pins and 25 memory clock pins. The memory
@@ -436,9 +454,9 @@ insertion in the same way as the core clock's.
 ======= ====================
 Corner  Registers (ns)
 ======= ====================
-slow    1.242 to 1.255
-typical 0.849 to 0.859
-fast    0.615 to 0.622
+slow    1.149 to 1.157
+typical 0.778 to 0.784
+fast    0.561 to 0.566
 ======= ====================
 
 The APB budgets hold at the pin (section 7.1), so the chip need not balance
@@ -518,14 +536,14 @@ interface. The APB rows hold the budgets at the ``clk_apb`` pin as well
 =================================== ========== =========== ==================== ====================
 Ports                               Clock      Budget      Setup slack (ns)     Hold slack (ns)
 =================================== ========== =========== ==================== ====================
-``smp_i``, ``smp_q``                clk_smp    in 22 ns    +22.579              +0.475
-``apb_*`` inputs                    clk_apb    in 11 ns    +9.699               +0.427
-``apb_*`` outputs                   clk_apb    out 11 ns   +10.789              +0.129
-``res_ready``                       clk_core   in 4.3 ns   +0.856               +0.182
-``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.295               +0.102
-``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +2.999               +0.202
-``scan_in``                         chain's    in 4.3 ns   +1.008               +0.206
-``scan_out``                        chain's    out 4.3 ns  +0.898               +0.122
+``smp_i``, ``smp_q``                clk_smp    in 22 ns    +22.598              +0.424
+``apb_*`` inputs                    clk_apb    in 11 ns    +10.432              +0.292
+``apb_*`` outputs                   clk_apb    out 11 ns   +11.314              +0.128
+``res_ready``                       clk_core   in 4.3 ns   +1.166               +0.132
+``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.173               +0.165
+``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +2.826               +0.223
+``scan_in``                         chain's    in 4.3 ns   +1.326               +0.107
+``scan_out``                        chain's    out 4.3 ns  +1.293               +0.204
 ``mbist_en``                        async      8.695 ns    not timed here       none
                                                at most
 ``rst_core_n``, ``rst_smp_n``,      async      8.695 ns    not timed here       none
@@ -536,10 +554,10 @@ The asynchronous inputs are bounded by one core period and timed by the top
 sign-off, which passed their recovery and maximum-delay checks. In scan
 shift the scan ports have 10 ns on the 40 ns clock, and the sign-off timing
 of that mode passed. The top sign-off's clock check puts every port register
-within its limit of its clock's mean arrival. ``scan_out``, whose worst path
-comes out of a slice, and ``res_ready`` have the least setup margin.
-``res_ready`` is not registered at the boundary and feeds the sorter's
-hand-over logic.
+within its limit of its clock's mean arrival. ``res_ready`` and
+``scan_out``, whose worst path comes out of a slice, have the least setup
+margin. ``res_ready`` is not registered at the boundary and feeds the
+sorter's hand-over logic.
 
 8. Test
 =======
@@ -551,26 +569,26 @@ Scan is full mux-D scan. For shift, ``test_mode`` and ``scan_en`` are 1,
 every clock pin runs at 25 MHz and the resets are held inactive. In test
 mode the reset synchronizers are bypassed and every clock gate is open. The
 chains stay within one clock domain and need no lockup latch. The chain
-lengths below are from the chain lists of the release 1.2 build.
+lengths below are from the chain lists of the release 1.3 build.
 
 ================= ============================ =========== ============
 ``scan_in`` bit   Chain                        Clock       Flops
 ================= ============================ =========== ============
-0, 4, 8, 12       chain 0 of ``u_slice0`` to   clk_core    895 each
+0, 4, 8, 12       chain 0 of ``u_slice0`` to   clk_core    903 each
                   ``u_slice3``
-1, 2, 5, 6, 9,    chains 1 and 2 of each slice clk_core    896 each
-10, 13, 14
-3, 7, 11, 15      chain 3 of each slice        clk_core    928 each
+1 to 3, 5 to 7,   chains 1 to 3 of each slice  clk_core    904 each
+9 to 11, 13 to 15
 16                top                          clk_core    970
 17                top                          clk_core    971
 18                top                          clk_smp     50
 19                top                          clk_apb     89
 ================= ============================ =========== ============
 
-The block holds 16,540 scan flops. The longest chain, 971 flops, loads in
-38.84 us at 25 MHz. ``scan_out`` bit n is the end of the chain that
-``scan_in`` bit n starts. The scan shift simulation shifted every chain at
-these lengths without error.
+The chains hold 16,540 flops, and the spare flops (section 9.1) are on none
+of them. The longest chain, 971 flops, loads in 38.84 us at 25 MHz.
+``scan_out`` bit n is the end of the chain that ``scan_in`` bit n starts.
+The scan shift simulation shifted every chain at these lengths without
+error.
 
 8.2 Memory BIST
 ---------------
@@ -631,6 +649,15 @@ reset.
 An entry is updated only while it is not pending, so software writes all its
 words and then writes ``START``. A write to a pending entry is refused with
 ``apb_pslverr``.
+
+Software tells the release from ``REVISION`` at ``0x06C``, which reads
+``0x0000_1300`` in release 1.3 (base-layer revision ``0x13`` in bits 15:8,
+metal revision 0 in bits 3:0). Releases 1.0 to 1.2 have no such register and
+complete the read with ``apb_pslverr``. Every register completes with
+``apb_pslverr`` while the core domain is in reset, so an error at ``0x06C``
+alone does not mark an earlier release. Software must identify the release
+with the three reads of the interface specification, section 4.6 (``ID``,
+``REVISION``, ``ID``), outside any core reset.
 
 
 9.1 Spare cells and metal revision
@@ -696,6 +723,14 @@ power and on the slice's abstract.   from their typical Liberty views, the top's
                                      analysis draws each slice's power as one lump at
                                      its pins, and the activity comes from a simulation
                                      without cell delays, so glitch power is left out.
+Sign-off analyses static drop only,  The chip's dynamic analysis must cover the block
+and the decap cells are sized by     where a droop figure is needed. By the estimate of
+estimate.                            specification 7.1, the decap cells alone hold about
+                                     a third of a cycle's charge within 60 mV in the
+                                     slice and a quarter at the top.
+A metal-only change has spare cells  A fix whose wires must cross the spine where its
+but no reserved tracks.              vertical tracks are all in use may need new base
+                                     layers instead.
 The hand-off parasitics at maximum   The corners follow the sign-off command's own
 and minimum RC are the nominal       derivation, not separate extraction rules.
 extraction with capacitance scaled

@@ -35,7 +35,10 @@ whose spine could not reach the top's starting utilization. Its die outline
 (2,840.6 by 2,147.0 um) and its taps (section 7) are the block's outline and
 supply pins from then on. From release 1.1 the APB clock enters at the
 southwest corner with the other clocks (section 6), and the RTL is
-unchanged.
+unchanged. Release 1.3 reopened the RTL for the drift fix of section 3.6 and
+the ``REVISION`` register (section 4), and the RTL is frozen again at commit
+``b944466``, with the same rule for any later change. The outline and the
+pins stay as they were (section 5.3).
 
 2. Clocks and modes
 ===================

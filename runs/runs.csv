@@ -72,3 +72,5 @@ outline-kept-slice,9_eco,0.831,0.000,0.100,-,0,1319296
 outline-kept-top,9_eco,0.706,0.000,0.103,145,0,6098968
 release-1.3-slice-cef32a8,9_eco,0.737,0.000,0.100,-,0,1319296
 release-1.3-top-cef32a8,9_eco,1.022,0.000,0.106,25,0,6098968
+release-1.3-slice-record,signoff,0.733,0.000,0.094,-,0,1319296
+release-1.3-top-record,signoff,1.055,0.000,0.101,25,0,6098968

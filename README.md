@@ -16,105 +16,117 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 
 <img src="doc/images/acq_top_layout.png" width="480" alt="Routed acq_top: four slices around the spine, their pins at the die's middle">
 
-## Release 1.3, in progress
+## Release 1.3
 
-Release 1.3 is being built and is not yet tagged or signed off. It takes the
-drift fix of release 1.2 into the RTL, model and testbench (`eco/` and the
-ECO's sign-off configurations have left main), adds a read-only `REVISION`
-register at `0x06C` whose four metal-revision bits come from kept tie-cell
-pairs (interface description 4.6), seven groups of 14 spare cells per level
-placed by the flow's spare stage (specification 5.4), decap cells in the
-free rows of both levels (specification 7.1: 794 pF in the slice and 433 pF
-at the top, about 11% and 14% of the derived need, an estimate), and
-hand-off constraints per mode and corner whose APB port slacks are within
-10 ps of sign-off's ([runs/handoff-apb-budgets.rst](runs/handoff-apb-budgets.rst),
-shown on release 1.2's layout). The far-start drift case of design review
-D1 fails on release 1.1's RTL and passes now
-([runs/drift-far-start.rst](runs/drift-far-start.rst)).
+Release 1.3 is built from RTL. It takes the drift fix of release 1.2 into
+the RTL, model and testbench, and adds a read-only `REVISION` register at
+`0x06C` (reads `0x0000_1300`; its four metal-revision bits come from kept
+tie-cell pairs, interface specification 4.6), 30 groups of 14 spare cells in
+the slice and 32 at the top (specification 5.4), decap cells in the free rows
+of both levels (specification 7.1), and hand-off constraints per mode and
+corner. The outline, the floorplan, every signal pin and the taps are those
+of releases 1.1 and 1.2. The RTL is frozen again at commit `b944466`.
 
-What was run on it so far: the flow to GDS on both levels with no router
-violation; one whole sign-off run of the slice on an earlier layout of
-commit `7a6c92a`'s sources, in which 27 checks passed (equivalence, LVS and
-DRC with spares and decaps among them) and structure and constrained failed
-on the spare flops' open clock pins, since tied (a run of those two checks
-then passed), with the record check failing on the new peak-column figure;
-and a whole sign-off run of the top, whose first 25 checks passed. Still to
-do: fixes for the eleven findings of the review of the changed plan (section
-9 of [doc/design_review.rst](doc/design_review.rst)), the record runs, `make signoff` and
-`signoff run --release` from a clean checkout, `make handoff` and the tag.
-Open: the top's global routing leaves 141 gcell edges over capacity against
-25 ([runs/top-congestion-fold.rst](runs/top-congestion-fold.rst), listed in
-`signoff/pending`). The table below holds release 1.2's figures.
+Its figures below come from whole sign-off runs with `--record` of the
+layouts of commit `cef32a8` (runs of 24 December 2026: `acq_slice` SIGNOFF
+PASS, 29 passed; `acq_top` SIGNOFF PASS, 30 passed) and the project's own
+checks on the same layouts, all passing. The clean-checkout run of the
+release commit (`make signoff` with `--release`, and `make handoff`) is
+recorded after it.
 
-## Release 1.2
+The table below compares release 1.3 with release 1.2.
+
+| Figure | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|
+| Setup slack, slow, slice / top | +0.810 / +0.714 ns | +0.733 / +1.055 ns | sign-off slack |
+| Hold slack, slice / top | +0.089 / +0.092 ns | +0.094 / +0.101 ns | sign-off slack |
+| Flat setup / hold, slow to fast | +0.484 / +0.076 ns | +0.707 / +0.087 ns | own flat timing |
+| Static drop VDD / VSS, top | 0.689% / 0.730% | 0.738% / 0.721% | sign-off ir |
+| Static drop VDD / VSS, slice | 0.110% / 0.091% | 0.087% / 0.079% | sign-off ir |
+| Supply electromigration, worst use | 22.0% | 22.1% (top TopMetal2 at a tap) | own check |
+| Power at the workload, slice / top | 49.67 / 219.83 mW | 49.99 / 221.12 mW | sign-off power |
+| Cells synthesized, slice / top | 18,862 / 10,878 | 18,862 / 10,903 | sign-off size |
+| Spare cells, slice / top | none | 420 (1.8%) / 448 (3.1%), 90% of the registers of each listed module within 120 um of a group | flow, `make spare-reach` |
+| Decap capacitance, slice / top | none | 767 / 422 pF, 32% / 25% of the need derived from one cycle's charge (an estimate) | `scripts/decap_capacitance.sh` |
+| Row utilization, logic / with spares / with decaps, slice | 57.8% (logic only) | 58.1% / 58.8% / 96.6% | `make layout-utilization` |
+| Row utilization, logic / with spares / with decaps, top | 55.4% (logic only) | 55.1% / 56.4% / 91.2% | `make layout-utilization` |
+| Top global routing, gcell edges over capacity | 25 | 25 | flow |
+| Peak column error | 0 over seven windows | 0 over ten windows, three of them directed cases that release 1.1 gets one column late | testbench drift run, goal |
+| Read of `0x06C` | `apb_pslverr` | `0x0000_1300`, metal revision 0 | testbench apb and resets runs |
+| Hand-off APB port slacks against sign-off's | up to 0.14 ns (slow) and 0.46 ns (fast) apart | within 0.5 ps at slow and fast | `make handoff-apb-check` |
+| Mutants caught, slice / top | 27 of 30, 26 of 30 | 27 of 30, 26 of 30 | sign-off mutants |
+| DRC, LVS, outline, pins | clean; 1.319 / 6.099 mm2 | clean; same outline and pins | sign-off, `make kept-pins` |
+
+## Earlier releases
 
 Release 1.2 is commit `0cb0ffe` (tag `release-1.2`): release 1.1 with the
-drift fix made as an ECO on release 1.1's routed levels
+drift fix made as an ECO on its routed levels
 ([runs/drift-eco.rst](runs/drift-eco.rst), [runs/release-1.2.rst](runs/release-1.2.rst)).
-Its figures below come from the ECO's whole sign-off runs with `--record`,
-and one `make signoff` from a clean checkout of that commit gave SIGNOFF PASS
-on all four of its configurations with every own check passing. Build it
-with `git checkout release-1.2 && make signoff`. Release 1.1 (tag
-`release-1.1`, commit `2688ff3`) moved `clk_apb` to the southwest corner
-([runs/release-1.1.rst](runs/release-1.1.rst)); release 1.0 (tag
-`release-1.0`, commit `36e2566`) redesigned the floorplan
-([runs/release-1.0.rst](runs/release-1.0.rst)). Each builds from its tag in
-the same way.
+Release 1.1 (tag `release-1.1`, commit `2688ff3`) moved `clk_apb` to the
+southwest corner ([runs/release-1.1.rst](runs/release-1.1.rst)); release
+1.0 (tag `release-1.0`, commit `36e2566`) redesigned the floorplan
+([runs/release-1.0.rst](runs/release-1.0.rst)). Each builds from its tag,
+for example `git checkout release-1.2 && make signoff`, and its README gives
+its figures.
+
+The targets and the figures of release 1.3 are listed below.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.810 ns, top +0.714 ns, flat +0.484 ns | sign-off, flat timing |
-| Hold at slow and fast | 0 ns | slice +0.089 ns, top +0.092 ns, flat +0.076 ns | sign-off, flat timing |
-| Port budgets: samples, APB, results | 22, 11, 4.3 ns | met in every mode and corner; APB also at the `clk_apb` pin (input hold +0.427 ns, output setup +10.789 ns) | top sign-off (sdc, slack), flat timing |
-| Core clock insertion from the pin, flat, slow | 5.1 ns | 2.115 to 2.407 ns | flat timing |
-| APB clock insertion from the southwest pin | none | 1.242 to 1.255 ns slow, 0.615 to 0.622 ns fast | flat timing |
-| Core clock skew, flat, registers and macros | 0.6 ns | 0.292 ns slow, 0.178 ns fast | flat timing |
-| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.69% VDD, 0.73% VSS; slice 0.11% VDD, 0.09% VSS | sign-off ir, memory estimates added |
-| Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 22.0% (top TopMetal2 at a tap) | own check on sign-off currents |
-| Peak column against the satellite's true column, positive, negative and zero drift | 0 columns | 0 over seven windows (1 on release 1.1) | testbench drift run, ECO goal |
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.733 ns, top +1.055 ns, flat +0.707 ns | sign-off, flat timing |
+| Hold at slow and fast | 0 ns | slice +0.094 ns, top +0.101 ns, flat +0.087 ns | sign-off, flat timing |
+| Port budgets: samples, APB, results | 22, 11, 4.3 ns | met in every mode and corner; APB also at the `clk_apb` pin (input hold +0.292 ns, output setup +11.314 ns) | top sign-off (sdc, slack), flat timing |
+| Core clock insertion from the pin, flat, slow | 5.1 ns | 2.200 to 2.497 ns | flat timing |
+| APB clock insertion from the southwest pin | none | 1.149 to 1.157 ns slow, 0.561 to 0.566 ns fast | flat timing |
+| Core clock skew, flat, registers and macros | 0.6 ns | 0.297 ns slow, 0.227 ns fast | flat timing |
+| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.74% VDD, 0.72% VSS; slice 0.09% VDD, 0.08% VSS | sign-off ir, memory estimates added |
+| Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 22.1% (top TopMetal2 at a tap) | own check on sign-off currents |
+| Peak column against the satellite's true column, positive, negative and zero drift | 0 columns | 0 over ten windows (1 on release 1.1) | testbench drift run, goal |
 | Hypotheses in real time per sample of width | 21.6 | 21.75 (1,044 at W = 48) | testbench workload |
 | Hypotheses in real time at the built width | 1,037 | 1,044 at W = 48; 1,152 at W = 53, 1,392 at W = 64 | testbench workload, `make widths` |
 | Die area, slice / top | 1.34 / 6.15 mm2 | 1.319 / 6.099 mm2 | sign-off goals |
-| Starting utilization, slice / top | 52% / 50% | 54% / 52% after global placement (release 1.1's placement, kept by the ECO) | own floorplan check |
+| Starting utilization, slice / top | 52% / 50% | 54.2% / 52.3% after global placement, outline kept from release 1.0 | own floorplan check |
 | Aspect, channels | 1.2 to 1.5, 40 um | 1.32; 30 um south, 10 um between the slice pairs | own floorplan check |
 | Slice cells (planned) | 16,000 | 18,862 synthesized at W = 48, the nearest accepted width (21,446 at 64) | sign-off size, `make width-study` |
-| Top cells (planned) | 12,000 | 10,878 synthesized | sign-off size |
+| Top cells (planned) | 12,000 | 10,903 synthesized | sign-off size |
 | Clock pins at the southwest corner, APB and results on the north edge's west half | requirements | `clk_core`, `clk_smp`, `clk_apb` at the southwest corner; `rst_apb_n` with the APB bus | own floorplan check |
 | DRC, LVS | clean | clean at both levels | sign-off |
-| Scan chains | 4 a slice, 4 at the top | 20 chains shift clean (chain 3 of each slice 928 flops) | own scan shift simulation |
+| Scan chains | 4 a slice, 4 at the top | 20 chains shift clean (903 and 904 flops a slice chain) | own scan shift simulation |
 | Memory BIST | March C- on all 17 SRAMs | 5,137 cycles; a stuck bit in any memory raises `mbist_fail` | testbench, `make mbist-unit` |
 
 ## Status
 
-Release 1.2 is signed off: all four of its configurations gave SIGNOFF PASS
-from a clean checkout of its commit, with every own check passing
-([runs/release-1.2.rst](runs/release-1.2.rst)). Release 1.3 on main is not
-signed off; its state is given above, and its figures will replace the
-table's when its record runs are made.
+Release 1.3 gave SIGNOFF PASS at both levels in whole runs with `--record`,
+with every own check passing; its clean-checkout run is recorded after the
+release commit. Release 1.2 stays signed off from its tag
+([runs/release-1.2.rst](runs/release-1.2.rst)).
 
-The access time of ordinary registers is specified as a bound in `clk_apb`
-cycles from both clock periods, and the testbench checks it at APB periods
-of 25 ns and 20 ns.
-
-Open: the top's global-routing overflow (above) and the items under Known
-weaknesses.
+The review of release 1.3's changes (design review, section 9) gave eleven
+findings; each has a fix and a covering test or run there, and the tests
+that were not run are named in its table and below. The access time of
+ordinary registers is specified as a bound in `clk_apb` cycles from both
+clock periods, and the testbench checks it at APB periods of 25 ns and
+20 ns.
 
 The RTL was frozen at commit `e5b88b8` and was part of the sign-off lock
-through release 1.2. Release 1.3 reopens it for two changes only: the drift
-fix taken from release 1.2's patches, and the `REVISION` register with its
-metal-revision tie pairs. RTL freeze is declared again once release 1.3
-signs off. The correlator width was set from 64 to 48 at `d49e197`, because
-48 is the accepted width nearest the planned cell count
-([runs/slice-width-choice.rst](runs/slice-width-choice.rst)).
+through release 1.2. Release 1.3 reopened it for two changes only, the drift
+fix taken from release 1.2's patches and the `REVISION` register with its
+metal-revision tie pairs, and the RTL is frozen again at commit `b944466`
+(declared in the commit that adds this line). The correlator width was set
+from 64 to 48 at `d49e197`, because 48 is the accepted width nearest the
+planned cell count ([runs/slice-width-choice.rst](runs/slice-width-choice.rst)).
 
 ## Known weaknesses
 
 These were found by tests, reviews or reasoning, and are not fixed:
 
-- Global routing of the top leaves 25 gcell edges over capacity by one track
-  each, at the ends of the slices' pin regions and beside the assistance
-  table; detailed routing completes them with no violation. The margin there
-  is thin.
+- Global routing of the top leaves 25 gcell edges over capacity by one or
+  two tracks, at the ends of the slices' pin regions and beside the
+  assistance table; detailed routing completes them with no violation. The
+  margin there is thin: with the pins placed again from release 1.3's
+  placement the figure was 129 to 262
+  ([runs/top-congestion-fold.rst](runs/top-congestion-fold.rst)), so the
+  pins are kept from release 1.2.
 - Four of the top's drawn mutants and three of the slice's survive; no check
   within the specification shows them (see
   [runs/mutant-survivors.rst](runs/mutant-survivors.rst)). The top reaches
@@ -160,10 +172,29 @@ These were found by tests, reviews or reasoning, and are not fixed:
   own (0.1.4); with the same constraints and parasitics the APB slacks differ
   by 10 to 24 ps ([runs/handoff-apb-budgets.rst](runs/handoff-apb-budgets.rst)).
 - The spare cells are not tested until a metal-only change uses them, and
-  the spare flops are on no scan chain (specification 5.4).
-- The decap cells reach about 11% (slice) and 14% (top) of the decoupling
-  derived from one cycle's charge; sign-off does not analyse dynamic drop, so
-  the droop is an estimate only (specification 7.1).
+  the spare flops are on no scan chain (specification 5.4). A tenth of each
+  listed module's registers lie beyond the 120 um budget (up to 923 um in the
+  register file), where a one-gate fix needs more slack than 0.8 ns minus
+  the wire's delay ([runs/spare-fix-delay.rst](runs/spare-fix-delay.rst)).
+  No trial fix through a spare cell was routed, and no vertical tracks are
+  reserved in the spine for metal-only wires.
+- The trial metal-only edit of a revision bit was routed and proved equal to
+  the patched RTL, but the edited layout's whole-die DRC and LVS were not
+  run ([runs/trial-revision-edit.rst](runs/trial-revision-edit.rst)). The
+  project's equivalence script cannot prove the routed top as it stands (it
+  does not black-box the slice, stops on the buffered `scan_out` ports and
+  lists one clock); the trial used its own copy.
+- The decap cells reach about 32% (slice) and 25% (top) of the decoupling
+  derived from the standard cells' charge in one cycle; sign-off does not
+  analyse dynamic drop, so the droop is an estimate only (specification
+  7.1).
+- The identification of releases by `ID`, `REVISION`, `ID` (interface
+  specification 4.6) cannot see a core reset that begins and ends between
+  the reads, and relies on refusals ending for good at the first answered
+  read, which the design does but the interface does not promise
+  ([runs/revision-after-reset.rst](runs/revision-after-reset.rst)).
+- The bench's runs take 31 to 44 s together against sign-off's 40 s budget,
+  depending on the machine's load; over 40 s only slows gatesim and mutants.
 - Scan capture and test patterns are not simulated; only shift is.
 - Sign-off's DRC did not check metal density, and the layout has no metal
   fill.
@@ -190,8 +221,10 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff-apb-check` | The top's hand-off constraints at slow and fast on the sign-off run's parasitics: every APB port's setup and hold slack within 10 ps of the top's sign-off run (`HANDOFF_FROM`, `HANDOFF_RUN_acq_top` choose other folders) |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took 27 minutes on 4 cores from an empty build folder (CI run
-from a fresh clone of commit `0cb0ffe`); `make signoff` took 78 minutes on 11 cores for both releases; `make slice top` takes about a minute and a half.
+the repository. `make test` took 18 min 48 s on 4 cores from an empty build
+folder (CI run from a fresh clone of commit `967890c` with an empty HOME);
+`make signoff` took 78 minutes on 11 cores for release 1.2's four
+configurations; `make slice top` takes about five minutes on 8 threads.
 
 ## Documents
 

@@ -30,9 +30,13 @@ of releases 1.1 and 1.2. The RTL is frozen again at commit `b944466`.
 Its figures below come from whole sign-off runs with `--record` of the
 layouts of commit `cef32a8` (runs of 24 December 2026: `acq_slice` SIGNOFF
 PASS, 29 passed; `acq_top` SIGNOFF PASS, 30 passed) and the project's own
-checks on the same layouts, all passing. The clean-checkout run of the
-release commit (`make signoff` with `--release`, and `make handoff`) is
-recorded after it.
+checks on the same layouts, all passing. Release 1.3 is commit `51cea0b`
+(tag `release-1.3`): `make signoff SIGNOFF_ARGS=--release` from a clean
+checkout of it gave SIGNOFF PASS under the release bars at both levels
+(29 and 30 checks passed, record included) with every own check passing,
+in 51 min 52 s, `make handoff` built the views, and CI passed from a fresh
+clone with an empty HOME in 19 min 49 s
+([runs/release-1.3.rst](runs/release-1.3.rst)).
 
 The table below compares release 1.3 with release 1.2.
 
@@ -96,9 +100,9 @@ The targets and the figures of release 1.3 are listed below.
 
 ## Status
 
-Release 1.3 gave SIGNOFF PASS at both levels in whole runs with `--record`,
-with every own check passing; its clean-checkout run is recorded after the
-release commit. Release 1.2 stays signed off from its tag
+Release 1.3 (commit `51cea0b`, tag `release-1.3`) is signed off: SIGNOFF
+PASS at both levels with `--release` from a clean checkout, with every own
+check passing. Release 1.2 stays signed off from its tag
 ([runs/release-1.2.rst](runs/release-1.2.rst)).
 
 The review of release 1.3's changes (design review, section 9) gave eleven
@@ -223,8 +227,8 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
 the repository. `make test` took 18 min 48 s on 4 cores from an empty build
 folder (CI run from a fresh clone of commit `967890c` with an empty HOME);
-`make signoff` took 78 minutes on 11 cores for release 1.2's four
-configurations; `make slice top` takes about five minutes on 8 threads.
+`make signoff` took 52 minutes on 11 cores for release 1.3 (commit
+`51cea0b`); `make slice top` takes about five minutes on 8 threads.
 
 ## Documents
 

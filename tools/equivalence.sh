@@ -3,6 +3,7 @@
 # equivalence.sh : eqcheck of a placed netlist against the RTL
 # ------------------------------------------------------------------------------
 # Usage: equivalence.sh BLOCK NETLIST STAGES WORKDIR RTL...
+# EQ_BLACKBOX names modules boxed on both sides, EQ_CLOCKS every clock port.
 set -euo pipefail
 
 block=$1
@@ -21,6 +22,11 @@ lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
+box_args=()
+for module in ${EQ_BLACKBOX:-}; do
+  box_args+=(--blackbox "$module")
+done
+clocks=$(printf "'%s', " ${EQ_CLOCKS:-clk_core})
 
 # The checker refuses a path through a link and inputs in its own folder.
 mkdir -p "$work"
@@ -30,7 +36,7 @@ mkdir -p "$work/in"
 
 # Scan outputs are tied low in the RTL and carry the chains in the netlist,
 # so both sides are compared without them.
-gatesyn ref --top "$block" "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$block" "${lib_args[@]}" "${box_args[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl[@]}"
 python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re
@@ -40,8 +46,19 @@ text = re.sub(r"^\s*scan_out,\n", "", text, flags=re.M)
 text = re.sub(r",(\s*)\n(\s*)scan_out\);", r");", text)
 text = re.sub(r"^\s*output \[\d+:0\] scan_out;\n", "", text, flags=re.M)
 text = re.sub(r"^\s*assign scan_out\[\d+\] = [^;]*;\n", "", text, flags=re.M)
-if re.search(r"\bscan_out\b", text):
-    sys.exit("equivalence: scan_out is still in the netlist copy")
+
+# In a routed netlist port buffers drive the scan outputs; their pins are
+# left on wires of their own.
+opens = []
+def open_wire(match):
+    opens.append("scan_out_open_" + match.group(1))
+    return "(" + opens[-1] + ")"
+text = re.sub(r"\(scan_out\[(\d+)\]\)", open_wire, text)
+declared = "".join(" wire %s;\n" % wire for wire in opens)
+text = re.sub(r"(\);\n)", r"\1" + declared, text, count=1)
+left = [line for line in text.splitlines() if re.search(r"(?<![.\w])scan_out\b", line)]
+if left:
+    sys.exit("equivalence: scan_out is still in the netlist copy: " + left[0].strip())
 open(sys.argv[2], "w").write(text)
 PY
 
@@ -59,7 +76,7 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk_core']
+clock: [${clocks%, }]
 constants: {scan_en: 0}
 control_rule: off
 hints: ['in/stages']

@@ -314,6 +314,11 @@ module acq_tb;
   bit          gauss_have;
   real         gauss_keep;
 
+  // capture time of each numbered sample, kept by the regression only
+  localparam int SAMPLE_TIMES = 1 << 18;
+  bit          regress_on;
+  realtime     sample_time [SAMPLE_TIMES];
+
   // samples of a case file, counted from its reference sample
   acq_case     case_data;
   bit          case_samples;
@@ -425,6 +430,8 @@ module acq_tb;
       if (taken) begin
         if (smp_synced)
           acq_model::put_sample(smp_next, iq);
+        if (regress_on && smp_synced)
+          sample_time[smp_next % SAMPLE_TIMES] = $realtime + period_smp / 2.0;
         smp_next++;
         smp_taken++;
       end
@@ -3416,6 +3423,2042 @@ module acq_tb;
   endtask
 
   // ==========================================================================
+  // Run: regress
+  // ==========================================================================
+
+  // Job states: written to the table, START written, take seen, report
+  // checked or cancelled, ended by a core reset
+  localparam int JOB_WRITTEN = 0;
+  localparam int JOB_PENDING = 1;
+  localparam int JOB_TAKEN   = 2;
+  localparam int JOB_DONE    = 3;
+  localparam int JOB_DROPPED = 4;
+
+  // registers whose value at a take shapes the window or allows the take
+  localparam int TRACK_CTRL     = 0;
+  localparam int TRACK_LOADED   = 1;
+  localparam int TRACK_CODE_LEN = 2;
+  localparam int TRACK_IF_FREQ  = 3;
+  localparam int TRACK_REF      = 4;
+
+  // round kinds
+  localparam int ROUND_PLAIN     = 0;
+  localparam int ROUND_DRAIN     = 1;
+  localparam int ROUND_SMP_RESET = 2;
+  localparam int ROUND_CORE      = 3;
+  localparam int ROUND_APB_RESET = 4;
+  localparam int ROUND_ALL       = 5;
+  localparam int ROUND_BIST      = 6;
+  localparam int ROUND_KINDS     = 7;
+
+  typedef struct {
+    int          entry;
+    int          slice;
+    entry_t      fields;
+    int          state;
+    int          round;
+    realtime     start_ns;
+    int unsigned start_count;
+    bit          have_start;
+    int unsigned start;
+    realtime     take_ns;
+    real         span_ns;
+    bit          may_abort;
+    realtime     reset_ns;
+  } job_t;
+
+  typedef struct {
+    int          register_id;
+    logic [31:0] value;
+    realtime     begin_ns;
+    realtime     end_ns;
+  } change_t;
+
+  job_t        jobs [$];
+  change_t     changes [$];
+  logic [31:0] candidate_values [$];
+  bit          table_known [256];
+
+  int          round_number;
+  int          round_counts [ROUND_KINDS];
+  int          skip_rounds;
+  int          max_code_len;
+  real         regress_end_ns;
+  int          outcome_normal;
+  int          outcome_rejected;
+  int          outcome_aborted;
+  int          outcome_cancelled;
+  int          outcome_dropped;
+  int          outcome_candidates;
+  int          sorted_checks;
+  int          register_checks;
+  bit          regress_verbose;
+  real         held_total_ns;
+  bit          pause_barred;
+
+  // hardware state the bench knows of
+  bit [1:0]    irq_enable;
+  bit          ref_known_valid;
+  realtime     ref_block_ns;
+  realtime     ref_open_ns;
+  bit          bist_since_reset;
+  realtime     bist_request_ns;
+  realtime     smp_fall_ns;
+  realtime     smp_rise_ns;
+  bit          smp_disturbed;
+  bit [8:0]    code_word;
+  bit [1:0]    code_slice;
+  bit [31:0]   code_staged;
+  bit [7:0]    table_address;
+  int unsigned count_seen;
+  bit [1:0]    event_must;
+  bit [1:0]    event_may;
+  bit [3:0]    overflow_must;
+  bit [3:0]    overflow_may;
+  realtime     clear_ns [12];
+
+  // numbered samples whose capture time is known
+  int unsigned sample_first;
+  int unsigned sample_end;
+  bit          sample_open;
+
+  // disturbance process
+  int          disturb_kind;
+  real         disturb_delay_ns;
+  real         disturb_core_ns;
+  real         disturb_smp_ns;
+  real         disturb_apb_ns;
+  int          disturb_cycles;
+  bit          disturb_busy;
+  realtime     disturb_core_fall_ns;
+  realtime     disturb_core_rise_ns;
+  event        disturb_go;
+
+  // ==========================================================================
+  // Register history
+  // ==========================================================================
+
+  function automatic void track(int register_id, logic [31:0] value, realtime begin_ns, realtime end_ns);
+    change_t change;
+    change.register_id = register_id;
+    change.value       = value;
+    change.begin_ns    = begin_ns;
+    change.end_ns      = end_ns;
+    changes.push_back(change);
+  endfunction
+
+  // reset values, in force from the fall of rst_core_n
+  function automatic void track_reset(realtime when);
+    changes.delete();
+    track(TRACK_CTRL, 0, when, when);
+    track(TRACK_LOADED, 0, when, when);
+    track(TRACK_CODE_LEN, 10230, when, when);
+    track(TRACK_IF_FREQ, 0, when, when);
+    track(TRACK_REF, 0, when, when);
+  endfunction
+
+  // A value written in [begin, end] and replaced by a write ending at the next
+  // end may be in force anywhere between the two.
+  function automatic void find_candidates(int register_id, realtime low_ns, realtime high_ns);
+    int      picked [$];
+    realtime next_end;
+    candidate_values.delete();
+    foreach (changes[k])
+      if (changes[k].register_id == register_id)
+        picked.push_back(k);
+    foreach (picked[n]) begin
+      next_end = (n + 1 < picked.size()) ? changes[picked[n + 1]].end_ns : 1.0e30;
+      if (changes[picked[n]].begin_ns <= high_ns && next_end >= low_ns)
+        candidate_values.push_back(changes[picked[n]].value);
+    end
+  endfunction
+
+  // capture time of a numbered sample, 0 where numbering was lost
+  function automatic realtime capture_ns(int unsigned number);
+    int unsigned last;
+    last = sample_open ? smp_next : sample_end;
+    if (int'(number - sample_first) < 0 || int'(last - number) <= 0 || int'(last - number) >= SAMPLE_TIMES)
+      return 0.0;
+    return sample_time[number % SAMPLE_TIMES];
+  endfunction
+
+  always @(negedge rst_smp_n or negedge rst_core_n) begin
+    if (regress_on && sample_open) begin
+      sample_open = 0;
+      sample_end  = smp_next;
+    end
+  end
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  // an access whose outcome is checked by the caller
+  task automatic raw_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit done,
+                            output realtime begin_ns, output realtime end_ns);
+    apb_xfer(write, addr, wdata, rdata, error, done);
+    begin_ns = apb_setup_ns;
+    end_ns   = $realtime;
+  endtask
+
+  task automatic checked_write(input logic [11:0] addr, input logic [31:0] wdata, output realtime begin_ns,
+                               output realtime end_ns);
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    raw_access(1'b1, addr, wdata, rdata, error, done, begin_ns, end_ns);
+    bench_log::check(done && !error, $sformatf("write %h to %h ended with error=%0b done=%0b", wdata, addr, error, done));
+  endtask
+
+  task automatic write_control(bit run, bit [3:0] hold);
+    realtime begin_ns;
+    realtime end_ns;
+    ctrl_run  = run;
+    ctrl_hold = hold;
+    checked_write(REG_CTRL, {24'd0, hold, 3'd0, run}, begin_ns, end_ns);
+    track(TRACK_CTRL, {24'd0, hold, 3'd0, run}, begin_ns, end_ns);
+  endtask
+
+  task automatic write_loaded(bit [4:0] bits);
+    realtime begin_ns;
+    realtime end_ns;
+    loaded = bits;
+    checked_write(REG_LOADED, {27'd0, bits}, begin_ns, end_ns);
+    track(TRACK_LOADED, {27'd0, bits}, begin_ns, end_ns);
+  endtask
+
+  task automatic write_code_len(int unsigned length);
+    realtime begin_ns;
+    realtime end_ns;
+    code_len = length;
+    checked_write(REG_CODE_LEN, length, begin_ns, end_ns);
+    track(TRACK_CODE_LEN, length, begin_ns, end_ns);
+  endtask
+
+  task automatic write_if_freq(int unsigned frequency);
+    realtime begin_ns;
+    realtime end_ns;
+    if_freq = frequency & 32'h00FF_FFFF;
+    checked_write(REG_IF_FREQ, frequency, begin_ns, end_ns);
+    track(TRACK_IF_FREQ, if_freq, begin_ns, end_ns);
+  endtask
+
+  // A reference between 0 and 2^31 - 2^22 samples back keeps every start of the
+  // next few milliseconds less than 2^31 samples after it.
+  task automatic write_reference();
+    realtime     begin_ns;
+    realtime     end_ns;
+    int unsigned back;
+    case ($urandom_range(0, 5))
+      0, 1:    back = 0;
+      2:       back = $urandom_range(0, 100000);
+      3:       back = $urandom_range(0, 32'h7FC0_0000);
+      4:       back = 32'h7FC0_0000 - $urandom_range(0, 1000);
+      default: back = $urandom_range(0, 20000000);
+    endcase
+    ref_sample = smp_next - back;
+    checked_write(REG_REF_SAMPLE, ref_sample, begin_ns, end_ns);
+    track(TRACK_REF, ref_sample, begin_ns, end_ns);
+    if (!smp_disturbed) begin
+      ref_known_valid = 1;
+      if (ref_open_ns < ref_block_ns)
+        ref_open_ns = end_ns;
+    end
+  endtask
+
+  task automatic write_irq_enable(bit [1:0] bits);
+    realtime begin_ns;
+    realtime end_ns;
+    irq_enable = bits;
+    checked_write(REG_IRQ_EN, bits, begin_ns, end_ns);
+    if (bits == 0) begin
+      repeat (5) @(posedge clk_apb);
+      bench_log::check(apb_irq === 1'b0 || rst_apb_n !== 1'b1, "apb_irq high with IRQ_EN clear");
+    end
+  endtask
+
+  // EVENT against what happened since each bit was last cleared; the overrun
+  // bits stay clear at the nominal clocks
+  task automatic check_event(bit clear);
+    logic [31:0] value;
+    logic [31:0] clear_bits;
+    realtime     begin_ns;
+    realtime     end_ns;
+    refresh_event_may();
+    apb_read(REG_EVENT, value);
+    register_checks++;
+    bench_log::check((value[1:0] & event_must) == event_must && (value[1:0] & ~event_may) == 0,
+          $sformatf("EVENT %h, bits 1:0 must hold %b and may hold %b", value, event_must, event_may));
+    bench_log::check(value[7:4] == 0, $sformatf("EVENT overrun bits set: %h", value));
+    bench_log::check((value[11:8] & overflow_must) == overflow_must && (value[11:8] & ~overflow_may) == 0,
+          $sformatf("EVENT overflow bits %b, must hold %b and may hold %b", value[11:8], overflow_must, overflow_may));
+    if ((value[1:0] & irq_enable) != 0) begin
+      repeat (5) @(posedge clk_apb);
+      bench_log::check(apb_irq === 1'b1 || rst_apb_n !== 1'b1,
+            $sformatf("apb_irq low with EVENT %h and IRQ_EN %b", value, irq_enable));
+    end
+    if (!clear)
+      return;
+    clear_bits = value & 32'hF03;
+    if ($urandom_range(0, 3) == 0)
+      clear_bits = 32'hFFF;
+    checked_write(REG_EVENT, clear_bits, begin_ns, end_ns);
+    for (int b = 0; b < 12; b++)
+      if (clear_bits[b])
+        clear_ns[b] = end_ns;
+    event_must    = event_must & ~clear_bits[1:0];
+    overflow_must = overflow_must & ~clear_bits[11:8];
+    if (clear_bits[0])
+      event_may[0] = any_unfinished();
+    if (clear_bits[1])
+      event_may[1] = smp_disturbed || rst_smp_n !== 1'b1;
+    for (int s = 0; s < 4; s++)
+      if (clear_bits[8 + s])
+        overflow_may[s] = slice_unfinished(s);
+  endtask
+
+  // ==========================================================================
+  // Jobs
+  // ==========================================================================
+
+  function automatic bit slice_unfinished(int slice);
+    foreach (jobs[k])
+      if (jobs[k].slice == slice && (jobs[k].state == JOB_PENDING || jobs[k].state == JOB_TAKEN))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit any_unfinished();
+    foreach (jobs[k])
+      if (jobs[k].state == JOB_PENDING || jobs[k].state == JOB_TAKEN)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void refresh_event_may();
+    for (int s = 0; s < 4; s++)
+      if (slice_unfinished(s))
+        overflow_may[s] = 1;
+    if (any_unfinished())
+      event_may[0] = 1;
+  endfunction
+
+  function automatic int open_jobs(int round);
+    int count;
+    count = 0;
+    foreach (jobs[k])
+      if (jobs[k].round == round && jobs[k].state <= JOB_TAKEN)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int find_job(int entry);
+    foreach (jobs[k])
+      if (jobs[k].entry == entry && jobs[k].state <= JOB_TAKEN)
+        return k;
+    return -1;
+  endfunction
+
+  function automatic bit entry_free(int entry);
+    return find_job(entry) < 0;
+  endfunction
+
+  // a slice whose window was taken lately and runs for a while yet
+  function automatic int busy_slice_job(int slice, real margin_ns);
+    foreach (jobs[k])
+      if (jobs[k].slice == slice && jobs[k].state == JOB_TAKEN && jobs[k].have_start &&
+          jobs[k].take_ns + jobs[k].span_ns * 0.5 > $realtime + margin_ns)
+        return k;
+    return -1;
+  endfunction
+
+  // entry fields drawn for hunting: shapes across the reject bounds, every
+  // shift, drift of every size, any Doppler and secondary codes
+  function automatic entry_t random_entry(int slice);
+    entry_t e;
+    int     columns;
+    int     rows;
+    int     symbols;
+    int     data_len;
+    int     pilot_len;
+    int     period;
+    int     pick;
+
+    pick = $urandom_range(0, 99);
+    if (pick < 4) begin
+      columns = $urandom_range(1, 7);
+      rows    = $urandom_range(1, 4);
+    end
+    else if (pick < 10) begin
+      columns = (limit % 29 == 0) ? 29 : limit;
+      rows    = limit / columns;
+      if ($urandom_range(0, 1) == 1)
+        columns++;
+    end
+    else if (pick < 18) begin
+      columns = $urandom_range(8, 512);
+      rows    = limit / columns + 1;
+    end
+    else if (pick < 30) begin
+      columns = $urandom_range(64, limit);
+      rows    = $urandom_range(1, limit / columns);
+    end
+    else begin
+      columns = $urandom_range(8, 48);
+      rows    = $urandom_range(1, limit / columns < 12 ? limit / columns : 12);
+    end
+
+    // a window lasts up to about (symbols + 2) symbols
+    period = 2 * int'(code_len);
+    case ($urandom_range(0, 19))
+      0, 1, 2:    data_len = $urandom_range(5, 32);
+      3, 4, 5, 6: data_len = $urandom_range(3, 4);
+      default:    data_len = $urandom_range(1, 2);
+    endcase
+    while (data_len > 1 && 3 * data_len * period > 14000)
+      data_len--;
+    case ($urandom_range(0, 19))
+      0, 1, 2:    symbols = $urandom_range(5, 8);
+      3, 4, 5, 6: symbols = $urandom_range(3, 4);
+      default:    symbols = $urandom_range(1, 2);
+    endcase
+    while (symbols > 1 && (symbols + 2) * data_len * period > 14000)
+      symbols--;
+    if ($urandom_range(0, 39) == 0)
+      symbols = 0;
+    pilot_len = ($urandom_range(0, 1) == 1) ? $urandom_range(1, 128) : (($urandom_range(0, 1) == 1) ? 20 : 100);
+
+    e.code_phase   = $urandom_range(0, period - 1);
+    e.slice        = slice;
+    e.columns_m1   = columns - 1;
+    e.rows_m1      = rows - 1;
+    e.symbols      = symbols;
+    e.coh_shift    = ($urandom_range(0, 2) == 0) ? $urandom_range(0, 15) : $urandom_range(0, 3);
+    e.pow_shift    = ($urandom_range(0, 3) == 0) ? $urandom_range(0, 15) : $urandom_range(0, 8);
+    e.doppler      = int'($urandom) >>> 8;
+    e.doppler_step = ($urandom_range(0, 1) == 1) ? (int'($urandom) >>> 8) : int'($urandom_range(0, 9999)) - 5000;
+    case ($urandom_range(0, 9))
+      0, 1, 2: e.drift = 0;
+      3, 4:    e.drift = int'($urandom_range(0, 4000)) - 2000;
+      default: e.drift = int'($urandom) >>> 8;
+    endcase
+    e.pilot_len_m1 = pilot_len - 1;
+    e.pilot_phase  = $urandom_range(0, pilot_len - 1);
+    e.data_len_m1  = data_len - 1;
+    e.data_phase   = $urandom_range(0, data_len - 1);
+    e.pilot_code   = {$urandom, $urandom, $urandom, $urandom};
+    e.data_code    = $urandom;
+    return e;
+  endfunction
+
+  // the entry's eight words, then a job that waits for its START
+  task automatic add_job(int slice, int round, output int index);
+    job_t      job;
+    int        entry;
+    int        tries;
+    realtime   begin_ns;
+    realtime   end_ns;
+    entry = $urandom_range(0, 31);
+    tries = 0;
+    while (!entry_free(entry) && tries < 64) begin
+      entry = (entry + 1) % 32;
+      tries++;
+    end
+    index = -1;
+    if (!entry_free(entry))
+      return;
+    job.entry       = entry;
+    job.slice       = slice;
+    job.fields      = random_entry(slice);
+    job.state       = JOB_WRITTEN;
+    job.round       = round;
+    job.have_start  = 0;
+    job.may_abort   = 0;
+    job.start_ns    = 0.0;
+    job.take_ns     = 0.0;
+    job.span_ns     = 0.0;
+    job.reset_ns    = 0.0;
+    job.start       = 0;
+    job.start_count = 0;
+    entries[entry]  = job.fields;
+    checked_write(REG_TAB_ADDR, 8 * entry, begin_ns, end_ns);
+    table_address = 8 * entry;
+    for (int w = 0; w < 8; w++) begin
+      bit [63:0] word;
+      word = (w < 6) ? acq_model::entry_word(job.fields, w) : {$urandom, $urandom};
+      apb_write(REG_TAB_LO, word[31:0]);
+      apb_write(REG_TAB_HI, word[63:32]);
+      table_words[8 * entry + w] = word;
+      table_known[8 * entry + w] = 1;
+      table_address++;
+    end
+    index = jobs.size();
+    jobs.push_back(job);
+  endtask
+
+  task automatic start_job(int index);
+    realtime begin_ns;
+    realtime end_ns;
+    jobs[index].start_count = smp_next;
+    checked_write(REG_START, jobs[index].entry, begin_ns, end_ns);
+    jobs[index].state               = JOB_PENDING;
+    jobs[index].start_ns            = end_ns;
+    if (regress_verbose)
+      $display("%t regress: START of entry %0d for slice %0d written from %.1f ns", $realtime, jobs[index].entry,
+               jobs[index].slice, begin_ns);
+    event_may[0]                    = 1;
+    overflow_may[jobs[index].slice] = 1;
+  endtask
+
+  // the satellite of a slice in a random hypothesis of a job, or none
+  task automatic place_job_satellite(int index);
+    entry_t e;
+    int     slice;
+    real    amplitude;
+    e     = jobs[index].fields;
+    slice = jobs[index].slice;
+    case ($urandom_range(0, 5))
+      0:       amplitude = 0.0;
+      1, 2:    amplitude = real'($urandom_range(5, 30)) / 100.0;
+      3, 4:    amplitude = real'($urandom_range(30, 80)) / 100.0;
+      default: amplitude = real'($urandom_range(80, 200)) / 100.0;
+    endcase
+    place_satellite(slice, e, $urandom_range(0, e.columns_m1), $urandom_range(0, e.rows_m1), amplitude,
+                    ($urandom_range(0, 4) == 0) ? int'($urandom) >>> 8 : e.drift);
+    sat_on[slice] = amplitude > 0.0;
+  endtask
+
+  // ==========================================================================
+  // Takes
+  // ==========================================================================
+
+  // Each take is checked against the registers that allow it, and an entry
+  // taken before a lower one of the same slice that waited is an error.
+  task automatic note_take(int index, int unsigned start);
+    window_t w;
+    realtime low_ns;
+    realtime high_ns;
+    bit      allowed;
+    int      slice;
+    slice = jobs[index].slice;
+    jobs[index].have_start = 1;
+    jobs[index].start      = start;
+    low_ns                 = capture_ns(start - 257);
+    high_ns                = capture_ns(start - 256);
+    high_ns                = ((high_ns == 0.0) ? $realtime : high_ns) + 80.0;
+    jobs[index].take_ns    = low_ns;
+    w                      = acq_model::advance(jobs[index].fields, jobs[index].entry, ref_sample, start, code_len,
+                                                if_freq, width);
+    jobs[index].span_ns    = acq_model::rejected(w) ? 0.0 : window_span_ns(w);
+    if (regress_verbose)
+      $display("%t regress: entry %0d taken for slice %0d near %.1f ns, S=%0d, C=%0d R=%0d symbols %0d, end near %.1f ns",
+               $realtime, jobs[index].entry, slice, low_ns, start, w.columns, w.rows, w.symbols,
+               low_ns + jobs[index].span_ns);
+    if (low_ns == 0.0)
+      return;
+
+    bench_log::check(int'(start - 256 - jobs[index].start_count) >= -16 && int'(smp_next - (start - 256)) >= 0,
+          $sformatf("entry %0d: WIN_START %0d, %0d samples counted at its START, %0d now", jobs[index].entry, start,
+                    jobs[index].start_count, smp_next));
+
+    find_candidates(TRACK_CTRL, low_ns, high_ns);
+    allowed = 0;
+    foreach (candidate_values[k])
+      if (candidate_values[k][0] && !candidate_values[k][4 + slice])
+        allowed = 1;
+    bench_log::check(allowed, $sformatf("entry %0d taken for slice %0d at %.1f ns while CTRL stopped or held it",
+                                        jobs[index].entry, slice, low_ns));
+    find_candidates(TRACK_LOADED, low_ns, high_ns);
+    allowed = 0;
+    foreach (candidate_values[k])
+      if (candidate_values[k][4] && candidate_values[k][slice])
+        allowed = 1;
+    bench_log::check(allowed, $sformatf("entry %0d taken for slice %0d at %.1f ns with LOADED clear",
+                                        jobs[index].entry, slice, low_ns));
+    bench_log::check(!bist_since_reset || high_ns < bist_request_ns,
+          $sformatf("entry %0d taken at %.1f ns after memory BIST was requested at %.1f ns, with no core reset since",
+                    jobs[index].entry, low_ns, bist_request_ns));
+    bench_log::check(!(low_ns > ref_block_ns + 200.0 && ref_open_ns < ref_block_ns) &&
+                     !(low_ns > ref_block_ns + 200.0 && high_ns < ref_open_ns - 200.0),
+          $sformatf("entry %0d taken at %.1f ns after a sample reset at %.1f ns, before REF_SAMPLE was written again",
+                    jobs[index].entry, low_ns, ref_block_ns));
+    foreach (jobs[k])
+      if (k != index && jobs[k].slice == slice && jobs[k].state == JOB_PENDING && jobs[k].entry < jobs[index].entry &&
+          jobs[k].start_ns < low_ns - 200.0)
+        bench_log::fail($sformatf("entry %0d taken for slice %0d while entry %0d of the same slice was pending",
+                                  jobs[index].entry, slice, jobs[k].entry));
+  endtask
+
+  event poll_go;
+  event poll_done;
+
+  always @(poll_go) begin
+    poll_body();
+    ->poll_done;
+  end
+
+  task automatic poll_takes();
+    ->poll_go;
+    @(poll_done);
+  endtask
+
+  // PENDING against the jobs; newly taken entries get their start from WIN_START.
+  // WIN_ENTRY is read before and after it, so that a take in between, which
+  // changes both, cannot pair one entry with another's start.
+  task automatic poll_body();
+    logic [31:0] pending;
+    logic [31:0] entry_word;
+    logic [31:0] entry_again;
+    bit   [3:0]  read_slices;
+    logic [31:0] starts [4];
+    bit          expected;
+    int          index;
+    int          fresh [$];
+    apb_read(REG_PENDING, pending);
+    for (int e = 0; e < 32; e++) begin
+      index    = find_job(e);
+      expected = index >= 0 && (jobs[index].state == JOB_PENDING ||
+                                (jobs[index].state == JOB_TAKEN && jobs[index].may_abort));
+      if (pending[e] && !expected)
+        bench_log::fail($sformatf("PENDING bit %0d set with no START waiting: %h", e, pending));
+      if (index < 0)
+        continue;
+      if (jobs[index].state == JOB_PENDING && !pending[e])
+        fresh.push_back(index);
+      else if (jobs[index].state == JOB_TAKEN && pending[e]) begin
+        jobs[index].state      = JOB_PENDING;
+        jobs[index].have_start = 0;
+      end
+    end
+    if (fresh.size() == 0)
+      return;
+    read_slices = '0;
+    foreach (fresh[n])
+      read_slices[jobs[fresh[n]].slice] = 1'b1;
+    apb_read(REG_WIN_ENTRY, entry_word);
+    for (int s = 0; s < 4; s++)
+      if (read_slices[s])
+        apb_read(REG_WIN_START0 + 4 * s, starts[s]);
+    apb_read(REG_WIN_ENTRY, entry_again);
+    foreach (fresh[n]) begin
+      index = fresh[n];
+      jobs[index].state = JOB_TAKEN;
+      if (entry_word[8 * jobs[index].slice +: 5] == jobs[index].entry &&
+          entry_again[8 * jobs[index].slice +: 5] == jobs[index].entry)
+        note_take(index, starts[jobs[index].slice]);
+    end
+  endtask
+
+  // ==========================================================================
+  // Reports
+  // ==========================================================================
+
+  function automatic bit beat_matches(beat_t beat, bit second, longint unsigned power, int unsigned slot,
+                                      bit overflow, int entry, int slice);
+    logic [63:0] d;
+    d = beat.data;
+    return d[31:0] == power[31:0] && d[40:32] == slot && d[41] == second && d[42] == overflow && d[45:43] == 0 &&
+           d[50:46] == entry && d[52:51] == slice;
+  endfunction
+
+  // the job's window under each combination of register values that may
+  // have been in force at its take
+  window_t     candidate_windows [$];
+
+  function automatic void windows_at_take(int index);
+    realtime     low_ns;
+    realtime     high_ns;
+    logic [31:0] lengths [$];
+    logic [31:0] frequencies [$];
+    logic [31:0] references [$];
+    candidate_windows.delete();
+    low_ns  = capture_ns(jobs[index].start - 257);
+    high_ns = capture_ns(jobs[index].start - 256);
+    high_ns = ((high_ns == 0.0) ? $realtime : high_ns) + 300.0;
+    if (low_ns == 0.0) begin
+      lengths.push_back(code_len);
+      frequencies.push_back(if_freq);
+      references.push_back(ref_sample);
+    end
+    else begin
+      find_candidates(TRACK_CODE_LEN, low_ns, high_ns);
+      lengths = candidate_values;
+      find_candidates(TRACK_IF_FREQ, low_ns, high_ns);
+      frequencies = candidate_values;
+      find_candidates(TRACK_REF, low_ns, high_ns);
+      references = candidate_values;
+    end
+    foreach (lengths[a])
+      foreach (frequencies[b])
+        foreach (references[c])
+          candidate_windows.push_back(acq_model::advance(jobs[index].fields, jobs[index].entry, references[c],
+                                                         jobs[index].start, lengths[a], frequencies[b], width));
+  endfunction
+
+  // window of a job under the registers that may have been in force at its take
+  task automatic check_normal(int index, beat_t first, beat_t second);
+    window_t  w;
+    peaks_t   peaks;
+    run_t     run;
+    bit       matched;
+    int       tried;
+
+    windows_at_take(index);
+    if (candidate_windows.size() == 0) begin
+      bench_log::fail($sformatf("entry %0d: no register values known at its take", jobs[index].entry));
+      return;
+    end
+    matched = 0;
+    tried   = 0;
+    foreach (candidate_windows[n]) begin
+      if (matched)
+        continue;
+      w     = candidate_windows[n];
+      peaks = acq_model::run_window(w);
+`ifdef ACQ_REGRESS_CORRUPT
+      peaks.best_power = peaks.best_power + 1;
+`endif
+      tried++;
+      if (!acq_model::rejected(w) &&
+          beat_matches(first, 0, peaks.best_power, peaks.best_slot, peaks.overflow, jobs[index].entry,
+                       jobs[index].slice) &&
+          beat_matches(second, 1, peaks.second_power, peaks.second_slot, peaks.overflow, jobs[index].entry,
+                       jobs[index].slice)) begin
+        matched = 1;
+        if (peaks.overflow && jobs[index].start_ns > clear_ns[8 + jobs[index].slice])
+          overflow_must[jobs[index].slice] = 1;
+      end
+      else if (tried == 1) begin
+        run.win   = w;
+        run.entry = jobs[index].entry;
+        run.peaks = peaks;
+      end
+    end
+    if (tried > 1)
+      outcome_candidates++;
+    if (matched) begin
+      $display("%t regress: entry %0d slice %0d S=%0d C=%0d R=%0d symbols %0d: best %0d at %0d, second %0d at %0d%s",
+               $realtime, jobs[index].entry, jobs[index].slice, jobs[index].start, w.columns, w.rows, w.symbols,
+               first.data[31:0], first.data[40:32], second.data[31:0], second.data[40:32],
+               first.data[42] ? ", overflow" : "");
+      return;
+    end
+
+    // the first candidate's differences, field by field
+    bench_log::fail($sformatf("entry %0d slice %0d S=%0d: report matches no model window (%0d tried), beats %h %h",
+                              jobs[index].entry, jobs[index].slice, jobs[index].start, tried, first.data,
+                              second.data));
+    if (acq_model::rejected(run.win))
+      bench_log::fail($sformatf("entry %0d: the model rejects the window, the slice ran it", jobs[index].entry));
+    else begin
+      bench_log::check_beat(run, first, 0, run.peaks.best_power, run.peaks.best_slot, run.peaks.overflow, 0, 0);
+      bench_log::check_beat(run, second, 1, run.peaks.second_power, run.peaks.second_slot, run.peaks.overflow, 0, 0);
+    end
+  endtask
+
+  // Aborted beats: power 0, slot 0 and the overflow flag as it stood. A
+  // window whose last chunk ended well before the sample reset reports normally.
+  task automatic check_aborted(int index, beat_t first, beat_t second);
+    run_t    run;
+    window_t w;
+    peaks_t  peaks;
+    realtime last_ns;
+    bit      overflow;
+    run.entry     = jobs[index].entry;
+    run.win.slice = jobs[index].slice;
+    overflow      = first.data[42];
+    if (!jobs[index].may_abort) begin
+      bench_log::fail($sformatf("entry %0d slice %0d reported aborted with no sample reset", jobs[index].entry,
+                                jobs[index].slice));
+      return;
+    end
+    if (jobs[index].have_start) begin
+      bit      may_overflow;
+      bit      may_end;
+      realtime latest_ns;
+      windows_at_take(index);
+      may_overflow = 0;
+      may_end      = 0;
+      latest_ns    = 0.0;
+      foreach (candidate_windows[n]) begin
+        w = candidate_windows[n];
+        if (acq_model::rejected(w)) begin
+          may_end = 1;
+          continue;
+        end
+        peaks   = acq_model::run_window(w);
+        last_ns = capture_ns(jobs[index].start + (peaks.last_chunk + 1) * width - 1);
+        may_overflow |= peaks.overflow;
+        if (last_ns == 0.0 || last_ns + 4.0 * period_smp * width + 5000.0 > jobs[index].reset_ns)
+          may_end = 1;
+        if (last_ns > latest_ns)
+          latest_ns = last_ns;
+      end
+      bench_log::check(may_overflow || !overflow,
+            $sformatf("entry %0d aborted with overflow, the model's whole window has none", jobs[index].entry));
+      bench_log::check(may_end, $sformatf("entry %0d aborted by a sample reset at %.1f ns, its last sample came at %.1f ns",
+                                          jobs[index].entry, jobs[index].reset_ns, latest_ns));
+    end
+    bench_log::check_beat(run, first, 0, 0, 0, overflow, 1, 0);
+    bench_log::check_beat(run, second, 1, 0, 0, overflow, 1, 0);
+  endtask
+
+  event reports_go;
+  event reports_done;
+
+  always @(reports_go) begin
+    reports_body();
+    ->reports_done;
+  end
+
+  task automatic check_reports();
+    ->reports_go;
+    @(reports_done);
+  endtask
+
+  task automatic reports_body();
+    beat_t first;
+    beat_t second;
+    int    index;
+    for (int s = 0; s < 4; s++) begin
+      while (beats_of(s) >= 2) begin
+        void'(pop_report(s, first, second));
+        index = find_job(int'(first.data[50:46]));
+        if (index < 0 || jobs[index].slice != s) begin
+          bench_log::fail($sformatf("report of entry %0d on slice %0d with no job: %h %h", first.data[50:46], s,
+                                    first.data, second.data));
+          continue;
+        end
+        if (first.data[45]) begin
+          run_t    run;
+          window_t w;
+          run.entry     = jobs[index].entry;
+          run.win.slice = s;
+          w = acq_model::advance(jobs[index].fields, jobs[index].entry, ref_sample, 0, code_len, if_freq, width);
+          bench_log::check(acq_model::rejected(w),
+                $sformatf("entry %0d slice %0d rejected, C=%0d R=%0d symbols %0d", jobs[index].entry, s, w.columns,
+                          w.rows, w.symbols));
+          bench_log::check_beat(run, first, 0, 0, 0, 0, 0, 1);
+          bench_log::check_beat(run, second, 1, 0, 0, 0, 0, 1);
+          outcome_rejected++;
+        end
+        else if (first.data[44]) begin
+          check_aborted(index, first, second);
+          outcome_aborted++;
+        end
+        else if (!jobs[index].have_start) begin
+          bench_log::fail($sformatf("entry %0d slice %0d reported a window whose take was not seen: %h %h",
+                                    jobs[index].entry, s, first.data, second.data));
+        end
+        else begin
+          check_normal(index, first, second);
+          outcome_normal++;
+        end
+        jobs[index].state = JOB_DONE;
+        if (jobs[index].start_ns > clear_ns[0])
+          event_must[0] = 1;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  task automatic check_status();
+    logic [31:0] status;
+    bit   [3:0]  allowed;
+    apb_read(REG_STATUS, status);
+    register_checks++;
+    allowed = '0;
+    for (int s = 0; s < 4; s++)
+      allowed[s] = slice_unfinished(s);
+    bench_log::check((status[3:0] & ~allowed) == 0,
+          $sformatf("STATUS %h: slices busy with no window of theirs", status));
+    if (!smp_disturbed && rst_smp_n === 1'b1) begin
+      bench_log::check(!status[7], $sformatf("STATUS %h: sample reset seen with none", status));
+      bench_log::check(status[4] == ref_known_valid, $sformatf("STATUS %h: ref_valid, expected %0b", status,
+                                                               ref_known_valid));
+    end
+    if (!bist_since_reset)
+      bench_log::check(!status[6], $sformatf("STATUS %h: memory BIST active with none", status));
+  endtask
+
+  task automatic check_sample_count();
+    logic [31:0] value;
+    int unsigned taken_then;
+    taken_then = smp_next;
+    apb_read(REG_SAMPLE_COUNT, value);
+    register_checks++;
+    if (!smp_synced || smp_disturbed)
+      return;
+    bench_log::check(int'(value - count_seen) >= 0, $sformatf("SAMPLE_COUNT %0d after %0d", value, count_seen));
+    bench_log::check(int'(taken_then - value) <= 14 && int'(smp_next - value) >= 0,
+          $sformatf("SAMPLE_COUNT %0d with %0d to %0d samples taken", value, taken_then, smp_next));
+    count_seen = value;
+  endtask
+
+  // one read-write register, written or read back
+  task automatic register_step();
+    logic [31:0] value;
+    realtime     begin_ns;
+    realtime     end_ns;
+    case ($urandom_range(0, 11))
+      0: apb_expect(REG_CTRL, {24'd0, ctrl_hold, 3'd0, ctrl_run}, '1, "CTRL read-back");
+      1: apb_expect(REG_IRQ_EN, irq_enable, '1, "IRQ_EN read-back");
+      2: apb_expect(REG_CODE_LEN, code_len, '1, "CODE_LEN read-back");
+      3: apb_expect(REG_IF_FREQ, if_freq, '1, "IF_FREQ read-back");
+      4: apb_expect(REG_REF_SAMPLE, ref_sample, '1, "REF_SAMPLE read-back");
+      5: apb_expect(REG_CODE_ADDR, {18'd0, code_slice, 3'd0, code_word}, '1, "CODE_ADDR read-back");
+      6: apb_expect(REG_CODE_LO, code_staged, '1, "CODE_LO read-back");
+      7: apb_expect(REG_TAB_ADDR, table_address, '1, "TAB_ADDR read-back");
+      8: apb_expect(REG_LOADED, loaded, '1, "LOADED read-back");
+      9: begin
+        value = $urandom;
+        code_word  = value[8:0];
+        code_slice = value[13:12];
+        checked_write(REG_CODE_ADDR, value, begin_ns, end_ns);
+      end
+      10: begin
+        code_staged = $urandom;
+        checked_write(REG_CODE_LO, code_staged, begin_ns, end_ns);
+      end
+      default: begin
+        table_address = $urandom;
+        checked_write(REG_TAB_ADDR, {$urandom_range(0, 1) ? 24'hFFFFFF : 24'd0, table_address}, begin_ns, end_ns);
+      end
+    endcase
+    register_checks++;
+  endtask
+
+  task automatic constant_step();
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    realtime     begin_ns;
+    realtime     end_ns;
+    logic [11:0] unmapped [6];
+    unmapped = '{12'h02C, 12'h03C, 12'h070, 12'h0FC, 12'h400, 12'hFFC};
+    case ($urandom_range(0, 6))
+      0: apb_expect(REG_ID, ID_VALUE, '1, "ID");
+      1: apb_expect(REG_REVISION, REVISION_VALUE, '1, "REVISION");
+      2: apb_expect(REG_CONFIG, {7'd0, 9'(limit), 9'd0, 7'(width)}, '1, "CONFIG");
+      3: apb_expect(REG_START, 0, '1, "START reads 0");
+      4: apb_expect(REG_CODE_HI, 0, '1, "CODE_HI reads 0");
+      default: begin
+        raw_access($urandom_range(0, 1), unmapped[$urandom_range(0, 5)] | 12'($urandom_range(0, 3)), $urandom, rdata,
+                   error, done, begin_ns, end_ns);
+        bench_log::check(done && error && rdata == 0,
+              $sformatf("unmapped access: done %0b error %0b data %h", done, error, rdata));
+      end
+    endcase
+    register_checks++;
+  endtask
+
+  // the words of a free entry rewritten or read back
+  task automatic table_step();
+    int          entry;
+    int          word;
+    int          count;
+    logic [31:0] low;
+    logic [31:0] high;
+    realtime     begin_ns;
+    realtime     end_ns;
+    entry = $urandom_range(0, 31);
+    if (!entry_free(entry))
+      return;
+    word  = $urandom_range(0, 7);
+    count = $urandom_range(1, 8 - word);
+    checked_write(REG_TAB_ADDR, 8 * entry + word, begin_ns, end_ns);
+    table_address = 8 * entry + word;
+    for (int k = 0; k < count; k++) begin
+      if ($urandom_range(0, 1) == 1) begin
+        bit [63:0] value;
+        value = {$urandom, $urandom};
+        apb_write(REG_TAB_LO, value[31:0]);
+        apb_write(REG_TAB_HI, value[63:32]);
+        table_words[table_address] = value;
+        table_known[table_address] = 1;
+      end
+      else begin
+        apb_read(REG_TAB_LO, low);
+        apb_read(REG_TAB_HI, high);
+        if (table_known[table_address])
+          bench_log::check({high, low} === table_words[table_address],
+                $sformatf("table word %0d reads %h, written %h", table_address, {high, low},
+                          table_words[table_address]));
+      end
+      table_address++;
+    end
+    apb_expect(REG_TAB_ADDR, table_address, '1, "TAB_ADDR after table accesses");
+    register_checks++;
+  endtask
+
+  // A write to a word of a pending entry whose slice is busy is refused and
+  // leaves the word and TAB_ADDR as they were.
+  task automatic table_refusal_step();
+    int          index;
+    int          word;
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    realtime     begin_ns;
+    realtime     end_ns;
+    index = -1;
+    foreach (jobs[k])
+      if (jobs[k].state == JOB_PENDING && busy_slice_job(jobs[k].slice, 20000.0) >= 0)
+        index = k;
+    if (index < 0)
+      return;
+    word = $urandom_range(0, 7);
+    checked_write(REG_TAB_ADDR, 8 * jobs[index].entry + word, begin_ns, end_ns);
+    table_address = 8 * jobs[index].entry + word;
+    apb_write(REG_TAB_LO, $urandom);
+    raw_access(1'b1, REG_TAB_HI, $urandom, rdata, error, done, begin_ns, end_ns);
+    bench_log::check(done && error, $sformatf("write to word %0d of pending entry %0d gave no pslverr", word,
+                                              jobs[index].entry));
+    apb_expect(REG_TAB_ADDR, table_address, '1, "TAB_ADDR after a refused table write");
+    if (table_known[table_address]) begin
+      logic [31:0] low;
+      logic [31:0] high;
+      apb_read(REG_TAB_LO, low);
+      apb_read(REG_TAB_HI, high);
+      bench_log::check({high, low} === table_words[table_address],
+            $sformatf("word %0d of pending entry %0d reads %h after a refused write, written %h", table_address,
+                      jobs[index].entry, {high, low}, table_words[table_address]));
+      table_address++;
+    end
+    register_checks++;
+  endtask
+
+  // random primary codes of the seed's longest length under hold
+  task automatic load_codes(int slice);
+    int      words;
+    realtime begin_ns;
+    realtime end_ns;
+    words = (max_code_len + 31) / 32;
+    write_control(ctrl_run, ctrl_hold | (4'b0001 << slice));
+    checked_write(REG_CODE_ADDR, slice << 12, begin_ns, end_ns);
+    for (int w = 0; w < words; w++) begin
+      bit [31:0] pilot;
+      bit [31:0] data;
+      pilot = $urandom;
+      data  = $urandom;
+      acq_model::store_code_word(slice, w, pilot, data);
+      apb_write(REG_CODE_LO, pilot);
+      apb_write(REG_CODE_HI, data);
+      code_staged = pilot;
+    end
+    code_word  = words;
+    code_slice = slice;
+    apb_expect(REG_CODE_ADDR, (slice << 12) | words, '1, "CODE_ADDR after a code load");
+    write_control(ctrl_run, ctrl_hold & ~(4'b0001 << slice));
+  endtask
+
+  task automatic code_step();
+    int          slice;
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    realtime     begin_ns;
+    realtime     end_ns;
+    slice = $urandom_range(0, 3);
+    if (!slice_unfinished(slice) && !bist_since_reset) begin
+      load_codes(slice);
+      return;
+    end
+    if (busy_slice_job(slice, 20000.0) < 0)
+      return;
+
+    // a busy slice refuses the word and keeps CODE_ADDR
+    write_control(ctrl_run, ctrl_hold | (4'b0001 << slice));
+    code_word  = $urandom_range(0, 319);
+    code_slice = slice;
+    checked_write(REG_CODE_ADDR, (slice << 12) | code_word, begin_ns, end_ns);
+    code_staged = $urandom;
+    apb_write(REG_CODE_LO, code_staged);
+    rdata = $urandom;
+    raw_access(1'b1, REG_CODE_HI, rdata, rdata, error, done, begin_ns, end_ns);
+    if (!error && smp_disturbed) begin
+      acq_model::store_code_word(slice, code_word, code_staged, rdata);
+      code_word++;
+    end
+    else
+      bench_log::check(done && error, $sformatf("code write to busy slice %0d gave no pslverr", slice));
+    apb_expect(REG_CODE_ADDR, (slice << 12) | code_word, '1, "CODE_ADDR after a refused code write");
+    write_control(ctrl_run, ctrl_hold & ~(4'b0001 << slice));
+    register_checks++;
+  endtask
+
+  // a pending entry whose slice is busy is cancelled and never reports
+  task automatic cancel_step();
+    int      index;
+    realtime begin_ns;
+    realtime end_ns;
+    index = -1;
+    foreach (jobs[k])
+      if (jobs[k].state == JOB_PENDING && !jobs[k].may_abort && busy_slice_job(jobs[k].slice, 20000.0) >= 0)
+        index = k;
+    if (index < 0)
+      return;
+    checked_write(REG_PENDING, 32'd1 << jobs[index].entry, begin_ns, end_ns);
+    apb_expect(REG_PENDING, 0, 32'd1 << jobs[index].entry, "PENDING bit after a cancel");
+    jobs[index].state = JOB_DONE;
+    outcome_cancelled++;
+  endtask
+
+  // registers that shape the next takes, and stops of the scheduler
+  task automatic scheduler_step();
+    case ($urandom_range(0, 9))
+      0, 1: write_if_freq($urandom);
+      2:    write_code_len($urandom_range(512, max_code_len));
+      3: begin
+        logic [31:0] rdata;
+        bit          error;
+        bit          done;
+        realtime     begin_ns;
+        realtime     end_ns;
+        raw_access(1'b1, REG_CODE_LEN, $urandom_range(0, 1) ? $urandom_range(0, 511) : $urandom_range(10231, 16383),
+                   rdata, error, done, begin_ns, end_ns);
+        bench_log::check(done && error, "CODE_LEN out of range gave no pslverr");
+        apb_expect(REG_CODE_LEN, code_len, '1, "CODE_LEN after a write out of range");
+      end
+      4:    write_reference();
+      5:    write_control($urandom_range(0, 3) != 0, 4'($urandom_range(0, 15)) & 4'($urandom_range(0, 15)));
+      6:    write_loaded(5'h1F & ~(5'b00001 << $urandom_range(0, 4)));
+      default: begin
+        if (!ctrl_run || ctrl_hold != 0)
+          write_control(1, 0);
+        if (loaded != 5'h1F)
+          write_loaded(5'h1F);
+      end
+    endcase
+  endtask
+
+  // The heavy steps run in processes of their own, each started by an event,
+  // so that the simulator compiles each body once instead of inlining it at
+  // every call.
+  bit   service_quiet;
+  event service_go;
+  event service_done;
+
+  always @(service_go) begin
+    service_body(service_quiet);
+    ->service_done;
+  end
+
+  task automatic service_step(bit quiet);
+    service_quiet = quiet;
+    ->service_go;
+    @(service_done);
+  endtask
+
+  // polls, reports and one random action, then a pause
+  task automatic service_body(bit quiet);
+    poll_takes();
+    check_reports();
+    if (!quiet) begin
+      case ($urandom_range(0, 19))
+        0, 1:    register_step();
+        2:       constant_step();
+        3:       check_status();
+        4:       check_sample_count();
+        5:       check_event($urandom_range(0, 1));
+        6, 7:    scheduler_step();
+        8:       table_step();
+        9:       table_refusal_step();
+        10:      code_step();
+        11:      cancel_step();
+        12:      write_irq_enable($urandom_range(0, 3));
+        13:      apb_expect(REG_SMP_RESUME, 0, '0, "SMP_RESUME");
+        default: begin
+        end
+      endcase
+    end
+    #(real'($urandom_range(200, 4000)));
+  endtask
+
+  int   finish_number;
+  real  finish_limit_ns;
+  event finish_go;
+  event finish_done;
+
+  always @(finish_go) begin
+    finish_body(finish_number, finish_limit_ns);
+    ->finish_done;
+  end
+
+  task automatic finish_round(int round, real limit_ns);
+    finish_number   = round;
+    finish_limit_ns = limit_ns;
+    ->finish_go;
+    @(finish_done);
+  endtask
+
+  // scheduler running on every loaded slice, then the round's jobs to their end
+  task automatic finish_body(int round, real limit_ns);
+    if (!ctrl_run || ctrl_hold != 0)
+      write_control(1, 0);
+    if (loaded != 5'h1F)
+      write_loaded(5'h1F);
+    while (open_jobs(round) > 0 && $realtime < limit_ns)
+      service_step($urandom_range(0, 2) == 0);
+    if (open_jobs(round) > 0) begin
+      foreach (jobs[k])
+        if (jobs[k].round == round && jobs[k].state <= JOB_TAKEN)
+          bench_log::fail($sformatf("round %0d: entry %0d of slice %0d not finished, state %0d", round, jobs[k].entry,
+                                    jobs[k].slice, jobs[k].state));
+      recover_core("after an unfinished round");
+    end
+  endtask
+
+  // ==========================================================================
+  // Disturbances
+  // ==========================================================================
+
+  always @(disturb_go) begin
+    #(disturb_delay_ns);
+    case (disturb_kind)
+      ROUND_SMP_RESET: begin
+        rst_smp_n   = 1'b0;
+        smp_fall_ns = $realtime;
+        note_sample_reset();
+        #(disturb_smp_ns);
+        rst_smp_n   = 1'b1;
+        smp_rise_ns = $realtime;
+      end
+      ROUND_CORE, ROUND_BIST: begin
+        rst_core_n           = 1'b0;
+        disturb_core_fall_ns = $realtime;
+        #(disturb_core_ns);
+        rst_core_n           = 1'b1;
+        disturb_core_rise_ns = $realtime;
+      end
+      ROUND_APB_RESET: begin
+        @(posedge apb_psel);
+        repeat (disturb_cycles) @(negedge clk_apb);
+        #(real'($urandom_range(100, 2400)) / 100.0);
+        rst_apb_n = 1'b0;
+        #(disturb_apb_ns);
+        rst_apb_n = 1'b1;
+      end
+      default: begin
+        fork
+          begin
+            rst_core_n           = 1'b0;
+            disturb_core_fall_ns = $realtime;
+            #(disturb_core_ns);
+            rst_core_n           = 1'b1;
+            disturb_core_rise_ns = $realtime;
+          end
+          begin
+            #(real'($urandom_range(0, 60)));
+            rst_smp_n   = 1'b0;
+            smp_fall_ns = $realtime;
+            #(disturb_smp_ns);
+            rst_smp_n   = 1'b1;
+            smp_rise_ns = $realtime;
+          end
+          begin
+            #(real'($urandom_range(0, 60)));
+            rst_apb_n = 1'b0;
+            #(disturb_apb_ns);
+            rst_apb_n = 1'b1;
+          end
+        join
+      end
+    endcase
+    repeat (6) @(posedge clk_apb);
+    disturb_busy = 0;
+  end
+
+  // every window in flight may now report aborted, and nothing may start
+  // until REF_SAMPLE is written after the reset
+  function automatic void note_sample_reset();
+    smp_disturbed   = 1;
+    ref_known_valid = 0;
+    ref_block_ns    = smp_fall_ns;
+    ref_open_ns     = 0.0;
+    event_may[1]    = 1;
+    foreach (jobs[k])
+      if (jobs[k].state == JOB_PENDING || jobs[k].state == JOB_TAKEN) begin
+        jobs[k].may_abort = 1;
+        jobs[k].reset_ns  = smp_fall_ns;
+      end
+  endfunction
+
+  task automatic disturb(int kind, real delay_ns);
+    disturb_kind     = kind;
+    disturb_delay_ns = delay_ns;
+    disturb_core_ns  = 150.0 + real'($urandom_range(0, 450));
+    disturb_smp_ns   = ($urandom_range(0, 1) == 1) ? 100.0 + real'($urandom_range(0, 200))
+                                                   : real'($urandom_range(300, 3000));
+    disturb_apb_ns   = 50.0 + real'($urandom_range(0, 150));
+    disturb_cycles   = $urandom_range(0, 12);
+    disturb_busy     = 1;
+    ->disturb_go;
+  endtask
+
+  // Accesses during a core reset may be refused, and a refused read returns 0.
+  // TAB_LO and TAB_HI reads are left out because they move the table port.
+  task automatic tolerant_step();
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    realtime     begin_ns;
+    realtime     end_ns;
+    logic [11:0] addr;
+    addr = 12'h004 * $urandom_range(0, 27);
+    if (addr == REG_TAB_LO || addr == REG_TAB_HI)
+      addr = REG_ID;
+    raw_access(1'b0, addr, 0, rdata, error, done, begin_ns, end_ns);
+    if (regress_verbose)
+      $display("%t regress: read of %h from %.1f ns during a reset: done %0b error %0b data %h", $realtime, addr,
+               begin_ns, done, error, rdata);
+    bench_log::check(rst_apb_n !== 1'b1 || !done || !error || rdata == 0,
+          $sformatf("read of %h refused with data %h", addr, rdata));
+    #(real'($urandom_range(20, 400)));
+  endtask
+
+  string reset_when;
+  bit    reset_sample_too;
+  event  reset_check_go;
+  event  reset_check_done;
+
+  always @(reset_check_go) begin
+    reset_state_body(reset_when, reset_sample_too);
+    ->reset_check_done;
+  end
+
+  task automatic expect_reset_state(string when, bit sample_reset_too);
+    reset_when       = when;
+    reset_sample_too = sample_reset_too;
+    ->reset_check_go;
+    @(reset_check_done);
+  endtask
+
+  // Registers after a core reset. A sample reset released after it may have set
+  // EVENT.smp_reset.
+  task automatic reset_state_body(string when, bit sample_reset_too);
+    logic [31:0] value;
+    apb_expect(REG_CTRL, 0, '1, {"CTRL ", when});
+    apb_expect(REG_IRQ_EN, 0, '1, {"IRQ_EN ", when});
+    apb_expect(REG_CODE_LEN, 10230, '1, {"CODE_LEN ", when});
+    apb_expect(REG_IF_FREQ, 0, '1, {"IF_FREQ ", when});
+    apb_expect(REG_REF_SAMPLE, 0, '1, {"REF_SAMPLE ", when});
+    apb_expect(REG_PENDING, 0, '1, {"PENDING ", when});
+    apb_expect(REG_CODE_ADDR, 0, '1, {"CODE_ADDR ", when});
+    apb_expect(REG_TAB_ADDR, 0, '1, {"TAB_ADDR ", when});
+    apb_expect(REG_EVENT, 0, sample_reset_too ? 32'hFFD : '1, {"EVENT ", when});
+    apb_expect(REG_LOADED, 0, '1, {"LOADED ", when});
+    apb_expect(REG_SMP_RESUME, 0, '1, {"SMP_RESUME ", when});
+    apb_read(REG_STATUS, value);
+    bench_log::check(value[6:0] == 0, $sformatf("STATUS %s: %h", when, value));
+    bench_log::check(mbist_done === 1'b0 && mbist_fail === 1'b0, {"mbist_done or mbist_fail set ", when});
+  endtask
+
+  event reload_go;
+  event reload_done;
+
+  always @(reload_go) begin
+    reload_body();
+    ->reload_done;
+  end
+
+  task automatic reload_all();
+    ->reload_go;
+    @(reload_done);
+  endtask
+
+  // every register, code and entry as after power-on, then numbering regained
+  task automatic reload_body();
+    write_code_len($urandom_range(512, max_code_len));
+    write_if_freq($urandom);
+    write_irq_enable($urandom_range(0, 3));
+    for (int s = 0; s < 4; s++)
+      load_codes(s);
+    write_loaded(5'h1F);
+    write_control(1, 0);
+    resync_after_reset();
+  endtask
+
+  // sample numbering regained with a sample reset of its own, which the
+  // events and the reference follow
+  task automatic resync_after_reset();
+    pause_barred = 1;
+    wait (!smp_clock_held);
+    resync_samples();
+    pause_barred = 0;
+    sample_first    = sync_count;
+    sample_open     = 1;
+    smp_disturbed   = 0;
+    ref_known_valid = 0;
+    ref_block_ns    = $realtime;
+    ref_open_ns     = 0.0;
+    event_must[1]   = 1;
+    event_may[1]    = 1;
+    count_seen      = smp_next;
+  endtask
+
+  realtime drop_fall_ns;
+  event    drop_go;
+  event    drop_done;
+
+  always @(drop_go) begin
+    drop_body(drop_fall_ns);
+    ->drop_done;
+  end
+
+  task automatic drop_after_core_reset(realtime fall_ns);
+    drop_fall_ns = fall_ns;
+    ->drop_go;
+    @(drop_done);
+  endtask
+
+  // after the fall of rst_core_n: complete reports checked, half reports and
+  // every running or pending window dropped
+  task automatic drop_body(realtime fall_ns);
+    beat_t kept [$];
+    check_reports();
+    foreach (beats[k])
+      if (beats[k].stamp > fall_ns)
+        kept.push_back(beats[k]);
+    beats = kept;
+    foreach (jobs[k])
+      if (jobs[k].state <= JOB_TAKEN) begin
+        jobs[k].state = JOB_DROPPED;
+        outcome_dropped++;
+      end
+    foreach (table_known[w])
+      table_known[w] = 0;
+    track_reset(fall_ns);
+    ctrl_run         = 0;
+    ctrl_hold        = 0;
+    loaded           = 0;
+    code_len         = 10230;
+    if_freq          = 0;
+    ref_sample       = 0;
+    irq_enable       = 0;
+    code_word        = 0;
+    code_slice       = 0;
+    table_address    = 0;
+    ref_known_valid  = 0;
+    ref_block_ns     = fall_ns;
+    ref_open_ns      = 0.0;
+    bist_since_reset = 0;
+    event_must       = 0;
+    event_may        = 0;
+    overflow_must    = 0;
+    overflow_may     = 0;
+  endtask
+
+  // a core reset of the bench's own, for a state it cannot follow
+  task automatic recover_core(string why);
+    $display("%t regress: core reset %s", $realtime, why);
+    rst_core_n = 1'b0;
+    #(200.0);
+    drop_after_core_reset($realtime - 200.0);
+    rst_core_n = 1'b1;
+    repeat (6) @(posedge clk_apb);
+    read_after_core_release(REG_ID, ID_VALUE, {"first access after a core reset ", why});
+    expect_reset_state({"after a core reset ", why}, 0);
+    reload_all();
+  endtask
+
+  // ==========================================================================
+  // Rounds
+  // ==========================================================================
+
+  int   jobs_round;
+  int   jobs_count;
+  bit   jobs_one_per_slice;
+  real  jobs_span_ns;
+  event jobs_go;
+  event jobs_done;
+
+  always @(jobs_go) begin
+    start_jobs_body(jobs_round, jobs_count, jobs_one_per_slice, jobs_span_ns);
+    ->jobs_done;
+  end
+
+  task automatic start_round_jobs(int round, int count, bit one_per_slice, output real span_ns);
+    jobs_round         = round;
+    jobs_count         = count;
+    jobs_one_per_slice = one_per_slice;
+    ->jobs_go;
+    @(jobs_done);
+    span_ns = jobs_span_ns;
+  endtask
+
+  // windows on random slices, with satellites in some of them
+  task automatic start_jobs_body(int round, int count, bit one_per_slice, output real span_ns);
+    int   made [$];
+    int   index;
+    int   slice;
+    bit [3:0] used;
+    used    = '0;
+    span_ns = 0.0;
+    for (int n = 0; n < count; n++) begin
+      slice = $urandom_range(0, 3);
+      if (one_per_slice) begin
+        if (&used)
+          break;
+        while (used[slice])
+          slice = (slice + 1) % 4;
+      end
+      used[slice] = 1'b1;
+      add_job(slice, round, index);
+      if (index >= 0)
+        made.push_back(index);
+    end
+    if ($urandom_range(0, 2) == 0 || !ref_known_valid)
+      write_reference();
+    foreach (made[n])
+      if ($urandom_range(0, 2) != 0)
+        place_job_satellite(made[n]);
+    made.shuffle();
+    foreach (made[n]) begin
+      window_t w;
+      start_job(made[n]);
+      w = acq_model::advance(jobs[made[n]].fields, 0, ref_sample, smp_next + 256, code_len, if_freq, width);
+      span_ns = span_ns + (acq_model::rejected(w) ? 2000.0 : window_span_ns(w));
+      if ($urandom_range(0, 1) == 1)
+        service_step(0);
+    end
+  endtask
+
+  task automatic round_plain(int round);
+    real span_ns;
+    start_round_jobs(round, $urandom_range(2, 8), 0, span_ns);
+    finish_round(round, $realtime + span_ns + 3.0e6);
+  endtask
+
+  // Every report held until all windows end, then drained: after the first
+  // beat the sorter must go by power, then slice, then best before second.
+  task automatic round_drain(int round);
+    real span_ns;
+    int  first_order;
+    int  count;
+    real limit_ns;
+    real held_ns;
+    held_ns    = held_total_ns;
+    ready_hold = 1;
+    start_round_jobs(round, $urandom_range(2, 4), 1, span_ns);
+    limit_ns = $realtime + span_ns + 2.0e6;
+    if (!ctrl_run || ctrl_hold != 0)
+      write_control(1, 0);
+    if (loaded != 5'h1F)
+      write_loaded(5'h1F);
+    count = 0;
+    foreach (jobs[k])
+      if (jobs[k].round == round)
+        count += 2;
+    while ($realtime < limit_ns) begin
+      real last_ns;
+      bit  all_taken;
+      service_step(0);
+      all_taken = 1;
+      last_ns   = 0.0;
+      foreach (jobs[k])
+        if (jobs[k].round == round) begin
+          if (jobs[k].state == JOB_PENDING)
+            all_taken = 0;
+          if (jobs[k].take_ns + jobs[k].span_ns > last_ns)
+            last_ns = jobs[k].take_ns + jobs[k].span_ns;
+        end
+      if (all_taken && !smp_clock_held && $realtime > last_ns + (held_total_ns - held_ns) + 30000.0)
+        break;
+    end
+    first_order   = beat_count;
+    ready_percent = 100;
+    ready_hold    = 0;
+    while (beat_count < first_order + count && $realtime < limit_ns)
+      @(posedge clk_core);
+    check_sorted(first_order, count);
+    sorted_checks++;
+    finish_round(round, limit_ns);
+  endtask
+
+  // A sample reset meets the round: each window reports aborted, or normally
+  // if it had ended, and nothing starts until REF_SAMPLE is written again.
+  task automatic round_sample_reset(int round);
+    real         span_ns;
+    logic [31:0] pending_before;
+    logic [31:0] pending_after;
+    logic [31:0] status;
+    start_round_jobs(round, $urandom_range(1, 5), 0, span_ns);
+    disturb(ROUND_SMP_RESET, real'($urandom_range(0, int'(span_ns))));
+    while (disturb_busy && !smp_disturbed)
+      service_step(0);
+
+    // a reference written during the reset does not set ref_valid
+    if ($urandom_range(0, 1) == 1 && $realtime < smp_fall_ns + disturb_smp_ns - 1000.0)
+      write_reference();
+    while (disturb_busy)
+      service_step(0);
+    if (clear_ns[1] < smp_rise_ns)
+      event_must[1] = 1;
+    apb_read(REG_STATUS, status);
+    bench_log::check(!status[4] && !status[7], $sformatf("STATUS after a sample reset: %h", status));
+
+    // running windows end, waiting ones stay pending
+    while ($realtime < smp_rise_ns + 4.0 * width * period_smp + 50000.0) begin
+      bit running;
+      service_step(1);
+      running = 0;
+      foreach (jobs[k])
+        if (jobs[k].round == round && jobs[k].state == JOB_TAKEN)
+          running = 1;
+      if (!running)
+        break;
+    end
+    apb_read(REG_PENDING, pending_before);
+    #(20000.0);
+    poll_takes();
+    apb_read(REG_PENDING, pending_after);
+    bench_log::check(pending_after == pending_before,
+          $sformatf("PENDING went from %h to %h with no reference since a sample reset", pending_before, pending_after));
+    check_reports();
+    resync_after_reset();
+    write_reference();
+    finish_round(round, $realtime + span_ns + 3.0e6);
+  endtask
+
+  // A core reset alone, or with the other two, ends every window without a
+  // report and returns the registers to their reset values.
+  task automatic round_core_reset(int round, int kind);
+    real span_ns;
+    bit  late_sample;
+    start_round_jobs(round, $urandom_range(1, 5), 0, span_ns);
+    while ($urandom_range(0, 3) != 0)
+      service_step(0);
+    disturb(kind, real'($urandom_range(0, 3000)));
+    while (disturb_busy)
+      tolerant_step();
+    late_sample = kind == ROUND_ALL && smp_rise_ns > disturb_core_rise_ns - 30.0;
+    drop_after_core_reset(disturb_core_fall_ns);
+    read_after_core_release(REG_REVISION, REVISION_VALUE, "first access after a core reset in a round");
+    #(20000.0);
+    bench_log::check(beats.size() == 0, $sformatf("%0d results after a core reset", beats.size()));
+    expect_reset_state("after a core reset in a round", late_sample);
+    reload_all();
+  endtask
+
+  // An APB reset alone in one access: the access may or may not take effect,
+  // and nothing else changes.
+  task automatic round_apb_reset(int round);
+    real         span_ns;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] new_value;
+    logic [11:0] addr;
+    bit          error;
+    bit          done;
+    realtime     begin_ns;
+    realtime     end_ns;
+    start_round_jobs(round, $urandom_range(1, 5), 0, span_ns);
+    for (int n = 0; n < 3; n++) begin
+      while ($urandom_range(0, 2) != 0)
+        service_step(0);
+      case ($urandom_range(0, 3))
+        0: begin
+          addr      = REG_IRQ_EN;
+          old_value = irq_enable;
+          value     = $urandom_range(0, 3);
+        end
+        1: begin
+          addr      = REG_CODE_LO;
+          old_value = code_staged;
+          value     = $urandom;
+        end
+        2: begin
+          addr      = REG_IF_FREQ;
+          old_value = if_freq;
+          value     = if_freq;
+        end
+        default: begin
+          addr      = REG_CODE_ADDR;
+          old_value = {18'd0, code_slice, 3'd0, code_word};
+          value     = $urandom & 32'h31FF;
+        end
+      endcase
+      disturb(ROUND_APB_RESET, 0.0);
+      raw_access(1'b1, addr, value, rdata, error, done, begin_ns, end_ns);
+      while (disturb_busy)
+        @(posedge clk_apb);
+      apb_expect(REG_REVISION, REVISION_VALUE, '1, "REVISION first after an APB reset");
+      apb_read(addr, new_value);
+      bench_log::check(new_value == value || (!done && new_value == old_value),
+            $sformatf("APB reset in a write of %h to %h: reads %h, was %h, done %0b", value, addr, new_value, old_value,
+                      done));
+      case (addr)
+        REG_IRQ_EN:    irq_enable  = new_value;
+        REG_CODE_LO:   code_staged = new_value;
+        REG_CODE_ADDR: begin
+          code_word  = new_value[8:0];
+          code_slice = new_value[13:12];
+        end
+        default: begin
+        end
+      endcase
+      apb_expect(REG_CTRL, {24'd0, ctrl_hold, 3'd0, ctrl_run}, '1, "CTRL after an APB reset");
+      apb_expect(REG_LOADED, loaded, '1, "LOADED after an APB reset");
+    end
+    finish_round(round, $realtime + span_ns + 3.0e6);
+  endtask
+
+  // Memory BIST in mid-traffic: running windows end normally, nothing starts,
+  // the table and code memories refuse access while STATUS[6] is set, and
+  // nothing starts after BIST until a core reset.
+  task automatic round_bist(int round);
+    real         span_ns;
+    real         limit_ns;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] rdata;
+    logic [31:0] pending_before;
+    logic [31:0] pending_after;
+    bit          error;
+    bit          done;
+    int          refused;
+    int          accepted;
+    string       first_accepted;
+    string       access;
+    realtime     begin_ns;
+    realtime     end_ns;
+    int          later [$];
+    start_round_jobs(round, $urandom_range(2, 6), 0, span_ns);
+    while ($urandom_range(0, 3) != 0)
+      service_step(0);
+
+    // entries written now and started during BIST, when they must stay pending
+    for (int n = $urandom_range(1, 2); n > 0; n--) begin
+      int index;
+      add_job($urandom_range(0, 3), round, index);
+      if (index >= 0)
+        later.push_back(index);
+    end
+    mbist_en         = 1'b1;
+    bist_since_reset = 1;
+    bist_request_ns  = $realtime;
+    limit_ns         = $realtime + span_ns + 200000.0;
+    refused          = 0;
+    accepted         = 0;
+    first_accepted   = "";
+
+    foreach (later[n])
+      start_job(later[n]);
+    while (mbist_done !== 1'b1 && $realtime < limit_ns) begin
+      service_step(1);
+
+      // table and code accesses between two reads of STATUS[6]
+      apb_read(REG_STATUS, status_before);
+      case ($urandom_range(0, 2))
+        0: begin
+          access = "TAB_LO read";
+          raw_access(1'b0, REG_TAB_LO, 0, rdata, error, done, begin_ns, end_ns);
+        end
+        1: begin
+          access = "TAB_HI write";
+          apb_write(REG_TAB_LO, $urandom);
+          raw_access(1'b1, REG_TAB_HI, $urandom, rdata, error, done, begin_ns, end_ns);
+          if (!error)
+            table_address++;
+        end
+        default: begin
+          int slice;
+          slice = $urandom_range(0, 3);
+          access = $sformatf("CODE_HI write to slice %0d", slice);
+          if (!slice_unfinished(slice)) begin
+            write_control(ctrl_run, ctrl_hold | (4'b0001 << slice));
+            checked_write(REG_CODE_ADDR, (slice << 12) | 5, begin_ns, end_ns);
+            code_word  = 5;
+            code_slice = slice;
+            raw_access(1'b1, REG_CODE_HI, $urandom, rdata, error, done, begin_ns, end_ns);
+            if (!error)
+              code_word++;
+            write_control(ctrl_run, ctrl_hold & ~(4'b0001 << slice));
+          end
+          else
+            error = 1;
+        end
+      endcase
+      apb_read(REG_STATUS, status_after);
+      if (status_before[6] && status_after[6]) begin
+        if (error)
+          refused++;
+        else begin
+          if (accepted == 0)
+            first_accepted = $sformatf("%s at %.1f ns, %.1f ns after the request, STATUS %h and %h around it",
+                                       access, begin_ns, begin_ns - bist_request_ns, status_before, status_after);
+          accepted++;
+        end
+      end
+      apb_expect(REG_TAB_ADDR, table_address, '1, "TAB_ADDR during memory BIST");
+    end
+    $display("%t regress: memory BIST done %.1f ns after the request, %0d accesses refused and %0d accepted during it",
+             $realtime, $realtime - bist_request_ns, refused, accepted);
+    bench_log::check(accepted == 0, $sformatf("%0d table or code accesses completed without pslverr while STATUS[6] was set, the first a %s",
+                                              accepted, first_accepted));
+    bench_log::check(mbist_done === 1'b1 && mbist_fail === 1'b0,
+          $sformatf("memory BIST: done %b fail %b", mbist_done, mbist_fail));
+    foreach (table_known[w])
+      table_known[w] = 0;
+    apb_read(REG_STATUS, status_after);
+    bench_log::check(!status_after[6], $sformatf("STATUS[6] set after mbist_done: %h", status_after));
+    while ($urandom_range(0, 1) == 1)
+      service_step(1);
+
+    // request withdrawn: pending entries stay pending until a core reset
+    mbist_en = 1'b0;
+    poll_takes();
+    apb_read(REG_PENDING, pending_before);
+    #(20000.0);
+    poll_takes();
+    check_reports();
+    apb_read(REG_PENDING, pending_after);
+    apb_read(REG_STATUS, status_after);
+    bench_log::check(pending_after == pending_before && status_after[3:0] == 0,
+          $sformatf("after memory BIST with mbist_en low, PENDING %h went to %h, STATUS %h", pending_before,
+                    pending_after, status_after));
+    disturb(ROUND_BIST, real'($urandom_range(0, 2000)));
+    while (disturb_busy)
+      tolerant_step();
+    drop_after_core_reset(disturb_core_fall_ns);
+    read_after_core_release(REG_ID, ID_VALUE, "first access after the core reset that follows memory BIST");
+    #(20000.0);
+    bench_log::check(beats.size() == 0, $sformatf("%0d results after the core reset that follows BIST", beats.size()));
+    expect_reset_state("after the core reset that follows memory BIST", 0);
+    reload_all();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  task automatic run_regress();
+    real    budget_us;
+    int     kind;
+    int     weights [ROUND_KINDS];
+    int     total;
+
+    regress_on = 1;
+    if (!$value$plusargs("regress_us=%f", budget_us))
+      budget_us = 5000.0;
+    if (!$value$plusargs("regress_skip=%d", skip_rounds))
+      skip_rounds = 0;
+    regress_verbose = $test$plusargs("regress_verbose");
+    regress_end_ns = $realtime + budget_us * 1000.0;
+    watchdog_ns    = regress_end_ns + 1.0e7;
+    weights        = '{46, 10, 12, 8, 10, 6, 8};
+    for (int k = 0; k < ROUND_KINDS; k++)
+      if (skip_rounds[k])
+        weights[k] = 0;
+
+    max_code_len  = $urandom_range(512, 1400);
+    noise_sigma   = real'($urandom_range(5, 10)) / 10.0;
+    ready_percent = 100;
+    foreach (round_counts[k])
+      round_counts[k] = 0;
+    foreach (table_known[w])
+      table_known[w] = 0;
+    $display("%t regress: seed %0d, sample clock %.3f ns, APB clock %.3f ns, codes of %0d chips, noise %.1f", $realtime,
+             seed, period_smp, period_apb, max_code_len, noise_sigma);
+
+    track_reset(0.0);
+    foreach (clear_ns[b])
+      clear_ns[b] = 0.0;
+    sample_open     = 0;
+    sample_first    = 0;
+    sample_end      = 0;
+    ref_block_ns    = 0.0;
+    ref_open_ns     = 0.0;
+    ref_known_valid = 0;
+    event_must      = 0;
+    event_may       = 0;
+    overflow_must   = 0;
+    overflow_may    = 0;
+    irq_enable      = 0;
+    count_seen      = 0;
+    write_irq_enable($urandom_range(0, 3));
+    write_code_len($urandom_range(512, max_code_len));
+    write_if_freq($urandom);
+    for (int s = 0; s < 4; s++)
+      load_codes(s);
+    write_loaded(5'h1F);
+    write_control(1, 0);
+    resync_after_reset();
+
+    // The sample clock stops now and then, which only delays the samples. It
+    // runs while the numbering is regained, which needs a sample soon after
+    // the release.
+    fork
+      while (!$test$plusargs("regress_steady")) begin
+        real pause_ns;
+        #(real'($urandom_range(20000, 300000)));
+        pause_ns = real'($urandom_range(200, 20000));
+        if (!pause_barred) begin
+          smp_clock_held = 1;
+          #(pause_ns);
+          smp_clock_held = 0;
+          held_total_ns += pause_ns;
+        end
+      end
+    join_none
+
+    // back-pressure from the seed, from no stall to long stalls
+    fork
+      forever begin
+        case ($urandom_range(0, 6))
+          0:       ready_percent = 0;
+          1:       ready_percent = 3;
+          2:       ready_percent = 25;
+          3, 4:    ready_percent = 70;
+          default: ready_percent = 100;
+        endcase
+        #(real'($urandom_range(1000, (ready_percent == 0) ? 60000 : 30000)));
+      end
+    join_none
+
+    total = 0;
+    foreach (weights[k])
+      total += weights[k];
+    while ($realtime < regress_end_ns) begin
+      int pick;
+      pick = $urandom_range(0, total - 1);
+      kind = 0;
+      while (pick >= weights[kind]) begin
+        pick -= weights[kind];
+        kind++;
+      end
+      // finished jobs are dropped between rounds, when no index into the queue is held
+      begin
+        job_t open [$];
+        foreach (jobs[k])
+          if (jobs[k].state <= JOB_TAKEN)
+            open.push_back(jobs[k]);
+        jobs = open;
+      end
+      round_number++;
+      round_counts[kind]++;
+      if (regress_verbose)
+        $display("%t regress: round %0d of kind %0d", $realtime, round_number, kind);
+      case (kind)
+        ROUND_PLAIN:     round_plain(round_number);
+        ROUND_DRAIN:     round_drain(round_number);
+        ROUND_SMP_RESET: round_sample_reset(round_number);
+        ROUND_CORE:      round_core_reset(round_number, ROUND_CORE);
+        ROUND_APB_RESET: round_apb_reset(round_number);
+        ROUND_ALL:       round_core_reset(round_number, ROUND_ALL);
+        default:         round_bist(round_number);
+      endcase
+    end
+    check_event(0);
+    check_status();
+
+    $display("%t regress: %0d rounds (plain %0d, drain %0d, sample reset %0d, core reset %0d, APB reset %0d, all resets %0d, BIST %0d)",
+             $realtime, round_number, round_counts[ROUND_PLAIN], round_counts[ROUND_DRAIN],
+             round_counts[ROUND_SMP_RESET], round_counts[ROUND_CORE], round_counts[ROUND_APB_RESET],
+             round_counts[ROUND_ALL], round_counts[ROUND_BIST]);
+    $display("%t regress: windows %0d against the model (%0d with more than one register value at the take), %0d rejected, %0d aborted, %0d cancelled, %0d ended by core resets; %0d drained orders, %0d register checks, %0d beats",
+             $realtime, outcome_normal, outcome_candidates, outcome_rejected, outcome_aborted, outcome_cancelled,
+             outcome_dropped, sorted_checks, register_checks, beat_count);
+    bench_log::check(outcome_normal > 0, "no window compared with the model");
+  endtask
+
+  // ==========================================================================
+  // Runs: bist_access, bist_restart, bist_inflight
+  // ==========================================================================
+
+  // The table's controller ends after about 2,570 cycles and the slices' after
+  // 5,137, so 30 us after the request STATUS[6] is still set. A TAB_HI write and
+  // a TAB_LO read must then be refused.
+  task automatic run_bist_access();
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] rdata;
+    bit          error;
+    bit          done;
+    realtime     request_ns;
+    apb_write(REG_TAB_ADDR, 8);
+    apb_write(REG_TAB_LO, 32'h1234_5678);
+    @(negedge clk_core);
+    mbist_en   = 1'b1;
+    request_ns = $realtime;
+    #(30000.0);
+    apb_read(REG_STATUS, status_before);
+    apb_xfer(1'b1, REG_TAB_HI, 32'h9ABC_DEF0, rdata, error, done);
+    apb_read(REG_STATUS, status_after);
+    $display("%t TAB_HI write %.1f ns after the BIST request: STATUS %h, error %0b, STATUS %h", $realtime,
+             apb_setup_ns - request_ns, status_before, error, status_after);
+    bench_log::check(status_before[6] && status_after[6], "STATUS[6] clear 30 us after the BIST request");
+    bench_log::check(done && error, "TAB_HI write completed without pslverr while STATUS[6] was set");
+    apb_expect(REG_TAB_ADDR, 8, '1, "TAB_ADDR after a TAB_HI write during memory BIST");
+    apb_read(REG_STATUS, status_before);
+    apb_xfer(1'b0, REG_TAB_LO, '0, rdata, error, done);
+    apb_read(REG_STATUS, status_after);
+    $display("%t TAB_LO read: STATUS %h, error %0b, data %h, STATUS %h", $realtime, status_before, error, rdata,
+             status_after);
+    bench_log::check(status_before[6] && status_after[6] && done && error,
+                     "TAB_LO read completed without pslverr while STATUS[6] was set");
+    wait (mbist_done === 1'b1);
+    bench_log::check(mbist_fail === 1'b0, "mbist_fail with fault-free memories");
+  endtask
+
+  // An entry started during BIST stays pending, and nothing may start after
+  // BIST until a core reset, with mbist_en low as well.
+  task automatic run_bist_restart();
+    logic [31:0] pending;
+    logic [31:0] status;
+    prepare(4'b0001, 512);
+    write_entry(0, make_entry(0, 8, 1, 1, 2, 6, 1, 4, 0, 400));
+    set_reference();
+    @(negedge clk_core);
+    mbist_en = 1'b1;
+    #(1000.0);
+    start_entry(0);
+    wait (mbist_done === 1'b1);
+    apb_expect(REG_PENDING, 1, 1, "PENDING at the end of memory BIST");
+    mbist_en = 1'b0;
+    #(20000.0);
+    apb_read(REG_PENDING, pending);
+    apb_read(REG_STATUS, status);
+    foreach (beats[k])
+      $display("%t result after memory BIST: %h", $realtime, beats[k].data);
+    $display("%t 20 us after mbist_en fell: PENDING %h, STATUS %h, %0d results", $realtime, pending, status,
+             beats.size());
+    bench_log::check(pending[0] && status[3:0] == 0 && beats.size() == 0,
+          $sformatf("entry 0 taken after memory BIST without a core reset: PENDING %h STATUS %h, %0d results", pending,
+                    status, beats.size()));
+  endtask
+
+  // An entry taken just before the request is still in the scheduler's phase
+  // advance, and its command waits for the slice through BIST. It must not run
+  // after BIST either, and its start sample comes round again after 2^16
+  // samples, so the run watches the results for 4 ms.
+  task automatic run_bist_inflight();
+    logic [31:0] status;
+    prepare(4'b0001, 512);
+    write_entry(0, make_entry(0, 8, 1, 1, 2, 6, 1, 4, 0, 400));
+    set_reference();
+    start_entry(0);
+    mbist_en = 1'b1;
+    wait (mbist_done === 1'b1);
+    apb_read(REG_STATUS, status);
+    $display("%t mbist_done with entry 0 taken just before the request: STATUS %h", $realtime, status);
+    mbist_en    = 1'b0;
+    watchdog_ns = $realtime + 6.0e6;
+    #(4.0e6);
+    foreach (beats[k])
+      $display("%t result %.1f ns after mbist_en fell: %h", $realtime, beats[k].stamp - ($realtime - 4.0e6),
+               beats[k].data);
+    bench_log::check(beats.size() == 0,
+          $sformatf("entry 0, taken before memory BIST, ran after it without a core reset: %0d results", beats.size()));
+  endtask
+
+  // ==========================================================================
   // Dispatch
   // ==========================================================================
 
@@ -3424,6 +5467,18 @@ module acq_tb;
     #3;
     if (test_name == "overrun")
       period_smp = 48.87 / 1.03;
+
+    // The regression draws its clocks from the seed, the sample clock within 1% of nominal.
+    if (test_name == "regress") begin
+      period_smp = 48.87 * (1.0 + real'(int'($urandom_range(0, 200)) - 100) / 10000.0);
+      if (!$test$plusargs("period_apb_ns"))
+        case ($urandom_range(0, 4))
+          0:       period_apb = 20.0;
+          1:       period_apb = 30.0;
+          2:       period_apb = 40.0;
+          default: period_apb = 25.0;
+        endcase
+    end
     case (test_name)
       "smoke":    watchdog_ns = 3.0e6;
       "workload": watchdog_ns = 6.0e6;
@@ -3432,19 +5487,23 @@ module acq_tb;
     endcase
     init();
     case (test_name)
-      "smoke":      run_smoke();
-      "workload":   run_workload();
-      "symbols":    run_symbols();
-      "saturate":   run_saturate();
-      "drift":      run_drift();
-      "two_slices": run_two_slices();
-      "reject":     run_reject();
-      "resets":     run_resets();
-      "mbist":      run_mbist();
-      "apb":        run_apb();
-      "overrun":    run_overrun();
-      "full_code":  run_full_code();
-      default:    bench_log::fail($sformatf("unknown run %s", test_name));
+      "smoke":         run_smoke();
+      "workload":      run_workload();
+      "symbols":       run_symbols();
+      "saturate":      run_saturate();
+      "drift":         run_drift();
+      "two_slices":    run_two_slices();
+      "reject":        run_reject();
+      "resets":        run_resets();
+      "mbist":         run_mbist();
+      "apb":           run_apb();
+      "overrun":       run_overrun();
+      "full_code":     run_full_code();
+      "regress":       run_regress();
+      "bist_access":   run_bist_access();
+      "bist_restart":  run_bist_restart();
+      "bist_inflight": run_bist_inflight();
+      default:         bench_log::fail($sformatf("unknown run %s", test_name));
     endcase
     if ($value$plusargs("case=%s", case_names))
       run_case_list(case_names);

@@ -8,6 +8,10 @@ JOBS     ?= 8
 PYTHON   ?= python3
 
 include mk/flow.mk
+include mk/eco.mk
+include mk/reset_apb.mk
+include mk/review.mk
+include mk/regress.mk
 
 .PHONY: all test ci function bench widths checks early-all signoff signoff-slice \
         signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
@@ -24,8 +28,9 @@ all: handoff
 # slice's flow through global placement with the equivalence proof of its
 # netlist, the early constraint check of both levels, the floorplan and scan
 # rules, the four-state reset check, the reset domains of both synthesized
-# levels, the reference model's cases and the memory BIST unit test.
-test ci: function widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit
+# levels, the reference model's cases, the memory BIST unit test, and the
+# testbench of the ECO's patched sources.
+test ci: function widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit eco-bench
 
 function:
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
@@ -204,8 +209,9 @@ mbist-unit-%:
 # Sign-off
 # ------------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, ECO rounds included, then the
-# sign-off command on each level and the project's own checks.
-signoff: signoff-slice signoff-top own-checks
+# sign-off command on each level of release 1.3 and of the metal-only ECO,
+# and the project's own checks on both.
+signoff: signoff-slice signoff-top signoff-eco own-checks eco-own-checks
 
 # SIGNOFF_ARGS takes --record or --release for a whole run.
 SIGNOFF_ARGS ?=

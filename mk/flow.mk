@@ -305,8 +305,10 @@ early: build/acq_slice/placed.def build/acq_top/synth.v
 build/acq_top/synth.v: $(FLOW_BUILD)/acq_top/1_synth.v
 
 # The views are collected in a second make, after both levels are built.
+# HANDOFF_VARS can point that make at other results.
+HANDOFF_VARS ?=
 handoff: slice top
-	@$(MAKE) --no-print-directory handoff-views
+	@$(MAKE) --no-print-directory handoff-views $(HANDOFF_VARS)
 
 handoff-views: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level).spef.done $(HANDOFF)/$(level).power.txt)
 	$(call handoff_block,acq_top)

@@ -3849,7 +3849,24 @@ module acq_tb;
     e.data_phase   = $urandom_range(0, data_len - 1);
     e.pilot_code   = {$urandom, $urandom, $urandom, $urandom};
     e.data_code    = $urandom;
+
+    // Now and then a symbol of 6,000 samples or more with no shift, so that a
+    // strong satellite saturates the coherent and noncoherent sums.
+    if ($urandom_range(0, 11) == 0) begin
+      data_len      = (6000 + period - 1) / period;
+      e.columns_m1  = $urandom_range(7, 31);
+      e.rows_m1     = $urandom_range(0, 3);
+      e.symbols     = $urandom_range(1, 2);
+      e.coh_shift   = 0;
+      e.pow_shift   = 0;
+      e.data_len_m1 = data_len - 1;
+      e.data_phase  = $urandom_range(0, data_len - 1);
+    end
     return e;
+  endfunction
+
+  function automatic bit saturating(entry_t e);
+    return e.coh_shift == 0 && e.pow_shift == 0 && (e.data_len_m1 + 1) * 2 * code_len >= 6000;
   endfunction
 
   // the entry's eight words, then a job that waits for its START
@@ -3924,6 +3941,8 @@ module acq_tb;
       3, 4:    amplitude = real'($urandom_range(30, 80)) / 100.0;
       default: amplitude = real'($urandom_range(80, 200)) / 100.0;
     endcase
+    if (saturating(e))
+      amplitude = real'($urandom_range(150, 200)) / 100.0;
     place_satellite(slice, e, $urandom_range(0, e.columns_m1), $urandom_range(0, e.rows_m1), amplitude,
                     ($urandom_range(0, 4) == 0) ? int'($urandom) >>> 8 : e.drift);
     sat_on[slice] = amplitude > 0.0;
@@ -4915,7 +4934,7 @@ module acq_tb;
     if ($urandom_range(0, 2) == 0 || !ref_known_valid)
       write_reference();
     foreach (made[n])
-      if ($urandom_range(0, 2) != 0)
+      if ($urandom_range(0, 2) != 0 || saturating(jobs[made[n]].fields))
         place_job_satellite(made[n]);
     made.shuffle();
     foreach (made[n]) begin

@@ -50,7 +50,7 @@
    end
  
    // ==========================================================================
-@@ -5459,6 +5470,21 @@
+@@ -5478,6 +5489,27 @@
    endtask
  
    // ==========================================================================
@@ -58,6 +58,7 @@
 +  // ==========================================================================
 +
 +  // The slice alone, with its own clock, while the top's clocks stand still
++`ifdef ACQ_OVERRUN_EDGE
 +  acq_overrun_edge u_overrun_edge ();
 +
 +  task automatic run_overrun_edge();
@@ -67,12 +68,17 @@
 +    top_clocks_held = 0;
 +    bench_log::check(faults == 0, $sformatf("overrun edge: %0d fault(s)", faults));
 +  endtask
++`else
++  task automatic run_overrun_edge();
++    bench_log::fail("the overrun edge test is not in this bench's file list");
++  endtask
++`endif
 +
 +  // ==========================================================================
    // Dispatch
    // ==========================================================================
  
-@@ -5497,7 +5523,11 @@
+@@ -5516,7 +5548,11 @@
        "resets":        run_resets();
        "mbist":         run_mbist();
        "apb":           run_apb();
@@ -96,25 +102,6 @@
      ],
      "inc": [],
 @@ -106,7 +107,7 @@
-       "+test=two_slices +case=two_satellites",
-       "+test=apb",
-       "+test=reject",
--      "+test=overrun",
-+      "+test=overrun +overrun_edge",
-       "+test=full_code +case=full_code"
-     ]
-   },
---- a/designs/acq_slice.json
-+++ b/designs/acq_slice.json
-@@ -49,6 +49,7 @@
-       "rtl/acq_top.sv",
-       "model/acq_model.sv",
-       "model/acq_case.sv",
-+      "tb/acq_overrun_edge.sv",
-       "tb/acq_tb.sv"
-     ],
-     "inc": [],
-@@ -85,7 +86,7 @@
        "+test=two_slices +case=two_satellites",
        "+test=apb",
        "+test=reject",

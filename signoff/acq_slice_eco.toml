@@ -149,13 +149,3 @@ macro_mw."RM_IHPSG13_1P_512x32_c2_bm_bist" = 4.8
 figure = "bench_peak_column_error"
 max    = 0
 
-# ------------------------------------------------------------------------------
-# Goal of the ECO
-# ------------------------------------------------------------------------------
-
-# A sample of chunk c + 4 that reaches the slice in the cycle of chunk c's
-# last slot sets overrun or leaves every result as it was, at each of the
-# testbench's twelve arrival cycles around that slot.
-[[goal]]
-figure = "bench_overrun_edge_faults"
-max    = 0

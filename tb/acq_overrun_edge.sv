@@ -4,6 +4,10 @@
 
 `timescale 1ns / 1ps
 
+// Only a bench whose file list holds this test builds its own slice, so the
+// slice's sign-off bench keeps the four slices of the top alone.
+`define ACQ_OVERRUN_EDGE
+
 module acq_overrun_edge;
 
   localparam real CORE_NS = 8.695;

@@ -460,3 +460,73 @@ E11  The decap need counts macro and leakage power  low      Specification 7.1: 
      not 13.6%                                               no share of the supply tolerance claimed of the need
 ==== ============================================== ======== ======================================== ==============================
 
+
+10. Faults found in release 1.3
+===============================
+
+Release 1.3 was searched for functional faults in three ways: a testbench of
+APB transfers that begin in each ``clk_apb`` cycle around a core reset of
+minimum length, at sixteen phases between the clocks (``make reset-apb``), a
+constrained-random regression of 20 seeds with directed BIST runs
+(``make regress``), and a fresh reviewer who read the requirements, both
+specifications and the RTL and worked cases through at limits, errors and
+mode changes (``make review-cases``). Every fault below has a test that
+fails on release 1.3. The interface specification lists those not fixed as
+errata (section 11). Every failing seed of the regression failed on G2 or
+G3; 20 further seeds with the BIST rounds left out passed, with 741 windows
+equal to the reference model, so no fault was found in the search datapath
+or the reset paths. The regression does not reach overrun, codes over 1,400
+chips, the full 10,230-chip code, scan or test mode, or same-cycle races of
+``START`` against a take.
+
+==== ============================================== ======== ======================================== ==============================
+ID   Failing case                                   Severity Fix                                      Test or run
+==== ============================================== ======== ======================================== ==============================
+G1   A sample of chunk c + 4 that reaches the       high     Release 1.4, in metal: ``chunks_done``   Testbench overrun run with
+     slice in the cycle in which chunk c's last              loads with ``cool_q``, a cycle later,    ``+overrun_edge``: twelve
+     slot issues overwrites that slot's sample               through one spare NAND2 of group         arrival cycles around the last
+     without setting ``overrun``; the result is              ``spare_slot_seq_1`` and rewiring of     slot, one wrong result without
+     silently wrong (interface 6.6)                          seven pins (interface 6.6)               overrun on 1.3, none on 1.4
+                                                                                                      (``FIGURE
+                                                                                                      overrun_edge_faults``)
+G2   BIST follows the level of ``mbist_en``: a      medium   Not fixed: a latched request needs a     ``review-cases``
+     request of two ``clk_core`` cycles clears the           spare flop on the core clock tree and a  (``bist_short_request``,
+     table with ``LOADED`` still set and never               scan chain at the top; erratum X1 with   ``bist_after_done``);
+     raises ``mbist_done``; a request that falls             its workaround                           ``make regress`` runs
+     early clears ``STATUS`` bit 6 before                                                             ``bist_restart`` and
+     ``mbist_done``; once it falls, entries are                                                       ``bist_inflight``
+     taken again without a core reset, and a
+     window taken just before BIST reports a
+     result of the test patterns with no flag
+G3   Table accesses complete without error while    low      Not fixed (one gate at the register      ``review-cases``
+     ``STATUS`` bit 6 is set, once the table's               file; software avoids it); erratum X2    (``bist_table_access``);
+     controller has finished                                                                          ``make regress`` (15 of 20
+                                                                                                      seeds and run
+                                                                                                      ``bist_access``)
+G4   A sample reset in the last cycles of a         low      Not fixed (software starts the entry     ``review-cases``
+     window, after its last chunk, aborts the                again); erratum X3                       (``sample_reset_last_chunk``)
+     window (interface 8.2)
+G5   Code words are refused after ``mbist_done``    low      Not fixed; erratum X4                    ``review-cases``
+     while ``mbist_en`` is still high (interface                                                      (``bist_code_after_done``)
+     4.4)
+G6   An answer that the core gives in the last      low      Not fixed: an exact fix needs two flops  ``make reset-apb``: 56 of
+     ``clk_apb`` cycle before ``rst_core_n`` falls           and three gates across the slave and the 25,464 transfers; ``review-
+     is lost, and the access ends with                       register file; erratum X5                cases``
+     ``apb_pslverr`` (interface 4.1)                                                                  (``core_reset_after_answer``)
+G7   Interface 6.6 said ``EVENT`` records an        low      Interface 6.6 now says the bit is set    ``make regress`` scratch run
+     overrun when the report reaches the sorter;             when the flag rises, as section 4.2 and  with a 3% fast sample clock:
+     section 4.2 and the RTL set it when the flag            the RTL have it                          bit set 1.07 ms before the
+     rises                                                                                            report
+==== ============================================== ======== ======================================== ==============================
+
+G1 was chosen for release 1.4 because it changes a result that software
+cannot see or avoid, and its fix fits one spare group within 60 um of the
+logic that it changes. The others either have a workaround in the software
+sequence of interface section 9 or need a flop and a scan connection, and
+go to the next release with new base layers.
+
+The APB bench found no request taken, lost, duplicated or corrupted across a
+core reset of 150 ns: every request was withdrawn at least 87 ns before the
+core left reset. With the reset shortened to 50 ns, requests from before it
+were taken after it, so the minimum length holds with a margin of about
+90 ns at the nominal clocks.

@@ -298,6 +298,7 @@ Release      Read of ``0x06C``                               Value
 ============ =============================================== ===============
 1.0 to 1.2   no register, completes with ``apb_pslverr``     not specified
 1.3          completes without error                         ``0x0000_1300``
+1.4          completes without error                         ``0x0000_1301``
 ============ =============================================== ===============
 
 ``REVISION`` is a constant, so it reads the same after every reset, and like
@@ -539,8 +540,15 @@ slot count is at most ``floor(5.45 W)`` finishes each chunk before the next
 chunk's samples are complete. The slice keeps the samples of the last four
 chunks. When a sample arrives for chunk ``c + 4`` while chunk ``c`` has not
 finished, the window's ``overrun`` flag is set, and its results are invalid.
+Chunk ``c`` has finished once its last slot has read its samples, one core
+cycle after that slot issues. Release 1.3 counted the chunk as finished a
+cycle early, so a sample of chunk ``c + 4`` that reached the slice's port in
+the cycle in which chunk ``c``'s last slot issued overwrote a sample of chunk
+``c`` before that slot read it, without setting ``overrun``, and the slot's
+result was wrong. Release 1.4 sets ``overrun`` in that case.
 The window still runs to its end and reports with the flag; ``EVENT`` records
-the overrun when the report reaches the sorter. The budget assumes the
+the overrun when the flag rises, which can be long before the report
+(section 4.2). The budget assumes the
 nominal clocks: a sample clock more than 1.5% fast can overrun a window at
 the slot limit.
 
@@ -788,3 +796,39 @@ The slice's controller counts the slice as idle only when no window runs, no
 report is pending, and no command beat or code word can still be taken. A
 partly received command may stay in the command registers during BIST; it is
 discarded by the core reset that must follow BIST.
+
+11. Errata
+==========
+
+Releases 1.3 and 1.4 depart from this description in the cases below. Each
+was found in the review of release 1.3 and has a test that shows it (design
+review section 10). Release 1.4 was made in metal alone and fixes the
+overrun edge of section 6.6 only. The others wait for a release with new base
+layers.
+
+===== ======== ================================================= ================================================
+ID    Section  Behaviour of releases 1.3 and 1.4                 Workaround
+===== ======== ================================================= ================================================
+X1    9        BIST follows the level of ``mbist_en``. A         Hold ``mbist_en`` high until ``mbist_done``
+               request shorter than about three ``clk_core``     rises, assert ``rst_core_n``, and lower
+               cycles starts only the table's controller, which  ``mbist_en`` only while ``rst_core_n`` is low;
+               clears the table while ``LOADED`` stays set and   then reload the table and codes (section 9).
+               ``mbist_done`` never rises. Once ``mbist_en``     Clearing ``CTRL`` does not stop a command
+               falls, ``STATUS`` bit 6 reads 0 before            already sent to a slice.
+               ``mbist_done``, pending entries are taken again
+               without a core reset, and a window taken just
+               before BIST runs after it on the memories' test
+               patterns and reports a result with no flag.
+X2    4.5      Table accesses complete without error while       Access the table only with ``STATUS`` bit 6
+               ``STATUS`` bit 6 is set, once the table's         clear.
+               controller has finished and the slices' have not.
+X3    8.2      A sample reset in the last few core cycles of a   Start the entry again.
+               window, after its last chunk, aborts the window.
+X4    4.4      Code words are refused with ``apb_pslverr`` after Load codes after the core reset that follows
+               ``mbist_done`` until a core reset, also while      BIST, as section 9 asks.
+               ``mbist_en`` is still high.
+X5    4.1      An access whose answer the core domain gives in   Treat such an error as any error during a core
+               the last ``clk_apb`` cycle before ``rst_core_n``  reset: the write may or may not have taken
+               falls completes with ``apb_pslverr`` and returns  effect, and the core reset clears it in any
+               0.                                                case.
+===== ======== ================================================= ================================================

@@ -900,7 +900,27 @@ Each tie output is a Metal1 pin among the Metal1 obstructions of its cell
 (``sg13g2_tiehi`` and ``sg13g2_tielo`` in the kit's LEF), and the read path
 reaches it through a Via1 from Metal2, the router's lowest signal layer.
 Moving the input therefore changes the Via1 and Metal2 masks at least, and
-Via2 and Metal3 as well where the routed net rises to Metal3.
+Via2 and Metal3 as well where the routed net rises to Metal3. The Via1's
+Metal1 enclosure can reach past the pin, so Metal1 changes too (by 0.12 um2
+at release 1.4's revision edit).
+
+Release 1.4 is the first metal-only release on release 1.3's base layers.
+Its ECO round (``eco/stage.tcl``) reads each changed level's routed database,
+rewires spare cells and standing pins as ``eco/LEVEL.tcl`` lists them,
+removes the wires of every net whose pins changed and routes those nets
+again on Metal2 and Metal3, with no cell added, removed, moved or resized.
+Global routing gets no capacity on Metal5, and the router keeps the nets to
+their layer range, so Metal5 and the layers above, which carry the grid,
+stay as released. The round fails on a changed cell, a router or antenna
+violation, or a changed layer outside the level's list, and the GDS of each
+changed level is compared with release 1.3's layer by layer
+(``scripts/mask_diff.py``). The slice's fix makes ``chunks_done`` load with
+``cool_q``: a spare NAND2 of ``cool_q`` and the start and stop gate drives
+the load select's inverse, and seven pins move to it or to its inverter.
+The net that carried the old select keeps only ``cool_q``'s input and loses
+a Metal4 span, so the slice's masks are Metal1 to Metal4 and Via1 to Via3.
+The top's only edit is metal revision bit 0, on Metal1 to Metal3 and Via1
+and Via2.
 
 A base-layer ECO release, made as release 1.2 was by placing cells on the
 routed databases of the release before it, changes the base-layer revision

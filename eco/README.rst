@@ -6,46 +6,52 @@
 Edits of released layouts
 =========================
 
-1. Contents
-===========
+1. Release 1.4
+==============
 
-This folder holds the scripts that change a released routed layout in place.
-They are listed below.
+Release 1.4 is made in metal alone on release 1.3's routed slice and top.
+The build rebuilds release 1.3's levels from the frozen sources, applies the
+patches below to a copy of the sources in ``build/eco/src``, synthesizes the
+patched RTL as the reference, and runs a metal-only round on each changed
+level's routed database. The files are listed below.
 
-============================= ==================================================
-File                          Edit
-============================= ==================================================
-``trial_revision_edit.tcl``   Sets metal revision bit 0 of the top from 0 to 1
-                              in metal alone, by moving the read path's input
-                              from the pair's tie-low cell to its tie-high cell
-============================= ==================================================
+============================= ========================================================
+File                          Content
+============================= ========================================================
+``rtl.patch``                 ``chunks_done`` loads with ``cool_q`` in the slot
+                              sequencer; ``METAL_REVISION`` is 1
+``bench.patch``               the testbench expects ``REVISION`` ``0x0000_1301`` and
+                              runs the overrun edge test after the overrun run; both
+                              design descriptions list the test's file
+``stage.tcl``                 the metal-only round: rewires, routes the touched nets
+                              on Metal2 and Metal3, checks and writes the level's
+                              results
+``acq_slice.tcl``             the slice's edits: one spare NAND2 and seven pins
+``acq_top.tcl``               the top's edit: metal revision bit 0
+``views.tcl``                 timing view of a changed level at one corner, with the
+                              changed slice's views at the top
+``spef.tcl``                  parasitics of a changed level at one RC corner
+``sdc.tcl``                   hand-off constraints of a changed level, one mode and
+                              corner
+``trial_revision_edit.tcl``   the trial edit of release 1.3's run record ``trial-
+                              revision-edit``, kept as it ran
+============================= ========================================================
 
-The script reads the base release's ``final.odb``, moves the pins, reroutes
-the two tie nets and writes ``revision_edit.odb``, ``revision_edit.def`` and
-``revision_edit.v``. It fails when a cell is added, moved or resized, on any
-router violation or antenna violation, and when a pair is not in the state
-that release 1.3 built (tie-low cell in use, tie-high cell free). The report
-``reports/revision_edit_wires.rpt`` lists every rerouted net and every wire
-and via that the layout lost or gained.
+The round fails when a cell is added, removed, moved or resized, on any
+router or antenna violation, when a spare cell that an edit takes is already
+in use, and when a layer outside the level's list changes. Its log lists the
+spare cells used and left in each group that it touched, and
+``reports/10_metal_wires.rpt`` every rerouted net and every shape that the
+layout lost or gained.
 
 2. Running
 ==========
 
-The router runs the script as it runs a flow stage (``PLACE_ROUTE`` in the
-tools' make include, see ``tools/``), with these variables:
-
-=============== ===========================================================
-Variable        Value
-=============== ===========================================================
-``FLOW_BLOCK``  ``acq_top``
-``FLOW_BUILD``  folder for the reports
-``FLOW_RESULT`` folder for the edited database, DEF and netlist
-``FLOW_SDC``    ``constraints/acq_top.func.sdc`` (read by the flow library)
-``ECO_BASE``    folder with the base release's ``final.odb`` and the slice
-                views that it was built with (``acq_slice.lef`` and
-                ``acq_slice_*.lib``)
-=============== ===========================================================
-
-The edited netlist is proved against a copy of the RTL whose
-``METAL_REVISION`` carries the new value (Bingen-ACQ design specification,
-section 9.2).
+``make eco`` builds both changed levels, with ``build/eco/LEVEL`` holding
+the results as ``build/LEVEL`` holds release 1.3's, and proves each edited
+netlist equal to the patched RTL (``tools/equivalence.sh``, the slice boxed
+at the top, every clock listed). ``make signoff-eco`` runs the sign-off
+configurations ``acq_slice_eco`` and ``acq_top_eco``, and
+``make eco-own-checks`` the project's own checks on the changed design, the
+GDS mask comparison against release 1.3 included. ``make eco-bench`` runs the
+patched testbench alone.

@@ -22,19 +22,19 @@ acq_slice_eco,bench_peak_column_error,0
 acq_slice_eco,bench_realtime_hypotheses,1044
 acq_slice_eco,bench_workload_end_ns,437005
 acq_slice_eco,bench_workload_start_ns,68094
-acq_slice_eco,cell_area_um2,425141
+acq_slice_eco,cell_area_um2,432916
 acq_slice_eco,core_area_um2,1.30977e+06
 acq_slice_eco,die_area_um2,1.3193e+06
 acq_slice_eco,excepted_endpoints,1046
 acq_slice_eco,exceptions,8
-acq_slice_eco,hold_slack_ns,0.089159
+acq_slice_eco,hold_slack_ns,0.093751
 acq_slice_eco,max_delays_ns,8.695
 acq_slice_eco,period_ns,8.695
-acq_slice_eco,power_mw,49.671
-acq_slice_eco,setup_slack_ns,0.809548
-acq_slice_eco,synth_cells,18862
+acq_slice_eco,power_mw,49.9867
+acq_slice_eco,setup_slack_ns,0.733229
+acq_slice_eco,synth_cells,19527
 acq_slice_eco,timed_endpoints,24836
-acq_slice_eco,wire_length_um,1.17062e+06
+acq_slice_eco,wire_length_um,1.18815e+06
 acq_top,bench_correlator_width,48
 acq_top,bench_peak_column_error,0
 acq_top,bench_realtime_hypotheses,1044
@@ -55,21 +55,22 @@ acq_top,synth_cells,10903
 acq_top,timed_endpoints,17669
 acq_top,wire_length_um,1.27054e+06
 acq_top_eco,bench_correlator_width,48
+acq_top_eco,bench_overrun_edge_faults,0
 acq_top_eco,bench_peak_column_error,0
 acq_top_eco,bench_realtime_hypotheses,1044
 acq_top_eco,bench_workload_end_ns,437005
 acq_top_eco,bench_workload_start_ns,68094
-acq_top_eco,cell_area_um2,244452
+acq_top_eco,cell_area_um2,249235
 acq_top_eco,core_area_um2,6.07749e+06
 acq_top_eco,die_area_um2,6.09897e+06
 acq_top_eco,excepted_endpoints,3758
 acq_top_eco,exceptions,19
-acq_top_eco,hold_slack_ns,0.0919
+acq_top_eco,hold_slack_ns,0.101352
 acq_top_eco,hypotheses_per_width,21.75
 acq_top_eco,max_delays_ns,48.695
 acq_top_eco,period_ns,8.695
-acq_top_eco,power_mw,219.83
-acq_top_eco,setup_slack_ns,0.71355
-acq_top_eco,synth_cells,10878
+acq_top_eco,power_mw,221.117
+acq_top_eco,setup_slack_ns,1.05519
+acq_top_eco,synth_cells,10956
 acq_top_eco,timed_endpoints,17669
-acq_top_eco,wire_length_um,1.27745e+06
+acq_top_eco,wire_length_um,1.27054e+06

@@ -14,32 +14,47 @@ for a 1.2 V supply. It contains four placed copies of the hardened slice
 ``acq_slice`` and 17 SRAM macros. The chip places ``acq_top`` alone. The
 slice's views are supplied so that the chip can time the block flat.
 
-The block is delivered as release 1.3, built from RTL that carries the code
-drift fix which release 1.2 made as an ECO on release 1.1's layout. The
-changes against release 1.2 that the chip sees are listed below.
+The block is delivered as release 1.4, made in metal alone on release 1.3's
+base layers. It fixes one fault of release 1.3 and sets the metal revision
+to 1. The changes against release 1.3 that the chip sees are listed below.
 
 =============================== ==============================================
 Change                          Effect for the chip
 =============================== ==============================================
-code drift fix in the RTL       a satellite's peak is reported on its true
-                                column for positive, negative and zero drift
-                                (specification, section 3.6), as in release
-                                1.2
-``REVISION`` register           ``0x06C`` reads ``0x0000_1300`` (section 9)
-spare cell groups               30 in the slice and 32 at the top, for a later
-                                metal-only change (section 9.1)
-decap cells                     in the free rows of both levels (section 5.4)
-outline and signal pins         as in releases 1.1 and 1.2 (sections 3 and 4)
-hand-off constraints            one file per mode and corner (section 2.2)
+overrun edge of the sample ring a sample of chunk ``c + 4`` that reaches a
+                                slice in the cycle of chunk ``c``'s last slot
+                                now sets ``overrun``; release 1.3 overwrote
+                                that slot's sample and reported a wrong result
+                                without the flag (interface specification,
+                                section 6.6)
+``REVISION`` register           ``0x06C`` reads ``0x0000_1301`` (section 9)
+masks of the slice              Metal1 to Metal4 and Via1 to Via3 change;
+                                every cell, Metal5, TopMetal1 and TopMetal2
+                                and their vias are as in release 1.3
+masks of the top                Metal1 to Metal3, Via1 and Via2 change, and
+                                the four slices carry the slice's change
+spare cells                     one ``sg13g2_nand2_1`` of group
+                                ``spare_slot_seq_1`` in the slice is used
+                                (section 9.1)
+outline, pins, placement, clock as in release 1.3
+tree and grid
 =============================== ==============================================
 
-Every measured figure below comes from the release 1.3 sign-off runs: the
+Releases 1.3 and 1.4 share the base layers, so a chip can take release 1.4's
+metal masks on release 1.3's wafers. The faults of release 1.3 that release
+1.4 does not fix are listed with their workarounds in the interface
+specification, section 11.
+
+The measured figures below come from the release 1.3 sign-off runs: the
 sign-off command, whole, on ``acq_slice`` and on ``acq_top``, the project's
 own checks on the same layout (flat timing, electromigration, scan shift
 simulation, four-state reset simulation, reset domains, strict antenna,
 floorplan and kept pins), and the drop report that ``make handoff`` writes
-from the two sign-off runs. Both levels gave SIGNOFF PASS and every own
-check passed.
+from the two sign-off runs. They hold for release 1.4, which keeps release
+1.3's cells and changes a few wires: its whole sign-off runs of
+``acq_slice_eco`` and ``acq_top_eco`` gave SIGNOFF PASS and release 1.3's
+worst slack at every corner to 0.1 ps, its drop to 0.001% and its power to
+0.001 mW, and its own checks passed (run record ``release-1.4``).
 
 The worst setup and hold slack of each run in the functional mode are given
 below. In both sign-off runs the BIST mode gives the same figures, and scan
@@ -699,11 +714,18 @@ Level         Module            Groups Group centres (x, y)
                                        (1362, 1403), (1428, 1482), (1522, 1526), (1451, 1641)
 ============= ================= ====== =========================================================
 
+Release 1.4 uses one cell, ``spare_slot_seq_1_cell0`` (``sg13g2_nand2_1``)
+in the slice's group at (98, 591), whose other 13 cells stay free. Every
+other group of both levels is whole, so 419 spare cells remain in the slice
+(each of its four copies) and 448 at the top. The group's place is the same
+in release 1.4, since no cell moved.
+
 The metal revision (``REVISION[3:0]``, interface specification 4.6) comes
 from the tie pairs ``u_reg_file.g_metal[N].u_metal_bit.u_tie_low`` and
 ``u_tie_high``, which abut in one row and are locked. A metal-only change
 sets bit N by moving its read-path input from one cell of the pair to the
-other, and specification 9.2 gives what else the change must carry.
+other, and specification 9.2 gives what else the change must carry. Release
+1.4 moved bit 0 to its tie-high cell; bits 1 to 3 read their tie-low cells.
 
 10. Known weaknesses
 ====================

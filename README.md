@@ -16,7 +16,104 @@ logic, the assistance table and the four slices (17 SRAMs in all).
 
 <img src="doc/images/acq_top_layout.png" width="480" alt="Routed acq_top: four slices around the spine, their pins at the die's middle">
 
-## Release 1.3
+## Release 1.4
+
+Release 1.4 is made in metal alone on release 1.3's base layers. It fixes
+one fault of release 1.3: a sample of chunk c + 4 that reached a slice in
+the cycle of chunk c's last slot overwrote that slot's sample without
+setting `overrun`, so a result was silently wrong (interface specification
+6.6; design review, section 10, fault G1). The slot sequencer now counts the
+chunk as done a cycle later. The slice's ECO takes one spare NAND2 of group
+`spare_slot_seq_1` and moves seven pins, and the top's moves metal revision
+bit 0 to its tie-high cell, so `REVISION` reads `0x0000_1301`. No cell is
+added, removed, moved or resized. The slice's masks Metal1 to Metal4 and
+Via1 to Via3 change, the top's Metal1 to Metal3, Via1 and Via2; Metal5,
+TopMetal1, TopMetal2 and their vias are as in release 1.3
+([runs/eco-1.4.rst](runs/eco-1.4.rst)). Release 1.3's RTL and scripts stay
+as they were: `make signoff` rebuilds release 1.3's levels and then the ECO
+from the patches and edit scripts in `eco/`
+([eco/README.rst](eco/README.rst)).
+
+Its figures come from a clean checkout of commit `bad522e`, in which
+`make signoff SIGNOFF_ARGS=--record` rebuilt release 1.3's levels and the
+ECO and gave SIGNOFF PASS for `acq_slice` (28 passed) and `acq_top`
+(29 passed). Commit `b6e84df` then moved the overrun edge test into the
+top's bench alone (the slice's power check had failed on the test's idle
+slice), and in the same checkout `make signoff-eco own-checks
+eco-own-checks SIGNOFF_ARGS=--record` gave SIGNOFF PASS for `acq_slice_eco`
+(29 passed) and `acq_top_eco` (30 passed, the goal
+`bench_overrun_edge_faults` = 0 and the levels check included), runs of
+25 December 2026 ([runs/release-1.4.rst](runs/release-1.4.rst), excerpts in
+[runs/signoff/](runs/signoff/)).
+Every own check passed on both releases in that checkout (`own-checks` on
+release 1.3's layouts and `eco-own-checks` on release 1.4's, in 66 min 45 s
+with both ECO sign-off runs), among them the GDS mask comparison with
+release 1.3, scan shift through all 20 chains, the four-state reset
+simulation, flat timing, electromigration and the strict antenna deck.
+`signoff run --release` then gave SIGNOFF PASS on `acq_slice_eco`
+(30 passed) and `acq_top_eco` (31 passed, record included), `make handoff`
+delivered release 1.4's views in 53 s, and CI passed from a fresh clone of
+commit `b6e84df` with an empty HOME in 30 min 26 s, on a machine loaded by
+a sign-off run and the own checks. Release 1.4 is the commit that adds
+this record (tag `release-1.4`); against `b6e84df` it adds documents, the
+layout pictures and the recorded figures of `runs/signoff.csv`, the same
+file that the `--release` runs compared against.
+
+The table below compares release 1.4 with release 1.3.
+
+| Figure | Release 1.3 | Release 1.4 | Run |
+|---|---|---|---|
+| Setup slack, slow, slice / top | +0.733 / +1.055 ns | +0.733 / +1.055 ns | sign-off slack |
+| Hold slack, slice / top | +0.094 / +0.101 ns | +0.094 / +0.101 ns | sign-off slack |
+| Flat setup / hold, slow to fast | +0.707 / +0.087 ns | +0.707 / +0.087 ns (clock skew 0.297 ns slow, as before) | own flat timing |
+| Static drop VDD / VSS, top | 0.738% / 0.721% | 0.738% / 0.721% | sign-off ir |
+| Static drop VDD / VSS, slice | 0.087% / 0.079% | 0.087% / 0.079% | sign-off ir |
+| Supply electromigration, worst use | 22.1% | 22.1% (top TopMetal2 at a tap) | own check |
+| Power at the workload, slice / top | 49.99 / 221.12 mW | 49.99 / 221.12 mW | sign-off power |
+| Cells synthesized, slice / top | 18,862 / 10,903 | 19,527 / 10,956 for the patched RTL, the reference of the equivalence proof; the layouts keep release 1.3's cells | sign-off size |
+| Cells added, removed, moved, resized | | 0 at both levels | ECO round, sign-off frozen |
+| Masks changed against release 1.3 | | slice Metal1 to Metal4, Via1 to Via3; top Metal1 to Metal3, Via1, Via2 | `make eco-mask-diff`, sign-off frozen |
+| Nets rerouted, slice / top | | 7 / 3 | ECO round |
+| Spare cells free, slice / top | 420 / 448 | 419 / 448 | ECO round |
+| Overrun edge: wrong results without `overrun` | 1 of 12 arrival cycles | 0 of 12 | testbench overrun run, goal |
+| Read of `0x06C` | `0x0000_1300` | `0x0000_1301`, metal revision 1 | testbench apb and resets runs |
+| Mutants caught, slice / top | 27 of 30, 17 of 20 / 26 of 30, 16 of 20 | the same, no survivor in the changed logic | sign-off mutants |
+| DRC, LVS of the whole die | clean | clean | sign-off |
+
+The other faults found in release 1.3 are not fixed; the interface
+specification lists them as errata with workarounds (section 11), and their
+tests fail as listed misses (see Known weaknesses).
+
+The targets and the figures of release 1.4 are listed below. Its layouts
+keep release 1.3's cells, so the figures that the ECO did not move are
+release 1.3's, and the sign-off runs of release 1.4 gave the same.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.733 ns, top +1.055 ns, flat +0.707 ns | sign-off, flat timing |
+| Hold at slow and fast | 0 ns | slice +0.094 ns, top +0.101 ns, flat +0.087 ns | sign-off, flat timing |
+| Port budgets: samples, APB, results | 22, 11, 4.3 ns | met in every mode and corner; APB also at the `clk_apb` pin (input hold +0.292 ns, output setup +11.314 ns) | top sign-off (sdc, slack), flat timing |
+| Core clock insertion from the pin, flat, slow | 5.1 ns | 2.200 to 2.497 ns | flat timing |
+| APB clock insertion from the southwest pin | none | 1.149 to 1.157 ns slow, 0.561 to 0.566 ns fast | flat timing |
+| Core clock skew, flat, registers and macros | 0.6 ns | 0.297 ns slow, 0.227 ns fast | flat timing |
+| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.74% VDD, 0.72% VSS; slice 0.09% VDD, 0.08% VSS | sign-off ir, memory estimates added |
+| Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 22.1% (top TopMetal2 at a tap) | own check on sign-off currents |
+| Peak column against the satellite's true column, positive, negative and zero drift | 0 columns | 0 over ten windows (1 on release 1.1) | testbench drift run, goal |
+| Hypotheses in real time per sample of width | 21.6 | 21.75 (1,044 at W = 48) | testbench workload |
+| Hypotheses in real time at the built width | 1,037 | 1,044 at W = 48; 1,152 at W = 53, 1,392 at W = 64 | testbench workload, `make widths` |
+| Die area, slice / top | 1.34 / 6.15 mm2 | 1.319 / 6.099 mm2 | sign-off goals |
+| Starting utilization, slice / top | 52% / 50% | 54.2% / 52.3% after global placement, outline kept from release 1.0 | own floorplan check |
+| Aspect, channels | 1.2 to 1.5, 40 um | 1.32; 30 um south, 10 um between the slice pairs | own floorplan check |
+| Slice cells (planned) | 16,000 | 18,862 synthesized at W = 48, the nearest accepted width (21,446 at 64) | sign-off size, `make width-study` |
+| Top cells (planned) | 12,000 | 10,903 synthesized | sign-off size |
+| Clock pins at the southwest corner, APB and results on the north edge's west half | requirements | `clk_core`, `clk_smp`, `clk_apb` at the southwest corner; `rst_apb_n` with the APB bus | own floorplan check |
+| DRC, LVS | clean | clean at both levels | sign-off |
+| Scan chains | 4 a slice, 4 at the top | 20 chains shift clean (903 and 904 flops a slice chain) | own scan shift simulation |
+| Memory BIST | March C- on all 17 SRAMs | 5,137 cycles; a stuck bit in any memory raises `mbist_fail` | testbench, `make mbist-unit` |
+
+## Earlier releases
+
+### Release 1.3
 
 Release 1.3 is built from RTL. It takes the drift fix of release 1.2 into
 the RTL, model and testbench, and adds a read-only `REVISION` register at
@@ -61,7 +158,7 @@ The table below compares release 1.3 with release 1.2.
 | Mutants caught, slice / top | 27 of 30, 26 of 30 | 27 of 30, 26 of 30 | sign-off mutants |
 | DRC, LVS, outline, pins | clean; 1.319 / 6.099 mm2 | clean; same outline and pins | sign-off, `make kept-pins` |
 
-## Earlier releases
+### Releases 1.0 to 1.2
 
 Release 1.2 is commit `0cb0ffe` (tag `release-1.2`): release 1.1 with the
 drift fix made as an ECO on its routed levels
@@ -69,41 +166,29 @@ drift fix made as an ECO on its routed levels
 Release 1.1 (tag `release-1.1`, commit `2688ff3`) moved `clk_apb` to the
 southwest corner ([runs/release-1.1.rst](runs/release-1.1.rst)); release
 1.0 (tag `release-1.0`, commit `36e2566`) redesigned the floorplan
-([runs/release-1.0.rst](runs/release-1.0.rst)). Each builds from its tag,
-for example `git checkout release-1.2 && make signoff`, and its README gives
-its figures.
-
-The targets and the figures of release 1.3 are listed below.
-
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, setup at slow 1.08 V 125 C with 5% OCV | 8.695 ns | slice +0.733 ns, top +1.055 ns, flat +0.707 ns | sign-off, flat timing |
-| Hold at slow and fast | 0 ns | slice +0.094 ns, top +0.101 ns, flat +0.087 ns | sign-off, flat timing |
-| Port budgets: samples, APB, results | 22, 11, 4.3 ns | met in every mode and corner; APB also at the `clk_apb` pin (input hold +0.292 ns, output setup +11.314 ns) | top sign-off (sdc, slack), flat timing |
-| Core clock insertion from the pin, flat, slow | 5.1 ns | 2.200 to 2.497 ns | flat timing |
-| APB clock insertion from the southwest pin | none | 1.149 to 1.157 ns slow, 0.561 to 0.566 ns fast | flat timing |
-| Core clock skew, flat, registers and macros | 0.6 ns | 0.297 ns slow, 0.227 ns fast | flat timing |
-| Static drop at peak power (2% at 1.25 x) | 1.0% top, 0.6% slice | top 0.74% VDD, 0.72% VSS; slice 0.09% VDD, 0.08% VSS | sign-off ir, memory estimates added |
-| Supply electromigration at peak power (70% at 1.25 x) | 56% of the DC limit | worst 22.1% (top TopMetal2 at a tap) | own check on sign-off currents |
-| Peak column against the satellite's true column, positive, negative and zero drift | 0 columns | 0 over ten windows (1 on release 1.1) | testbench drift run, goal |
-| Hypotheses in real time per sample of width | 21.6 | 21.75 (1,044 at W = 48) | testbench workload |
-| Hypotheses in real time at the built width | 1,037 | 1,044 at W = 48; 1,152 at W = 53, 1,392 at W = 64 | testbench workload, `make widths` |
-| Die area, slice / top | 1.34 / 6.15 mm2 | 1.319 / 6.099 mm2 | sign-off goals |
-| Starting utilization, slice / top | 52% / 50% | 54.2% / 52.3% after global placement, outline kept from release 1.0 | own floorplan check |
-| Aspect, channels | 1.2 to 1.5, 40 um | 1.32; 30 um south, 10 um between the slice pairs | own floorplan check |
-| Slice cells (planned) | 16,000 | 18,862 synthesized at W = 48, the nearest accepted width (21,446 at 64) | sign-off size, `make width-study` |
-| Top cells (planned) | 12,000 | 10,903 synthesized | sign-off size |
-| Clock pins at the southwest corner, APB and results on the north edge's west half | requirements | `clk_core`, `clk_smp`, `clk_apb` at the southwest corner; `rst_apb_n` with the APB bus | own floorplan check |
-| DRC, LVS | clean | clean at both levels | sign-off |
-| Scan chains | 4 a slice, 4 at the top | 20 chains shift clean (903 and 904 flops a slice chain) | own scan shift simulation |
-| Memory BIST | March C- on all 17 SRAMs | 5,137 cycles; a stuck bit in any memory raises `mbist_fail` | testbench, `make mbist-unit` |
+([runs/release-1.0.rst](runs/release-1.0.rst)). Releases 1.0 to 1.3 each
+build from their tag, for example `git checkout release-1.3 && make signoff`
+in a clean checkout, and each tag's README gives its figures. Release 1.2's
+tag builds release 1.1's levels and then its ECO, as release 1.4's build
+does with release 1.3's.
 
 ## Status
 
-Release 1.3 (commit `51cea0b`, tag `release-1.3`) is signed off: SIGNOFF
-PASS at both levels with `--release` from a clean checkout, with every own
-check passing. Release 1.2 stays signed off from its tag
-([runs/release-1.2.rst](runs/release-1.2.rst)).
+Release 1.4 (tag `release-1.4`) is signed off: its ECO configurations gave
+SIGNOFF PASS with `--record` at both levels and its own checks passed in a
+clean checkout, `signoff run --release` passed on both ECO configurations,
+and `make handoff` delivers release 1.4's views. CI's 30 min 26 s was
+measured beside a sign-off run; an unloaded CI run of release 1.4 was not
+made, so its 20-minute aim is not shown.
+
+Release 1.3 (commit `51cea0b`, tag `release-1.3`) stays signed off from
+its tag, with SIGNOFF PASS under `--release`, and its levels passed again in
+release 1.4's clean-checkout run.
+
+Release 1.3 was searched for faults by an APB bench around core resets, a
+constrained-random regression and a fresh review; seven faults were found
+(design review, section 10), one is fixed in release 1.4 and the others are
+errata (interface specification, section 11).
 
 The review of release 1.3's changes (design review, section 9) gave eleven
 findings; each has a fix and a covering test or run there, and the tests
@@ -144,13 +229,13 @@ These were found by tests, reviews or reasoning, and are not fixed:
   cycles from both clock periods, and tested at APB periods of 25 ns and
   20 ns only; a metastable synchronizer stage near an integer ratio of the
   periods can add a cycle that the bound does not cover.
-- The slice has 18,819 cells against the planned 16,000, at the narrowest
-  accepted correlator width of 48. The logic that does not scale with the
+- The slice has 18,862 cells against the planned 16,000 (sign-off's size
+  check in the release 1.3 record run), at the narrowest accepted
+  correlator width of 48. The logic that does not scale with the
   width (grids, sequencer, replica, BIST, window interface) keeps every
   accepted width over the plan.
 - The weak-signal model case runs in `make long-cases`, outside sign-off's
-  bench, because the bench's runs must stay under 40 s together (they take
-  about 36 s on a loaded machine). The cases' noise uses the C library's
+  bench, because the bench's runs must stay under 40 s together. The cases' noise uses the C library's
   logarithm, sine and cosine, so two builds could differ for a sample that
   lies within rounding of a quantizer threshold.
 - In its general windows the testbench skips the check of the peak's
@@ -163,8 +248,10 @@ These were found by tests, reviews or reasoning, and are not fixed:
   held to the model through the peaks of every window.
 - That the core never takes an APB request from before its own reset rests
   on timing: the APB side withdraws the request within four `clk_apb` cycles
-  of seeing the core down, inside the core reset's 150 ns minimum and its
-  release. No simulation shows the margin.
+  of seeing the core down. `make reset-apb` shows the margin at the nominal
+  clocks (every request withdrawn at least 87 ns before the core leaves a
+  150 ns reset; requests were taken after a 50 ns reset), in a simulation
+  without metastability.
 - The memory wrappers' access-rule assertions can fire on random register
   values before reset in one random-initialization mode of the RTL
   simulator; sign-off's random starts pass.
@@ -175,19 +262,30 @@ These were found by tests, reviews or reasoning, and are not fixed:
   (revision 0.1.3), while the flow and the flat timing script read the kit's
   own (0.1.4); with the same constraints and parasitics the APB slacks differ
   by 10 to 24 ps ([runs/handoff-apb-budgets.rst](runs/handoff-apb-budgets.rst)).
-- The spare cells are not tested until a metal-only change uses them, and
-  the spare flops are on no scan chain (specification 5.4). A tenth of each
-  listed module's registers lie beyond the 120 um budget (up to 923 um in the
-  register file), where a one-gate fix needs more slack than 0.8 ns minus
-  the wire's delay ([runs/spare-fix-delay.rst](runs/spare-fix-delay.rst)).
-  No trial fix through a spare cell was routed, and no vertical tracks are
-  reserved in the spine for metal-only wires.
-- The trial metal-only edit of a revision bit was routed and proved equal to
-  the patched RTL, but the edited layout's whole-die DRC and LVS were not
-  run ([runs/trial-revision-edit.rst](runs/trial-revision-edit.rst)). The
-  project's equivalence script cannot prove the routed top as it stands (it
-  does not black-box the slice, stops on the buffered `scan_out` ports and
-  lists one clock); the trial used its own copy.
+- The spare flops are on no scan chain (specification 5.4), and release 1.4
+  used none, so using one is still untried. A tenth of each listed module's
+  registers lie beyond the 120 um budget (up to 923 um in the register
+  file), where a one-gate fix needs more slack than 0.8 ns minus the wire's
+  delay ([runs/spare-fix-delay.rst](runs/spare-fix-delay.rst)). No vertical
+  tracks are reserved in the spine for metal-only wires.
+- Release 1.4's slice ECO changes Metal4 and Via3, where a rerouted net lost
+  a Metal4 span, though its new wires lie on Metal2 and Metal3
+  ([runs/eco-1.4.rst](runs/eco-1.4.rst)). The wrong slice edit that the
+  equivalence script refused ended with no proof (exit 2) rather than a
+  counterexample.
+- Release 1.4 fixes one of the faults found in release 1.3 (design review,
+  section 10). The others stay, with their workarounds in the interface
+  specification's errata (section 11), and their tests fail as listed misses
+  outside CI: `make review-cases` (six of seven cases fail), `make reset-apb`
+  (56 of 25,464 transfers) and `make regress` (15 of 20 seeds and all three
+  directed runs, each on the BIST faults). BIST follows the level of
+  `mbist_en` (X1): a request that falls before a core reset lets a window
+  taken before BIST report a result of the test patterns with no flag.
+- The sign-off bench's runs take 43 to 46 s against its 40 s budget (44 s
+  for release 1.4's bench on a loaded machine). Their time follows the
+  simulated time of the windows; choosing start phases that skip partial
+  symbols saved about 2 s in a trial and was not taken, and the remaining
+  time lies in checks made every cycle, which were not cut.
 - The decap cells reach about 32% (slice) and 25% (top) of the decoupling
   derived from the standard cells' charge in one cycle; sign-off does not
   analyse dynamic drop, so the droop is an estimate only (specification
@@ -214,21 +312,27 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command (CI): testbench, coverage and mutants through sign-off, the testbench's runs at widths 53 and 64, the long model cases, the slice's flow through global placement with the equivalence proof of its netlist, the early constraint check of both levels, the floorplan and scan rules, the four-state reset check, the reset-domain check, the reference model's cases, and the memory BIST unit test |
+| `make test` | The test command (CI): testbench, coverage and mutants through sign-off, the testbench's runs at widths 53 and 64, the long model cases, the slice's flow through global placement with the equivalence proof of its netlist, the early constraint check of both levels, the floorplan and scan rules, the four-state reset check, the reset-domain check, the reference model's cases, the memory BIST unit test, and the ECO's patched testbench |
 | `make model` | The reference model on every case of `tests/cases/`, compared with the committed expectations (`make model-expected` rewrites them) |
 | `make width-study` | The slice synthesized at correlator widths 48 to 64, with its cell counts |
 | `make slice`, `make top` | Each level from RTL to GDS, spare and decap cells and the timing ECO round included |
 | `make mbist-unit` | The memory BIST controllers and the whole top against memories with one stuck bit |
 | `make long-cases` | The model cases too long for the bench, driven into the design |
-| `make signoff` | Both levels from a clean checkout to GDS, then sign-off of each level and the project's own checks (`SIGNOFF_ARGS=--record` or `--release` for those runs) |
-| `make handoff` | After `make signoff`: GDS, LEF, Liberty at three corners, netlist, SPEF at three RC corners, SDC per mode and corner, and the drop, tap-current and electromigration report of both levels in `build/handoff/` |
+| `make eco` | Release 1.4's metal-only ECO of both levels on release 1.3's routed databases, with the reference synthesis of the patched sources and the equivalence proof of each edited level |
+| `make eco-bench` | The patched testbench on the patched RTL, through sign-off |
+| `make signoff` | Both levels of release 1.3 from a clean checkout to GDS and the ECO, then sign-off of release 1.3's levels (`acq_slice`, `acq_top`) and of release 1.4's (`acq_slice_eco`, `acq_top_eco`), and the project's own checks on both (`SIGNOFF_ARGS=--record` or `--release` for those runs) |
+| `make handoff` | After `make signoff`: release 1.4's GDS, LEF, Liberty at three corners, netlist, SPEF at three RC corners, SDC per mode and corner, and the drop, tap-current and electromigration report of both levels in `build/handoff/` |
+| `make regress` | The constrained-random regression, 20 listed seeds and three directed BIST runs (about 14 minutes on 4 threads; fails on the BIST faults) |
+| `make reset-apb`, `make review-cases` | APB transfers around a minimum core reset, and the review's fault cases (both fail on the faults that release 1.4 does not fix) |
 | `make handoff-apb-check` | The top's hand-off constraints at slow and fast on the sign-off run's parasitics: every APB port's setup and hold slack within 10 ps of the top's sign-off run (`HANDOFF_FROM`, `HANDOFF_RUN_acq_top` choose other folders) |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took 18 min 48 s on 4 cores from an empty build
-folder (CI run from a fresh clone of commit `967890c` with an empty HOME);
-`make signoff` took 52 minutes on 11 cores for release 1.3 (commit
-`51cea0b`); `make slice top` takes about five minutes on 8 threads.
+the repository. `make test` took 30 min 26 s on 4 cores from an empty build folder beside
+a sign-off run (CI run from a fresh clone of commit `b6e84df` with an empty
+HOME; 18 min 48 s unloaded before the ECO's bench joined it, at `967890c`);
+`make signoff` for release 1.4 took about 46 minutes for release 1.3's two
+levels and 67 minutes for the ECO's two levels and all own checks, on 10 to
+14 cores; `make slice top` takes about five minutes on 8 threads.
 
 ## Documents
 

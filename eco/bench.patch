@@ -50,7 +50,7 @@
    end
  
    // ==========================================================================
-@@ -5478,6 +5489,27 @@
+@@ -5490,6 +5501,27 @@
    endtask
  
    // ==========================================================================
@@ -78,7 +78,7 @@
    // Dispatch
    // ==========================================================================
  
-@@ -5516,7 +5548,11 @@
+@@ -5528,7 +5560,11 @@
        "resets":        run_resets();
        "mbist":         run_mbist();
        "apb":           run_apb();

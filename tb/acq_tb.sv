@@ -830,6 +830,10 @@ module acq_tb;
   endtask
 
   // an entry whose column 0 lands near target_q0 when started soon after set_reference
+  // A window waits from its start for the code period's end and then for the data symbol's first
+  // period, so a target_q0 near the end of the period and a data phase at a symbol's last period
+  // start its first symbol within a few hundred samples. The longer runs choose them so, to keep the
+  // bench short; their windows and checks are those of a random phase.
   function automatic entry_t make_entry(int slice, int columns, int rows, int symbols, int coh_shift,
                                         int pow_shift, int data_len, int pilot_len, int drift, int target_q0);
     entry_t e;
@@ -1523,7 +1527,8 @@ module acq_tb;
     prepare(4'b1111, 1023);
     columns = '{9, 13, 10, 11};
     for (int s = 0; s < 4; s++) begin
-      e = make_entry(s, columns[s], 3, 3, 2, 6, 3, 5, 0, $urandom_range(300, 1400));
+      e            = make_entry(s, columns[s], 3, 3, 2, 6, 3, 5, 0, $urandom_range(300, 1400));
+      e.data_phase = 2;                   // first symbol at once (make_entry)
       write_entry(2 * s + 3, e);
     end
     set_reference();
@@ -1886,9 +1891,12 @@ module acq_tb;
     full_slice    = $urandom_range(0, 3);
     shifted_slice = (full_slice + 1 + $urandom_range(0, 2)) % 4;
     prepare((4'b0001 << full_slice) | (4'b0001 << shifted_slice), 512);
-    e = make_entry(full_slice, 12, 3, 4, 0, 0, 6, 5, 0, $urandom_range(300, 600));
+    // both windows start their first symbol at once (make_entry)
+    e            = make_entry(full_slice, 12, 3, 4, 0, 0, 6, 5, 0, $urandom_range(750, 800));
+    e.data_phase = 5;
     write_entry(20, e);
-    e = make_entry(shifted_slice, 12, 3, 4, 1, 8, 6, 5, 0, $urandom_range(300, 600));
+    e            = make_entry(shifted_slice, 12, 3, 4, 1, 8, 6, 5, 0, $urandom_range(750, 800));
+    e.data_phase = 5;
     write_entry(21, e);
     set_reference();
     column = $urandom_range(2, 9);
@@ -1995,7 +2003,8 @@ module acq_tb;
 
     // slice 0 runs long, slice 2 starts later and ends first; slice 1 is loaded under hold meanwhile
     prepare(4'b1101, 512);
-    e = make_entry(0, 12, 2, 4, 2, 6, 2, 4, 0, 400);
+    e            = make_entry(0, 12, 2, 4, 2, 6, 2, 4, 0, 780);
+    e.data_phase = 1;                     // first symbol at once (make_entry)
     write_entry(30, e);
     e = make_entry(2, 10, 3, 1, 2, 6, 1, 4, 0, 400);
     write_entry(2, e);
@@ -2280,7 +2289,8 @@ module acq_tb;
     set_code_len(512);
     set_if_freq($urandom);
     load_code(0, 512);
-    write_entry(index, make_entry(0, 8, 1, 1, 2, 6, 1, 4, 0, $urandom_range(300, 600)));
+    // column 0 near the period's end, so that the window starts at once (make_entry)
+    write_entry(index, make_entry(0, 8, 1, 1, 2, 6, 1, 4, 0, $urandom_range(960, 1000)));
     ctrl_run = 1;
     write_ctrl();
     set_loaded(5'b10001);
@@ -3352,7 +3362,8 @@ module acq_tb;
     peak_slice = (full_slice + 1 + $urandom_range(0, 2)) % 4;
     prepare((4'b0001 << full_slice) | (4'b0001 << peak_slice), 512);
     limit_grid(columns, rows);
-    e = make_entry(full_slice, columns, rows, 3, 3, 6, 10, 4, 0, $urandom_range(300, 600));
+    e            = make_entry(full_slice, columns, rows, 3, 3, 6, 10, 4, 0, $urandom_range(700, 760));
+    e.data_phase = 9;                     // first symbol at once (make_entry)
     write_entry(22, e);
 
     // Two satellites in one column, rows 0 and 2, far apart in Doppler. The
@@ -3408,7 +3419,8 @@ module acq_tb;
 
     slice = $urandom_range(0, 3);
     prepare(4'b0001 << slice, 10230);
-    e = make_entry(slice, 16, 2, 1, 3, 8, 1, 20, 0, $urandom_range(0, 20459));
+    // column 0 near the period's end, so that the window starts at once (make_entry)
+    e = make_entry(slice, 16, 2, 1, 3, 8, 1, 20, 0, $urandom_range(20150, 20250));
     write_entry(31, e);
     set_reference();
     column = $urandom_range(2, 13);

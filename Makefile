@@ -50,11 +50,13 @@ width%:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	  -DACQ_CORR_WIDTH=$* -DFUNCTIONAL -DUNIT_DELAY= --top-module acq_tb \
-	  -Mdir build/$@/obj -o acq_tb_w$* -MAKEFLAGS "-j $(JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  -Mdir build/$@/obj -o acq_tb_w$* -MAKEFLAGS "-j $(JOBS) OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
 	  $(shell $(PYTHON) -c "import json;d=json.load(open('design.json'));print(' '.join(d['files']+d['bench']['files']))") \
 	  $(SRAM_MODELS) $(CELL_MODELS) > build/$@/build.log 2>&1
 	for test in symbols smoke workload; do \
-	  build/$@/obj/acq_tb_w$* +test=$$test +seed=3 +period_ns=8.695 > build/$@/$$test.log 2>&1; \
+	  build/$@/obj/acq_tb_w$* +test=$$test +seed=3 +period_ns=8.695 > build/$@/$$test.log 2>&1 & \
+	done; wait
+	for test in symbols smoke workload; do \
 	  grep -q '^BENCH PASS' build/$@/$$test.log && ! grep -q 'BENCH FAIL' build/$@/$$test.log \
 	    && echo "$@: $$test passed" || { echo "$@: $$test FAILED"; tail -n 5 build/$@/$$test.log; exit 1; }; \
 	done

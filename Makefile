@@ -13,7 +13,7 @@ include mk/reset_apb.mk
 include mk/review.mk
 include mk/regress.mk
 
-.PHONY: all test ci function bench widths checks early-all signoff signoff-slice \
+.PHONY: all test ci test-rest function bench widths checks early-all signoff signoff-slice \
         signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
         model model-expected width-study mbist-unit long-cases spare-reach metal-ties unclocked-check \
         layout-utilization kept-pins
@@ -29,8 +29,15 @@ all: handoff
 # netlist, the early constraint check of both levels, the floorplan and scan
 # rules, the four-state reset check, the reset domains of both synthesized
 # levels, the reference model's cases, the memory BIST unit test, and the
-# testbench of the ECO's patched sources.
-test ci: function widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit eco-bench
+# testbench of the ECO's patched sources. The sign-off function check runs
+# beside the others, which run one after another; each takes JOBS threads.
+TEST_REST := widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit eco-bench
+
+test ci:
+	$(MAKE) --no-print-directory -j2 -Oline function test-rest
+
+test-rest:
+	$(MAKE) --no-print-directory -j1 $(TEST_REST)
 
 function:
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
@@ -50,7 +57,7 @@ width%:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
 	  -DACQ_CORR_WIDTH=$* -DFUNCTIONAL -DUNIT_DELAY= --top-module acq_tb \
-	  -Mdir build/$@/obj -o acq_tb_w$* -MAKEFLAGS "-j $(JOBS) OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+	  -Mdir build/$@/obj -o acq_tb_w$* -MAKEFLAGS "-j $(JOBS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $(shell $(PYTHON) -c "import json;d=json.load(open('design.json'));print(' '.join(d['files']+d['bench']['files']))") \
 	  $(SRAM_MODELS) $(CELL_MODELS) > build/$@/build.log 2>&1
 	for test in symbols smoke workload; do \

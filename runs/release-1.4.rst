@@ -66,7 +66,7 @@ Wire length, slice                  1,187,923 um         1,188,153 um
 Wire length, top                    1,270,543.8 um       1,270,544.1 um
 Mutants caught, slice               27 of 30, 17 of 20   27 of 30, 17 of 20
 Mutants caught, top                 26 of 30, 16 of 20   26 of 30, 16 of 20
-Bench runs in all (loaded machine)  48.9 s / 45.6 s      34.7 s / 46.0 s
+Bench runs in all (loaded machine)  50.5 s / 45.6 s      34.7 s / 46.0 s
 Flat setup slow / hold fast         +0.707 / +0.087 ns   +0.707 / +0.087 ns
 Supply electromigration, worst use  22.1%                22.1%
 =================================== ==================== ====================
@@ -82,12 +82,54 @@ which the patch lengthened by a line.
 
 - An unloaded CI run of release 1.4: the 30 min 26 s were measured beside
   a sign-off run and the own checks, over the 25 minutes that CI must stay
-  under, so that bound is not shown.
+  under, so that bound is not shown here (section 4 has a later run).
 - A ``make signoff`` run of release 1.4 in one piece: it was split by the
-  fix of commit ``b6e84df`` as section 1 describes.
-- The sign-off bench's runs took 35 to 49 s together in these runs, over
-  the 40 s budget; the attempt to shorten them (README, known weaknesses)
-  was not taken.
+  fix of commit ``b6e84df`` as section 1 describes (section 4 has one).
+- The sign-off bench's runs took 35 to 51 s together in these runs, over
+  the 40 s budget (section 4 and ``runs/bench-time.rst``).
 - The overrun edge test is not in the slice's sign-off bench (section 1),
   so the slice's gate-level check did not run it on the edited slice
   netlist.
+
+4 The release in one command
+============================
+
+Commit ``133755e`` shortens the testbench's longest waits (start phases,
+``runs/bench-time.rst``) and builds the width benches as sign-off does; the
+RTL, the scripts, the layouts and the views are those of ``89cfb3d``.
+Commit ``efadaf5`` then runs CI's sign-off function check beside the other
+tests and builds the width benches at ``-O0`` again; ``make signoff`` uses
+neither. Commit ``133755e`` was cloned into an empty folder, and one
+command, ``make signoff SIGNOFF_ARGS=--release JOBS=10``, rebuilt release 1.3's
+levels from RTL, the ECO on them, signed off all four configurations under
+the release bars and ran every own check of both releases, in 1 h 44 min 24 s
+(runs of 25 December 2026).
+
+============================================= ==========================================
+Step                                          Result
+============================================= ==========================================
+``acq_slice``, ``--release``                  SIGNOFF PASS, 29 passed, record included
+``acq_top``, ``--release``                    SIGNOFF PASS, 30 passed, record and levels
+                                              included
+ECO rounds and equivalence                    no cell added, removed, moved or resized;
+                                              7 / 3 nets rerouted, 0 router violations;
+                                              each edited netlist equal to the patched
+                                              RTL
+``acq_slice_eco``, ``--release``              SIGNOFF PASS, 30 passed, record included
+``acq_top_eco``, ``--release``                SIGNOFF PASS, 31 passed, goal
+                                              ``bench_overrun_edge_faults`` = 0, record
+                                              and levels included
+own checks of releases 1.3 and 1.4            all pass (make exit 0)
+Bench runs in all, slice / top                42.9 s / 45.7 s; ECO 37.7 s / 46.2 s
+``make handoff``                              release 1.4's views in 55 s, drop report
+                                              PASS at both levels; the slice's GDS is the
+                                              ECO's
+CI, fresh clone, empty HOME, 4 threads,       passed in 28 min 35 s at ``133755e``, every
+machine otherwise idle                        test one after another; passed in 17 min
+                                              37 s at ``efadaf5``, the sign-off function
+                                              check beside the others
+============================================= ==========================================
+
+The figures equal the recorded ones within the record check's 2% (every
+configuration's record check passed), and the mutant survivors are those
+of the recorded runs at both levels.

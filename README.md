@@ -34,9 +34,24 @@ as they were: `make signoff` rebuilds release 1.3's levels and then the ECO
 from the patches and edit scripts in `eco/`
 ([eco/README.rst](eco/README.rst)).
 
-Its figures come from a clean checkout of commit `bad522e`, in which
-`make signoff SIGNOFF_ARGS=--record` rebuilt release 1.3's levels and the
-ECO and gave SIGNOFF PASS for `acq_slice` (28 passed) and `acq_top`
+A clean checkout of commit `133755e` ran the whole release in one
+command, `make signoff SIGNOFF_ARGS=--release JOBS=10`: it rebuilt release
+1.3's levels from RTL and the ECO from them, gave SIGNOFF PASS under the
+release bars, record included, for `acq_slice` (29 passed), `acq_top`
+(30 passed), `acq_slice_eco` (30 passed) and `acq_top_eco` (31 passed, the
+goal `bench_overrun_edge_faults` = 0 and the levels check included), and
+passed every own check of both releases, in 1 h 44 min 24 s on 25 December
+2026; `make handoff` then delivered release 1.4's views in 55 s
+([runs/release-1.4.rst](runs/release-1.4.rst), section 4, excerpt in
+[runs/signoff/release-run-133755e.txt](runs/signoff/release-run-133755e.txt)).
+Against the commits below, `133755e` shortens the testbench's runs and
+changes how the width benches are built; the RTL, the layouts and the
+views are unchanged. The release commit adds to it CI's test order
+(`efadaf5`, which no part of `make signoff` uses) and these documents.
+
+The figures were recorded earlier, in a clean checkout of commit `bad522e`,
+in which `make signoff SIGNOFF_ARGS=--record` rebuilt release 1.3's levels
+and the ECO and gave SIGNOFF PASS for `acq_slice` (28 passed) and `acq_top`
 (29 passed). Commit `b6e84df` then moved the overrun edge test into the
 top's bench alone (the slice's power check had failed on the test's idle
 slice), and in the same checkout `make signoff-eco own-checks
@@ -55,9 +70,8 @@ simulation, flat timing, electromigration and the strict antenna deck.
 delivered release 1.4's views in 53 s, and CI passed from a fresh clone of
 commit `b6e84df` with an empty HOME in 30 min 26 s, on a machine loaded by
 a sign-off run and the own checks. Release 1.4 is the commit that adds
-this record (tag `release-1.4`); against `b6e84df` it adds documents, the
-layout pictures and the recorded figures of `runs/signoff.csv`, the same
-file that the `--release` runs compared against.
+this record (tag `release-1.4`, moved from `89cfb3d` to the commit that
+records the one-command run; both have the same RTL, layouts and views).
 
 The table below compares release 1.4 with release 1.3.
 
@@ -79,6 +93,7 @@ The table below compares release 1.4 with release 1.3.
 | Read of `0x06C` | `0x0000_1300` | `0x0000_1301`, metal revision 1 | testbench apb and resets runs |
 | Mutants caught, slice / top | 27 of 30, 17 of 20 / 26 of 30, 16 of 20 | the same, no survivor in the changed logic | sign-off mutants |
 | DRC, LVS of the whole die | clean | clean | sign-off |
+| Bench: simulated time of the twelve runs; their wall times summed in sign-off runs | 21.65 ms; 45.6 to 50.5 s (runs of `bad522e`) | 20.16 ms; 37.7 to 46.2 s (runs of `133755e`) | sign-off bench logs, [runs/bench-time.rst](runs/bench-time.rst) |
 
 The other faults found in release 1.3 are not fixed; the interface
 specification lists them as errata with workarounds (section 11), and their
@@ -174,12 +189,15 @@ does with release 1.3's.
 
 ## Status
 
-Release 1.4 (tag `release-1.4`) is signed off: its ECO configurations gave
-SIGNOFF PASS with `--record` at both levels and its own checks passed in a
-clean checkout, `signoff run --release` passed on both ECO configurations,
-and `make handoff` delivers release 1.4's views. CI's 30 min 26 s was
-measured beside a sign-off run; an unloaded CI run of release 1.4 was not
-made, so its 20-minute aim is not shown.
+Release 1.4 (tag `release-1.4`) is signed off: one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of `133755e` gave SIGNOFF
+PASS on all four configurations and passed every own check, the figures
+were recorded at `bad522e` and `b6e84df`, and `make handoff` delivers
+release 1.4's views. CI passed from a fresh clone of `efadaf5` with an
+empty HOME in 17 min 37 s on 4 threads, the machine otherwise idle (at
+`133755e`, with every test one after another, it had taken 28 min 35 s).
+One aim is not met: the bench's runs take 37.7 to 46.2 s together in
+sign-off runs against sign-off's 40 s (Known weaknesses).
 
 Release 1.3 (commit `51cea0b`, tag `release-1.3`) stays signed off from
 its tag, with SIGNOFF PASS under `--release`, and its levels passed again in
@@ -281,11 +299,17 @@ These were found by tests, reviews or reasoning, and are not fixed:
   directed runs, each on the BIST faults). BIST follows the level of
   `mbist_en` (X1): a request that falls before a core reset lets a window
   taken before BIST report a result of the test patterns with no flag.
-- The sign-off bench's runs take 43 to 46 s against its 40 s budget (44 s
-  for release 1.4's bench on a loaded machine). Their time follows the
-  simulated time of the windows; choosing start phases that skip partial
-  symbols saved about 2 s in a trial and was not taken, and the remaining
-  time lies in checks made every cycle, which were not cut.
+- The sign-off bench's runs take 37.7 to 46.2 s together in sign-off runs
+  (the simulator's wall times summed over the twelve runs of each
+  configuration in the one-command run of `133755e`), against sign-off's
+  40 s; 36.2 and 36.5 s beside a CI run. Every slice is evaluated at every
+  core clock edge, busy or idle, so the time follows the simulated time and
+  the machine's load. Start phases that begin each long window's first
+  symbol at once cut the simulated time by 7% (21.65 to 20.16 ms), and
+  waking the result waits by event instead of every clock edge gave
+  nothing; what remains lies in the windows that the runs check, such as
+  the 32-period symbols of the rounding case and the model cases' own start
+  phases ([runs/bench-time.rst](runs/bench-time.rst)).
 - The decap cells reach about 32% (slice) and 25% (top) of the decoupling
   derived from the standard cells' charge in one cycle; sign-off does not
   analyse dynamic drop, so the droop is an estimate only (specification
@@ -295,8 +319,6 @@ These were found by tests, reviews or reasoning, and are not fixed:
   the reads, and relies on refusals ending for good at the first answered
   read, which the design does but the interface does not promise
   ([runs/revision-after-reset.rst](runs/revision-after-reset.rst)).
-- The bench's runs take 31 to 44 s together against sign-off's 40 s budget,
-  depending on the machine's load; over 40 s only slows gatesim and mutants.
 - Scan capture and test patterns are not simulated; only shift is.
 - Sign-off's DRC did not check metal density, and the layout has no metal
   fill.
@@ -312,7 +334,7 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command (CI): testbench, coverage and mutants through sign-off, the testbench's runs at widths 53 and 64, the long model cases, the slice's flow through global placement with the equivalence proof of its netlist, the early constraint check of both levels, the floorplan and scan rules, the four-state reset check, the reset-domain check, the reference model's cases, the memory BIST unit test, and the ECO's patched testbench |
+| `make test` | The test command (CI): testbench, coverage and mutants through sign-off, the testbench's runs at widths 53 and 64, the long model cases, the slice's flow through global placement with the equivalence proof of its netlist, the early constraint check of both levels, the floorplan and scan rules, the four-state reset check, the reset-domain check, the reference model's cases, the memory BIST unit test, and the ECO's patched testbench; the sign-off part runs beside the others, which run one after another |
 | `make model` | The reference model on every case of `tests/cases/`, compared with the committed expectations (`make model-expected` rewrites them) |
 | `make width-study` | The slice synthesized at correlator widths 48 to 64, with its cell counts |
 | `make slice`, `make top` | Each level from RTL to GDS, spare and decap cells and the timing ECO round included |
@@ -327,12 +349,14 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff-apb-check` | The top's hand-off constraints at slow and fast on the sign-off run's parasitics: every APB port's setup and hold slack within 10 ps of the top's sign-off run (`HANDOFF_FROM`, `HANDOFF_RUN_acq_top` choose other folders) |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took 30 min 26 s on 4 cores from an empty build folder beside
-a sign-off run (CI run from a fresh clone of commit `b6e84df` with an empty
-HOME; 18 min 48 s unloaded before the ECO's bench joined it, at `967890c`);
-`make signoff` for release 1.4 took about 46 minutes for release 1.3's two
-levels and 67 minutes for the ECO's two levels and all own checks, on 10 to
-14 cores; `make slice top` takes about five minutes on 8 threads.
+the repository. `make test` took 17 min 37 s on 4 threads from an empty
+build folder (CI run from a fresh clone of commit `efadaf5` with an empty
+HOME, the machine otherwise idle; 28 min 35 s at `133755e`, before the
+sign-off part ran beside the others);
+`make signoff SIGNOFF_ARGS=--release` for release 1.4 took 1 h 44 min 24 s
+from a clean checkout of `133755e` on 10 cores, release 1.3's two levels,
+the ECO's two and all own checks; `make slice top` takes about five
+minutes on 8 threads.
 
 ## Documents
 

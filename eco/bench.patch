@@ -9,7 +9,7 @@
  
    // ==========================================================================
    // Ports
-@@ -236,10 +236,17 @@
+@@ -239,10 +239,17 @@
  
    bit smp_clock_held;
  
@@ -28,7 +28,7 @@
    end
  
    // A held sample clock stops high, so that the sample driven at the last falling edge is taken.
-@@ -250,7 +257,7 @@
+@@ -253,7 +260,7 @@
      #(real'($urandom_range(0, 4886)) / 100.0);
      forever begin
        #(period_smp / 2.0);
@@ -37,7 +37,7 @@
          clk_smp = ~clk_smp;
      end
    end
-@@ -259,7 +266,11 @@
+@@ -262,7 +269,11 @@
      clk_apb = 1'b0;
      #1;
      #(real'($urandom_range(0, 2499)) / 2500.0 * period_apb);
@@ -50,7 +50,7 @@
    end
  
    // ==========================================================================
-@@ -5490,6 +5501,27 @@
+@@ -5576,6 +5587,27 @@
    endtask
  
    // ==========================================================================
@@ -78,7 +78,7 @@
    // Dispatch
    // ==========================================================================
  
-@@ -5528,7 +5560,11 @@
+@@ -5614,7 +5646,11 @@
        "resets":        run_resets();
        "mbist":         run_mbist();
        "apb":           run_apb();

@@ -195,6 +195,8 @@ module acq_tb;
 
   task automatic finish_run();
     report_peak_column();
+    if (companion_entry >= 0)
+      bench_log::fail($sformatf("entry %0d was to run beside a case, and no case followed", companion_entry));
     if (bench_log::errors == 0)
       $display("%t %0d checks, run %s seed %0d", $realtime, bench_log::checks, test_name, seed);
     else
@@ -211,6 +213,7 @@ module acq_tb;
     $timeformat(-9, 1, " ns", 12);
     bench_live         = 0;
     column_count_on    = 0;
+    companion_entry    = -1;
     column_error_worst = 0;
     column_windows     = 0;
     column_reported    = 0;
@@ -324,6 +327,14 @@ module acq_tb;
   bit          case_samples;
   int unsigned case_first;
   longint      case_start;
+
+  // A window of the run's own that runs beside the next case's windows, on the case's samples. It
+  // takes the code and secondary codes of the window that carries the case's first satellite, on a
+  // slice of its own, with its grid placed so that the satellite lies at the chosen column and row.
+  int          companion_entry;
+  int          companion_slice;
+  int          companion_column;
+  int          companion_row;
 
   function automatic real uniform_open();
     return (real'($urandom) + 1.0) / 4294967297.0;
@@ -1213,6 +1224,7 @@ module acq_tb;
   task automatic run_case(string name);
     acq_case     c;
     int          run_index [MAX_WINDOWS];
+    int          companion_run;
     bit [3:0]    slices;
     bit [31:0]   used_entries;
     real         span_ns;
@@ -1247,6 +1259,12 @@ module acq_tb;
       used_entries[c.window[i].entry]  = 1'b1;
       span_ns                          = span_ns + window_span_ns(c.start_window(i));
     end
+    if (companion_entry >= 0 && (c.satellites == 0 || slices[companion_slice] || used_entries[companion_entry])) begin
+      bench_log::fail($sformatf("case %s has no satellite for entry %0d, or uses its slice or entry", name,
+                                companion_entry));
+      companion_entry = -1;
+      return;
+    end
     if (watchdog_ns < $realtime + span_ns)
       watchdog_ns = $realtime + span_ns;
 
@@ -1260,6 +1278,23 @@ module acq_tb;
     for (int i = 0; i < c.windows; i++) begin
       load_case_code(int'(c.window[i].fields.slice), int'(c.code_len), c.window[i].code_seed);
       write_entry(int'(c.window[i].entry), c.window[i].fields);
+    end
+    if (companion_entry >= 0) begin
+      case_satellite_t sat;
+      entry_t          e;
+      int              doppler;
+      sat            = c.satellite[0];
+      e              = c.window[sat.window].fields;
+      doppler        = int'(e.doppler) + sat.row * int'(e.doppler_step);
+      e.slice        = companion_slice;
+      e.code_phase   = acq_model::floor_mod(sat.code_ref - companion_column, 2 * longint'(c.code_len));
+      e.doppler_step = int'($urandom_range(1500, 5000)) * (($urandom_range(0, 1) == 1) ? 1 : -1);
+      if (doppler - companion_row * e.doppler_step < -32768 || doppler - companion_row * e.doppler_step > 32767)
+        e.doppler_step = -e.doppler_step;
+      e.doppler      = doppler - companion_row * e.doppler_step;
+      load_case_code(companion_slice, int'(c.code_len), c.window[sat.window].code_seed);
+      write_entry(companion_entry, e);
+      slices[companion_slice] = 1'b1;
     end
     set_loaded(loaded | {1'b1, slices});
     ctrl_run  = 1;
@@ -1280,17 +1315,30 @@ module acq_tb;
     case_samples = 1;
     for (int i = 0; i < c.windows; i++)
       start_entry(int'(c.window[i].entry));
+    if (companion_entry >= 0)
+      start_entry(companion_entry);
     for (int i = 0; i < c.windows; i++) begin
       take_window(int'(c.window[i].entry), run_index[i]);
       bench_log::check(runs[run_index[i]].win.start == count + 256,
             $sformatf("case %s window %0d starts at sample %0d, expected %0d", name, i, runs[run_index[i]].win.start,
                       count + 256));
     end
+    if (companion_entry >= 0) begin
+      take_window(companion_entry, companion_run);
+      bench_log::check(runs[companion_run].win.start == count + 256,
+            $sformatf("entry %0d beside case %s starts at sample %0d, expected %0d", companion_entry, name,
+                      runs[companion_run].win.start, count + 256));
+    end
     smp_clock_held = 0;
 
     // live model, then the expectations where the case's width is the design's
     for (int i = 0; i < c.windows; i++)
       finish_window(run_index[i], 20000.0);
+    if (companion_entry >= 0) begin
+      finish_window(companion_run, 20000.0);
+      check_truth(runs[companion_run], companion_column, companion_row);
+      companion_entry = -1;
+    end
     case_samples = 0;
     if (column_count_on)
       for (int i = 0; i < c.windows; i++)
@@ -1522,15 +1570,26 @@ module acq_tb;
     real         pilot;
     int          signs;
     int          latency;
+    int          on_time;
+    int          late;
+    int          run_weak;
+    int          run_noise;
+    real         longest;
 
-    // odd column counts alternate the slot parity by row, and an odd code length moves symbol ends over chunk parity
+    // Odd column counts alternate the slot parity by row, and an odd code length moves symbol ends over
+    // chunk parity. The four windows run in two pairs on slices 0 and 1, beside the rounding case's two
+    // long windows on slices 2 and 3, with the one-symbol windows between the pairs. The second pair
+    // and the long windows end with the stream held, so that the sorter orders the reports of all four
+    // slices at once.
     prepare(4'b1111, 1023);
     columns = '{9, 13, 10, 11};
     for (int s = 0; s < 4; s++) begin
-      e            = make_entry(s, columns[s], 3, 3, 2, 6, 3, 5, 0, $urandom_range(300, 1400));
+      e            = make_entry(s % 2, columns[s], 3, 3, 2, 6, 3, 5, 0, $urandom_range(300, 1400));
       e.data_phase = 2;                   // first symbol at once (make_entry)
       write_entry(2 * s + 3, e);
     end
+
+    // first pair, entries 3 and 5
     set_reference();
     column = $urandom_range(2, 6);
     row    = $urandom_range(0, 2);
@@ -1538,37 +1597,22 @@ module acq_tb;
     for (int k = 0; k < 4096; k++)
       sat_bits[0][k] = (k % 7 == 1) || (k % 7 == 2) || (k % 7 == 4);
     place_satellite(1, entries[5], 3, 1, 0.3, 0);
-    place_satellite(2, entries[7], 5, 2, 0.2, 0);
-    place_satellite(3, entries[9], 7, 0, 0.2, 0);
-
-    ready_hold = 1;
     dumps_on_time = 0;
     dumps_late    = 0;
-    for (int s = 0; s < 4; s++)
-      start_entry(2 * s + 3);
-    for (int s = 0; s < 4; s++)
-      take_window(2 * s + 3, run_index[s]);
+    start_entry(3);
+    start_entry(5);
+    take_window(3, run_index[0]);
+    take_window(5, run_index[1]);
     latency = int'(runs[run_index[0]].win.start - 256 - ref_sample);
-    begin
-      real longest;
-      longest = 0.0;
-      for (int s = 0; s < 4; s++)
-        if (window_span_ns(runs[run_index[s]].win) > longest)
-          longest = window_span_ns(runs[run_index[s]].win);
-      #(longest);
-    end
-    wait_idle(50000.0);
-    first_order = beat_count;
-    ready_percent = 100;
-    ready_hold    = 0;
-    for (int s = 0; s < 4; s++)
-      wait_report(run_index[s], 5000.0);
-    check_sorted(first_order, 8);
-    for (int s = 0; s < 4; s++)
-      check_report(run_index[s]);
+
+    // the rounding case's long windows start beside the first pair
+    rounding_windows_start(latency, run_weak, run_noise);
+
+    finish_window(run_index[0], 20000.0);
+    finish_window(run_index[1], 20000.0);
+    on_time = dumps_on_time;
+    late    = dumps_late;
     check_truth(runs[run_index[0]], column, row);
-    $display("%t dumps in the chunk of the symbol end %0d, one chunk late %0d", $realtime, dumps_on_time, dumps_late);
-    bench_log::check(dumps_on_time > 0 && dumps_late > 0, "symbol ends did not cover both slot parities");
 
     // sign chosen and gain over the pilot alone at the satellite's slot
     void'(acq_model::run_window(runs[run_index[0]].win, row * columns[0] + column));
@@ -1593,8 +1637,46 @@ module acq_tb;
     end
     else
       bench_log::fail("no pilot power at the satellite's slot");
+    sat_on[0] = 0;
+    sat_on[1] = 0;
 
+    // one-symbol windows on slices 0 and 1
     one_symbol_windows(latency);
+
+    // second pair, entries 7 and 9, then every report held until the four slices are idle
+    set_reference();
+    place_satellite(0, entries[7], 5, 2, 0.2, 0);
+    place_satellite(1, entries[9], 7, 0, 0.2, 0);
+    ready_hold = 1;
+    start_entry(7);
+    start_entry(9);
+    take_window(7, run_index[2]);
+    take_window(9, run_index[3]);
+    longest = window_span_ns(runs[run_index[2]].win);
+    if (window_span_ns(runs[run_index[3]].win) > longest)
+      longest = window_span_ns(runs[run_index[3]].win);
+    #(longest);
+    wait_idle(window_span_ns(runs[run_weak].win) + 50000.0);
+    first_order   = beat_count;
+    ready_percent = 100;
+    ready_hold    = 0;
+    wait_report(run_index[2], 5000.0);
+    wait_report(run_index[3], 5000.0);
+    wait_report(run_weak, 5000.0);
+    wait_report(run_noise, 5000.0);
+    check_sorted(first_order, 8);
+    dumps_on_time = 0;
+    dumps_late    = 0;
+    check_report(run_index[2]);
+    check_report(run_index[3]);
+    on_time += dumps_on_time;
+    late    += dumps_late;
+    $display("%t dumps in the chunk of the symbol end %0d, one chunk late %0d", $realtime, on_time, late);
+    bench_log::check(on_time > 0 && late > 0, "symbol ends did not cover both slot parities");
+    sat_on[0] = 0;
+    sat_on[1] = 0;
+
+    rounding_windows_finish(run_weak, run_noise);
   endtask
 
   // Gaussian distribution function, through the rational approximation of erfc
@@ -1714,34 +1796,64 @@ module acq_tb;
           $sformatf("%s: power %0d against %.0f for a whole symbol", what, power, expected));
   endtask
 
-  // one-symbol windows at the symbol edges, and the rounding of the coherent add
+  // the rounding case's long windows, entries 14 and 15 on slices 2 and 3: a weak satellite, then noise
+  // alone, over one symbol of 32 periods (1023 chunks at W = 64). Every secondary chip is +1, so that
+  // rounding down would add the same offset in every chunk.
+  task automatic rounding_windows_start(int latency, output int run_weak, output int run_noise);
+    int          weak_column;
+    real         bias;
+    real         amplitude;
+    longint      turn;
+    window_t     w;
+    entry_t      e;
+
+    for (int k = 0; k < 2; k++) begin
+      e            = make_entry(2 + k, 64 * (k + 1), 1, 1, 3, 0, 32, 100, 0, 0);
+      e.code_phase = acq_model::floor_mod(2 * code_len - 100 - 256 - latency, 2 * code_len);
+      e.data_phase = 31;
+      e.pilot_code = '0;
+      e.data_code  = '0;
+      write_entry(14 + k, e);
+    end
+    set_reference();
+    start_entry(14);
+    start_entry(15);
+
+    // The weak satellite's sums in PQ and DI are 1.75 times the offset that rounding down adds to
+    // every channel (-3/8 a chunk for the even chunk sums of an even W, -1/2 for an odd W), and of the
+    // opposite sign, so rounding down cuts its slot below the offset that every other slot shows. It is
+    // placed after its window's take, before the window's first sample.
+    take_window(14, run_weak);
+    w           = runs[run_weak].win;
+    weak_column = 24;
+    bias        = (w.width % 2 == 1) ? 0.5 : 0.5 - 1.0 / real'(1 << w.coh_shift);
+    amplitude   = 1.75 * bias * real'(1 << w.coh_shift) /
+                  (real'(w.width) * quantizer_gain(0.02, background_sigma(3)) * wipe_gain());
+    place_satellite(3, entries[14], weak_column, 0, amplitude, 0);
+
+    // data bits +1, carrier phase 0 at S
+    for (int k = 0; k < 4096; k++)
+      sat_bits[3][k] = 0;
+    turn         = acq_model::floor_mod(sat_freq[3] * longint'(w.start - ref_sample), 64'h100_0000);
+    sat_phase[3] = 1.0 - real'(turn) / 16777216.0;
+    $display("%t weak satellite of amplitude %.4f against a floor offset of %.3f a chunk", $realtime, amplitude, -bias);
+    take_window(15, run_noise);
+  endtask
+
+  // one-symbol windows at the symbol edges, entries 12 and 13 on slices 0 and 1
   task automatic one_symbol_windows(int latency);
     int          run_edge;
     int          run_odd;
-    int          run_weak;
-    int          run_noise;
     int          boundary;
     int          near;
     int          far;
-    int          weak_column;
     int          last;
     int          column;
     int          row;
     int          slot;
-    real         bias;
-    real         amplitude;
-    real         mean;
-    real         bound;
-    real         floor_mean;
-    real         floor_bound;
-    longint      turn;
     window_t     w;
     entry_t      e;
-    peaks_t      floor_peaks;
-    sums_t       sums;
 
-    foreach (sat_on[s])
-      sat_on[s] = 0;
     ready_percent = 100;
 
     // one row at the slot limit, the period of the middle column starting a symbol at S
@@ -1755,19 +1867,8 @@ module acq_tb;
     e.data_phase = 9;
     write_entry(13, e);
 
-    // A weak satellite, then noise alone, over one symbol of 32 periods (1023 chunks at W = 64). Every
-    // secondary chip is +1, so that rounding down would add the same offset in every chunk.
-    for (int k = 0; k < 2; k++) begin
-      e            = make_entry(2 + k, 64 * (k + 1), 1, 1, 3, 0, 32, 100, 0, 0);
-      e.code_phase = acq_model::floor_mod(2 * code_len - 100 - 256 - latency, 2 * code_len);
-      e.data_phase = 31;
-      e.pilot_code = '0;
-      e.data_code  = '0;
-      write_entry(14 + k, e);
-    end
-
     set_reference();
-    for (int k = 12; k < 16; k++)
+    for (int k = 12; k < 14; k++)
       start_entry(k);
 
     // Each satellite is placed after its window's take, before the window's first sample, where
@@ -1798,25 +1899,6 @@ module acq_tb;
     row = (column + last + 1) % 2;
     place_satellite(2, entries[13], column, row, 0.25, 0);
 
-    // The weak satellite's sums in PQ and DI are 1.75 times the offset that rounding down adds to
-    // every channel (-3/8 a chunk for the even chunk sums of an even W, -1/2 for an odd W), and of the
-    // opposite sign, so rounding down cuts its slot below the offset that every other slot shows.
-    take_window(14, run_weak);
-    w           = runs[run_weak].win;
-    weak_column = 24;
-    bias        = (w.width % 2 == 1) ? 0.5 : 0.5 - 1.0 / real'(1 << w.coh_shift);
-    amplitude   = 1.75 * bias * real'(1 << w.coh_shift) /
-                  (real'(w.width) * quantizer_gain(0.02, background_sigma(3)) * wipe_gain());
-    place_satellite(3, entries[14], weak_column, 0, amplitude, 0);
-
-    // data bits +1, carrier phase 0 at S
-    for (int k = 0; k < 4096; k++)
-      sat_bits[3][k] = 0;
-    turn         = acq_model::floor_mod(sat_freq[3] * longint'(w.start - ref_sample), 64'h100_0000);
-    sat_phase[3] = 1.0 - real'(turn) / 16777216.0;
-    $display("%t weak satellite of amplitude %.4f against a floor offset of %.3f a chunk", $realtime, amplitude, -bias);
-    take_window(15, run_noise);
-
     // whole symbols in the one-symbol windows
     finish_window(run_edge, 20000.0);
     finish_window(run_odd, 20000.0);
@@ -1835,8 +1917,21 @@ module acq_tb;
           $sformatf("slot %0d did not dump in the last chunk %0d", slot, runs[run_odd].peaks.last_chunk));
     for (int s = 0; s < 3; s++)
       sat_on[s] = 0;
+  endtask
+
+  // the rounding case's checks, once both long windows have reported
+  task automatic rounding_windows_finish(int run_weak, int run_noise);
+    int          weak_column;
+    real         mean;
+    real         bound;
+    real         floor_mean;
+    real         floor_bound;
+    window_t     w;
+    peaks_t      floor_peaks;
+    sums_t       sums;
 
     // noise alone: the model last ran this window
+    weak_column = 24;
     finish_window(run_weak, 20000.0);
     finish_window(run_noise, 20000.0);
     acq_model::dump_bias(mean, bound);
@@ -3362,8 +3457,9 @@ module acq_tb;
     peak_slice = (full_slice + 1 + $urandom_range(0, 2)) % 4;
     prepare((4'b0001 << full_slice) | (4'b0001 << peak_slice), 512);
     limit_grid(columns, rows);
-    e            = make_entry(full_slice, columns, rows, 3, 3, 6, 10, 4, 0, $urandom_range(700, 760));
-    e.data_phase = 9;                     // first symbol at once (make_entry)
+    // Two symbols of eight periods: the window overruns about 590 us after its start, 12 of its 16 periods.
+    e            = make_entry(full_slice, columns, rows, 2, 3, 6, 8, 4, 0, $urandom_range(700, 760));
+    e.data_phase = 7;                     // first symbol at once (make_entry)
     write_entry(22, e);
 
     // Two satellites in one column, rows 0 and 2, far apart in Doppler. The
@@ -3411,27 +3507,17 @@ module acq_tb;
 
   // full code length, one symbol of one code period
   task automatic run_full_code();
-    int     slice;
-    int     run_index;
-    int     column;
-    int     row;
-    entry_t e;
+    int slice;
 
-    slice = $urandom_range(0, 3);
-    prepare(4'b0001 << slice, 10230);
-    // column 0 near the period's end, so that the window starts at once (make_entry)
-    e = make_entry(slice, 16, 2, 1, 3, 8, 1, 20, 0, $urandom_range(20150, 20250));
-    write_entry(31, e);
-    set_reference();
-    column = $urandom_range(2, 13);
-    row    = $urandom_range(0, 1);
-    place_satellite(0, entries[31], column, row, 0.15, 0);
-    ready_percent = 50;
-    start_entry(31);
-    take_window(31, run_index);
-    finish_window(run_index, 20000.0);
-    check_truth(runs[run_index], column, row);
-    wait_idle(20000.0);
+    // The run's own window runs beside the full_code case (plusarg case=full_code), on its samples: a
+    // slice other than the case's slice 3, and the case's satellite at a random column and row of it.
+    slice = $urandom_range(0, 2);
+    prepare(4'b0000, 10230);
+    companion_entry  = 30;
+    companion_slice  = slice;
+    companion_column = $urandom_range(2, 13);
+    companion_row    = $urandom_range(0, 1);
+    ready_percent    = 50;
   endtask
 
   // ==========================================================================

@@ -86,7 +86,8 @@ which the patch lengthened by a line.
 - A ``make signoff`` run of release 1.4 in one piece: it was split by the
   fix of commit ``b6e84df`` as section 1 describes (section 4 has one).
 - The sign-off bench's runs took 35 to 51 s together in these runs, over
-  the 40 s budget (section 4 and ``runs/bench-time.rst``).
+  the 40 s budget; section 5 has the run of the shorter bench, under it
+  (``runs/bench-time.rst``).
 - The overrun edge test is not in the slice's sign-off bench (section 1),
   so the slice's gate-level check did not run it on the edited slice
   netlist.
@@ -133,3 +134,49 @@ machine otherwise idle                        test one after another; passed in 
 The figures equal the recorded ones within the record check's 2% (every
 configuration's record check passed), and the mutant survivors are those
 of the recorded runs at both levels.
+
+5 The release with the shorter bench
+====================================
+
+Commit ``229ec94`` changes the testbench alone: the ``full_code`` run's own
+window runs beside the ``full_code`` case, the case starts near a period's
+end, the overrun window is shorter, and the ``symbols`` run's windows run
+side by side (``runs/bench-time.rst``, section 6). The RTL, scripts, layouts
+and views are those of ``133755e``. Commit ``229ec94`` was cloned into an
+empty folder, and one command, ``make signoff SIGNOFF_ARGS=--release`` at
+the Makefile's 8 jobs, rebuilt release 1.3's levels from RTL, the ECO on
+them, signed off all four configurations under the release bars and ran
+every own check of both releases, in 1 h 57 min 17 s (runs of 25 December
+2026; excerpt in ``runs/signoff/release-run-229ec94.txt``).
+
+============================================= ==========================================
+Step                                          Result
+============================================= ==========================================
+``acq_slice``, ``--release``                  SIGNOFF PASS, 29 passed, record included
+``acq_top``, ``--release``                    SIGNOFF PASS, 30 passed, record and levels
+                                              included
+ECO rounds and equivalence                    no cell added, removed, moved or resized;
+                                              7 / 3 nets rerouted, 0 router violations;
+                                              each edited netlist equal to the patched
+                                              RTL
+``acq_slice_eco``, ``--release``              SIGNOFF PASS, 30 passed, record included
+``acq_top_eco``, ``--release``                SIGNOFF PASS, 31 passed, goal
+                                              ``bench_overrun_edge_faults`` = 0, record
+                                              and levels included
+own checks of releases 1.3 and 1.4            the same verdict lines as section 4, all
+                                              PASS; make printed no error
+Bench runs in all, slice / top                28.4 s / 32.6 s; ECO 37.1 s / 37.6 s, each
+                                              under 40 s (section 4: 42.9 / 45.7 / 37.7
+                                              / 46.2 s)
+``make handoff``                              release 1.4's views in 50 s, drop report
+                                              PASS at both levels; the slice's GDS is the
+                                              ECO's
+CI, fresh clone, empty HOME, 4 threads,       passed in 19 min 5 s at ``229ec94``
+machine otherwise idle
+============================================= ==========================================
+
+Every configuration's record check passed, so the figures equal the
+recorded ones within 2%, and ``runs/signoff.csv`` was not renewed. The
+bench's sums are wall times: 23.1 s for the same runs one after another on
+the idle machine, and up to 37.6 s here, where sign-off ran them beside its
+other checks (``runs/bench-time.rst``, section 7).

@@ -34,20 +34,27 @@ as they were: `make signoff` rebuilds release 1.3's levels and then the ECO
 from the patches and edit scripts in `eco/`
 ([eco/README.rst](eco/README.rst)).
 
-A clean checkout of commit `133755e` ran the whole release in one
-command, `make signoff SIGNOFF_ARGS=--release JOBS=10`: it rebuilt release
-1.3's levels from RTL and the ECO from them, gave SIGNOFF PASS under the
-release bars, record included, for `acq_slice` (29 passed), `acq_top`
-(30 passed), `acq_slice_eco` (30 passed) and `acq_top_eco` (31 passed, the
-goal `bench_overrun_edge_faults` = 0 and the levels check included), and
-passed every own check of both releases, in 1 h 44 min 24 s on 25 December
-2026; `make handoff` then delivered release 1.4's views in 55 s
-([runs/release-1.4.rst](runs/release-1.4.rst), section 4, excerpt in
-[runs/signoff/release-run-133755e.txt](runs/signoff/release-run-133755e.txt)).
-Against the commits below, `133755e` shortens the testbench's runs and
-changes how the width benches are built; the RTL, the layouts and the
-views are unchanged. The release commit adds to it CI's test order
-(`efadaf5`, which no part of `make signoff` uses) and these documents.
+A clean checkout of commit `229ec94` ran the whole release in one
+command, `make signoff SIGNOFF_ARGS=--release` (8 jobs, the Makefile's
+default): it rebuilt release 1.3's levels from RTL and the ECO from them,
+gave SIGNOFF PASS under the release bars, record included, for
+`acq_slice` (29 passed), `acq_top` (30 passed), `acq_slice_eco` (30
+passed) and `acq_top_eco` (31 passed, the goal
+`bench_overrun_edge_faults` = 0 and the levels check included), and passed
+every own check of both releases, in 1 h 57 min 17 s on 25 December 2026.
+The bench's twelve runs took 28.4, 32.6, 37.1 and 37.6 s together in the
+four configurations, under sign-off's 40 s. `make handoff` then delivered
+release 1.4's views in 50 s
+([runs/release-1.4.rst](runs/release-1.4.rst), section 5, excerpt in
+[runs/signoff/release-run-229ec94.txt](runs/signoff/release-run-229ec94.txt)).
+Commit `229ec94` shortens the testbench's runs a second time, running
+windows side by side where a run leaves slices idle, with every check
+kept ([runs/bench-time.rst](runs/bench-time.rst), section 6); the RTL,
+the layouts and the views are those of the commits below. An earlier
+clean-checkout run of `133755e` with `JOBS=10` had also passed on all four
+configurations, in 1 h 44 min 24 s, with the bench at 37.7 to 46.2 s
+([runs/release-1.4.rst](runs/release-1.4.rst), section 4). The release
+commit adds these documents to `229ec94`.
 
 The figures were recorded earlier, in a clean checkout of commit `bad522e`,
 in which `make signoff SIGNOFF_ARGS=--record` rebuilt release 1.3's levels
@@ -70,8 +77,9 @@ simulation, flat timing, electromigration and the strict antenna deck.
 delivered release 1.4's views in 53 s, and CI passed from a fresh clone of
 commit `b6e84df` with an empty HOME in 30 min 26 s, on a machine loaded by
 a sign-off run and the own checks. Release 1.4 is the commit that adds
-this record (tag `release-1.4`, moved from `89cfb3d` to the commit that
-records the one-command run; both have the same RTL, layouts and views).
+this record (tag `release-1.4`, moved from `89cfb3d` to `e657002`, which
+recorded the first one-command run, and then to the commit that records the
+run of `229ec94`; all three have the same RTL, layouts and views).
 
 The table below compares release 1.4 with release 1.3.
 
@@ -93,7 +101,7 @@ The table below compares release 1.4 with release 1.3.
 | Read of `0x06C` | `0x0000_1300` | `0x0000_1301`, metal revision 1 | testbench apb and resets runs |
 | Mutants caught, slice / top | 27 of 30, 17 of 20 / 26 of 30, 16 of 20 | the same, no survivor in the changed logic | sign-off mutants |
 | DRC, LVS of the whole die | clean | clean | sign-off |
-| Bench: simulated time of the twelve runs; their wall times summed in sign-off runs | 21.65 ms; 45.6 to 50.5 s (runs of `bad522e`) | 20.16 ms; 37.7 to 46.2 s (runs of `133755e`) | sign-off bench logs, [runs/bench-time.rst](runs/bench-time.rst) |
+| Bench: simulated time of the twelve runs; their wall times summed in sign-off runs | 21.65 ms; 45.6 to 50.5 s (runs of `bad522e`) | 16.57 ms; 28.4 to 37.6 s (runs of `229ec94`, 8 jobs; 23.1 s one after another on an idle machine) | sign-off bench logs, [runs/bench-time.rst](runs/bench-time.rst) |
 
 The other faults found in release 1.3 are not fixed; the interface
 specification lists them as errata with workarounds (section 11), and their
@@ -190,14 +198,14 @@ does with release 1.3's.
 ## Status
 
 Release 1.4 (tag `release-1.4`) is signed off: one `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of `133755e` gave SIGNOFF
+SIGNOFF_ARGS=--release` from a clean checkout of `229ec94` gave SIGNOFF
 PASS on all four configurations and passed every own check, the figures
 were recorded at `bad522e` and `b6e84df`, and `make handoff` delivers
-release 1.4's views. CI passed from a fresh clone of `efadaf5` with an
-empty HOME in 17 min 37 s on 4 threads, the machine otherwise idle (at
-`133755e`, with every test one after another, it had taken 28 min 35 s).
-One aim is not met: the bench's runs take 37.7 to 46.2 s together in
-sign-off runs against sign-off's 40 s (Known weaknesses).
+release 1.4's views. The bench's runs took 28.4 to 37.6 s together in that
+run, under sign-off's 40 s; the figure is a wall time and grows with the
+machine's load (Known weaknesses). CI passed from a fresh clone of
+`229ec94` with an empty HOME in 19 min 5 s on 4 threads, the machine otherwise
+idle.
 
 Release 1.3 (commit `51cea0b`, tag `release-1.3`) stays signed off from
 its tag, with SIGNOFF PASS under `--release`, and its levels passed again in
@@ -299,17 +307,19 @@ These were found by tests, reviews or reasoning, and are not fixed:
   directed runs, each on the BIST faults). BIST follows the level of
   `mbist_en` (X1): a request that falls before a core reset lets a window
   taken before BIST report a result of the test patterns with no flag.
-- The sign-off bench's runs take 37.7 to 46.2 s together in sign-off runs
-  (the simulator's wall times summed over the twelve runs of each
-  configuration in the one-command run of `133755e`), against sign-off's
-  40 s; 36.2 and 36.5 s beside a CI run. Every slice is evaluated at every
-  core clock edge, busy or idle, so the time follows the simulated time and
-  the machine's load. Start phases that begin each long window's first
-  symbol at once cut the simulated time by 7% (21.65 to 20.16 ms), and
-  waking the result waits by event instead of every clock edge gave
-  nothing; what remains lies in the windows that the runs check, such as
-  the 32-period symbols of the rounding case and the model cases' own start
-  phases ([runs/bench-time.rst](runs/bench-time.rst)).
+- The sign-off bench's time is a wall time, the simulator's summed over
+  the twelve runs, and sign-off runs them side by side with each other and
+  with its other checks. At `229ec94` they took 23.1 s one after another on
+  an idle machine and 28.4 to 37.6 s in the release run at 8 jobs, under
+  sign-off's 40 s; a bench-only sign-off run at 10 jobs on the idle machine
+  gave 35.2 s, and the release run of `133755e` at 10 jobs, with 20.16 ms
+  simulated against 16.57 ms now, gave 37.7 to 46.2 s. The margin of the
+  ECO configurations, about 6%, holds only while sign-off's jobs leave each
+  run a core. Every slice is evaluated at every core clock edge, busy or
+  idle, so the time follows the simulated time; the two passes cut it from
+  21.65 to 16.57 ms, and the rest lies in windows that the runs check, such
+  as the 32-period symbols of the rounding case, which fail at 16
+  ([runs/bench-time.rst](runs/bench-time.rst)).
 - The decap cells reach about 32% (slice) and 25% (top) of the decoupling
   derived from the standard cells' charge in one cycle; sign-off does not
   analyse dynamic drop, so the droop is an estimate only (specification
@@ -349,13 +359,13 @@ Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make handoff-apb-check` | The top's hand-off constraints at slow and fast on the sign-off run's parasitics: every APB port's setup and hold slack within 10 ps of the top's sign-off run (`HANDOFF_FROM`, `HANDOFF_RUN_acq_top` choose other folders) |
 
 `build/` may be a link to a scratch folder; everything in it is rebuilt from
-the repository. `make test` took 17 min 37 s on 4 threads from an empty
-build folder (CI run from a fresh clone of commit `efadaf5` with an empty
-HOME, the machine otherwise idle; 28 min 35 s at `133755e`, before the
-sign-off part ran beside the others);
-`make signoff SIGNOFF_ARGS=--release` for release 1.4 took 1 h 44 min 24 s
-from a clean checkout of `133755e` on 10 cores, release 1.3's two levels,
-the ECO's two and all own checks; `make slice top` takes about five
+the repository. `make test` took 19 min 5 s on 4 threads from an empty
+build folder (CI run from a fresh clone of commit `229ec94` with an empty
+HOME, the machine otherwise idle; 17 min 37 s at `efadaf5` and 28 min 35 s
+at `133755e`, before the sign-off part ran beside the others);
+`make signoff SIGNOFF_ARGS=--release` for release 1.4 took 1 h 57 min 17 s
+from a clean checkout of `229ec94` at 8 jobs (1 h 44 min 24 s at 10 jobs
+for `133755e`), release 1.3's two levels, the ECO's two and all own checks; `make slice top` takes about five
 minutes on 8 threads.
 
 ## Documents

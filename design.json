@@ -71,6 +71,7 @@
     "files": [
       "model/acq_model.sv",
       "model/acq_case.sv",
+      "tb/acq_overrun_edge.sv",
       "tb/acq_tb.sv"
     ],
     "inc": [],
@@ -106,7 +107,7 @@
       "+test=two_slices +case=two_satellites",
       "+test=apb",
       "+test=reject",
-      "+test=overrun",
+      "+test=overrun +overrun_edge",
       "+test=full_code +case=full_code"
     ]
   },

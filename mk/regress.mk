@@ -7,9 +7,13 @@
 # RTL_FILES and BENCH_FILES can name a patched copy of the design and bench.
 # REGRESS_ARGS goes to every seed, for example +regress_skip=64 to leave out
 # the memory BIST rounds (one bit per round kind) or +regress_verbose.
+# Seeds 601 to 620 came with release 1.5's fixes and never ran on an
+# earlier release.
 REGRESS_DIR     ?= build/regress
 REGRESS_SEEDS   ?= 101 102 103 104 105 106 107 108 109 110 \
-                   111 112 113 114 115 116 117 118 119 120
+                   111 112 113 114 115 116 117 118 119 120 \
+                   601 602 603 604 605 606 607 608 609 610 \
+                   611 612 613 614 615 616 617 618 619 620
 REGRESS_US      ?= 7000
 REGRESS_RUNS    ?= bist_access bist_restart bist_inflight
 REGRESS_JOBS    ?= 4

@@ -196,3 +196,16 @@ reason = "registers are 32-bit words, so the byte address bits are ignored; the 
 [[goal]]
 figure = "bench_peak_column_error"
 max    = 0
+
+# ------------------------------------------------------------------------------
+# Overrun edge
+# ------------------------------------------------------------------------------
+
+# A sample of chunk c + 4 that reaches the slice in the cycle of chunk c's
+# last slot sets overrun or leaves every result as it was, at each of the
+# testbench's twelve arrival cycles around that slot. The test runs in the
+# top's bench alone: its own slice would stand idle in the workload run
+# from which the slice's sign-off takes the slice's power.
+[[goal]]
+figure = "bench_overrun_edge_faults"
+max    = 0

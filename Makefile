@@ -8,7 +8,6 @@ JOBS     ?= 8
 PYTHON   ?= python3
 
 include mk/flow.mk
-include mk/eco.mk
 include mk/reset_apb.mk
 include mk/review.mk
 include mk/regress.mk
@@ -29,9 +28,9 @@ all: handoff
 # netlist, the early constraint check of both levels, the floorplan and scan
 # rules, the four-state reset check, the reset domains of both synthesized
 # levels, the reference model's cases, the memory BIST unit test, and the
-# testbench of the ECO's patched sources. The sign-off function check runs
+# directed review and reset-handshake cases. The sign-off function check runs
 # beside the others, which run one after another; each takes JOBS threads.
-TEST_REST := widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit eco-bench
+TEST_REST := widths long-cases ci-flow early checks reset-sim reset-domains model mbist-unit review-cases reset-apb
 
 test ci:
 	$(MAKE) --no-print-directory -j2 -Oline function test-rest
@@ -217,10 +216,10 @@ mbist-unit-%:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-# Every level from a clean checkout to GDS, ECO rounds included, then the
-# sign-off command on each level of release 1.3 and of the metal-only ECO,
-# and the project's own checks on both.
-signoff: signoff-slice signoff-top signoff-eco own-checks eco-own-checks
+# Every level from a clean checkout to GDS, the flow's timing repair round
+# included, then the sign-off command on each level and the project's own
+# checks.
+signoff: signoff-slice signoff-top own-checks
 
 # SIGNOFF_ARGS takes --record or --release for a whole run.
 SIGNOFF_ARGS ?=

@@ -881,10 +881,12 @@ built from it, and release 1.2 is built from its tag.
 ----------------------
 
 Every release changes ``REVISION``, so that software can tell it from the
-releases before it (interface specification, section 4.6). The frozen RTL
-stays as it is, and each release sets its value in a patch in ``eco/``,
-which the build applies to a copy of the sources with the rest of the
-release's change.
+releases before it (interface specification, section 4.6). A release built
+from RTL sets ``BASE_REVISION`` in the register file and starts the metal
+revision at 0. An ECO release leaves the frozen RTL as it is and sets the
+value in a patch in ``eco/``, which the build applies to a copy of the
+sources with the rest of the release's change. Release 1.5 is built from
+RTL on new base layers and reads ``0x0000_1500``.
 
 A metal-only release keeps the base layers of the release before it and
 changes the metal revision in bits 3:0, which counts from 0 on each base
@@ -905,8 +907,9 @@ Metal1 enclosure can reach past the pin, so Metal1 changes too (by 0.12 um2
 at release 1.4's revision edit).
 
 Release 1.4 is the first metal-only release on release 1.3's base layers.
-Its ECO round (``eco/stage.tcl``) reads each changed level's routed database,
-rewires spare cells and standing pins as ``eco/LEVEL.tcl`` lists them,
+Its ECO round (``eco/stage.tcl`` at tag ``release-1.4``) reads each changed
+level's routed database, rewires spare cells and standing pins as
+``eco/LEVEL.tcl`` lists them,
 removes the wires of every net whose pins changed and routes those nets
 again on Metal2 and Metal3, with no cell added, removed, moved or resized.
 Global routing gets no capacity on Metal5, and the router keeps the nets to
@@ -914,7 +917,7 @@ their layer range, so Metal5 and the layers above, which carry the grid,
 stay as released. The round fails on a changed cell, a router or antenna
 violation, or a changed layer outside the level's list, and the GDS of each
 changed level is compared with release 1.3's layer by layer
-(``scripts/mask_diff.py``). The slice's fix makes ``chunks_done`` load with
+(``scripts/mask_diff.py`` at that tag). The slice's fix makes ``chunks_done`` load with
 ``cool_q``: a spare NAND2 of ``cool_q`` and the start and stop gate drives
 the load select's inverse, and seven pins move to it or to its inverter.
 The net that carried the old select keeps only ``cool_q``'s input and loses

@@ -92,9 +92,61 @@ set assist_y [expr {ceil(($south_channel + $macro_halo_other) / $row_height) * $
 place_macro -macro_name [$assist getName] -location [list $assist_x $assist_y] \
   -orientation [dict get $macro_orient u_assist]
 $assist setPlacementStatus FIRM
-macro_halo $assist $macro_halo_pin_edge $macro_halo_other
+set assist_halo [macro_halo $assist $macro_halo_pin_edge $macro_halo_other]
+
+# Strip beside the table
+# The density limit binds global placement alone. The blockage is soft, so
+# that the legalizer and the repairs still use every site of the strip.
+lassign $assist_halo halo_x1 halo_y1 halo_x2 halo_y2
+set strip [odb::dbBlockage_create $block $halo_x2 $halo_y1 \
+  [[[dict get $slices u_slice2] getBBox] xMin] $halo_y2]
+$strip setSoft
+$strip setMaxDensity $strip_max_density
 
 cut_rows -halo_width_x $macro_halo_other -halo_width_y $macro_halo_pin_edge
+
+# ------------------------------------------------------------------------------
+# Room for the slices' antenna diodes
+# ------------------------------------------------------------------------------
+# After the clock tree a diode goes beside each slice input, and the legalizer
+# packs them into the rows just beyond the pin-edge halo, where the slices'
+# nets turn along the spine. Global placement holds the band in front of each
+# pin region below its density by the diodes' share, so that they fill room
+# left for them rather than crowd the logic there.
+set diode [$db findMaster $antenna_cell]
+set diode_area [expr {[to_um [$diode getWidth]] * [to_um [$diode getHeight]]}]
+dict for {name inst} $slices {
+  set inputs 0
+  set y1 [[$block getDieArea] yMax]
+  set y2 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+    if {[$iterm isInputSignal]} {
+      incr inputs
+    }
+  }
+  set box [$inst getBBox]
+  if {[macro_pin_edge $inst] eq "east"} {
+    set x1 [expr {[$box xMax] + [um $macro_halo_pin_edge]}]
+    set x2 [expr {$x1 + [um $diode_band]}]
+  } else {
+    set x2 [expr {[$box xMin] - [um $macro_halo_pin_edge]}]
+    set x1 [expr {$x2 - [um $diode_band]}]
+  }
+  set share [expr {$inputs * $diode_area / ($diode_band * [to_um [expr {$y2 - $y1}]])}]
+  set density [expr {100 * ($place_density - $share)}]
+  set band [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $band setSoft
+  $band setMaxDensity $density
+  puts [format "floorplan: %s, %d inputs, diode band at %.0f%% from %.1f to %.1f um" \
+    $name $inputs $density [to_um $y1] [to_um $y2]]
+}
 
 # The margins beside the slices carry the supply bars and take no cells, so
 # their pieces of row go. Without rails there, the grid generator also leaves

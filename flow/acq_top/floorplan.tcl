@@ -95,8 +95,9 @@ $assist setPlacementStatus FIRM
 set assist_halo [macro_halo $assist $macro_halo_pin_edge $macro_halo_other]
 
 # Strip beside the table
-# The density limit binds global placement alone. The blockage is soft, so
-# that the legalizer and the repairs still use every site of the strip.
+# The density limit binds global placement alone. The blockage is soft and
+# is taken off once global placement is done, so that legalization and the
+# repairs still use every site of the strip.
 lassign $assist_halo halo_x1 halo_y1 halo_x2 halo_y2
 set strip [odb::dbBlockage_create $block $halo_x2 $halo_y1 \
   [[[dict get $slices u_slice2] getBBox] xMin] $halo_y2]

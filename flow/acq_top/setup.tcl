@@ -135,8 +135,9 @@ set place_density        0.50
 
 # Largest share of the strip between the table's pin-edge halo and u_slice2
 # that global placement may fill. The strip opens only at the table's north
-# end, where about 340 nets crossed 340 tracks at the full density.
-set strip_max_density    40
+# end, where about 350 nets crossed its 360 tracks at the full density. At
+# 50% about 260 do, and the spine's middle takes about 45 more.
+set strip_max_density    50
 
 # Band beyond each slice's pin-edge halo where the legalizer puts the slice's
 # antenna diodes: 633 of the 650 beside the pin regions lay within 20 um.

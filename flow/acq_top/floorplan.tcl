@@ -104,6 +104,19 @@ set strip [odb::dbBlockage_create $block $halo_x2 $halo_y1 \
 $strip setSoft
 $strip setMaxDensity $strip_max_density
 
+# Middle of the spine
+# Every net between the die's south and north halves crosses the spine here,
+# between the slices' pin regions beside the middle channel, and the cells
+# placed here use the same tracks for their own pins.
+set middle_y [expr {([[[dict get $slices u_slice0] getBBox] yMax] + [[[dict get $slices u_slice1] getBBox] yMin]) / 2}]
+set middle [odb::dbBlockage_create $block \
+  [expr {[[[dict get $slices u_slice0] getBBox] xMax] + [um [expr {$macro_halo_pin_edge + $diode_band}]]}] \
+  [expr {$middle_y - [um $middle_band]}] \
+  [expr {[[[dict get $slices u_slice2] getBBox] xMin] - [um [expr {$macro_halo_pin_edge + $diode_band}]]}] \
+  [expr {$middle_y + [um $middle_band]}]]
+$middle setSoft
+$middle setMaxDensity $middle_max_density
+
 cut_rows -halo_width_x $macro_halo_other -halo_width_y $macro_halo_pin_edge
 
 # ------------------------------------------------------------------------------
@@ -199,3 +212,43 @@ source $flow_dir/pins.tcl
 # Read-data registers
 # ------------------------------------------------------------------------------
 place_macro_readers $assist {*_DOUT*} $macro_halo_pin_edge
+
+# ------------------------------------------------------------------------------
+# Core reset synchronizer
+# ------------------------------------------------------------------------------
+# It stands at the spine's south end, where its tree starts, fixed for global
+# placement and freed with the read-data registers. In the south channel's
+# single row the placer can leave it anywhere between the reset pin and the
+# spine, since the wire is as long on either side of it, and the tree's
+# branches to the slices' reset pins then ran up to 0.14 ns late.
+set site [um $site_width]
+set sync_y [expr {int(ceil($south_channel / $row_height)) * [um $row_height]}]
+set sync_x [expr {(($halo_x2 + $site - 1) / $site) * $site}]
+set sync_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [string match $reset_sync_pattern [$inst getName]]} {
+    lappend sync_cells $inst
+  }
+}
+if {[llength $sync_cells] == 0} {
+  flow_fail "no cell matches $reset_sync_pattern"
+}
+set sync_row NULL
+foreach segment [row_segments $sync_y] {
+  lassign $segment row x_min x_max
+  if {$sync_x >= $x_min && $sync_x < $x_max} {
+    set sync_row $row
+  }
+}
+if {$sync_row eq "NULL"} {
+  flow_fail "no row at the spine's south end for the reset synchronizer"
+}
+foreach inst $sync_cells {
+  $inst setOrient [$sync_row getOrient]
+  $inst setLocation $sync_x $sync_y
+  $inst setPlacementStatus FIRM
+  set sync_x [expr {$sync_x + [[$inst getMaster] getWidth]}]
+}
+lassign [[lindex $sync_cells 0] getLocation] first_x first_y
+puts [format "floorplan: %d reset synchronizer cells from (%.2f, %.2f) um" \
+  [llength $sync_cells] [to_um $first_x] [to_um $first_y]]

@@ -142,6 +142,16 @@ set strip_max_density    50
 # Band beyond each slice's pin-edge halo where the legalizer puts the slice's
 # antenna diodes: 633 of the 650 beside the pin regions lay within 20 um.
 set diode_band           20.0
+
+# Rows within 40 um of the die's middle, between the diode bands, take half
+# the placement density. After the first routing they had the least free
+# room of the spine: 5 to 19 vertical tracks in all, against 37 to 130 beside
+# the pin regions.
+set middle_band          40.0
+set middle_max_density   25
+
+# Cells of the core reset synchronizer, placed at the spine's south end
+set reset_sync_pattern   {u_core_rst_sync.*}
 set place_seed           1
 set port_buffer_cell     sg13g2_buf_2
 

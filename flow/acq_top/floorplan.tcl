@@ -92,75 +92,9 @@ set assist_y [expr {ceil(($south_channel + $macro_halo_other) / $row_height) * $
 place_macro -macro_name [$assist getName] -location [list $assist_x $assist_y] \
   -orientation [dict get $macro_orient u_assist]
 $assist setPlacementStatus FIRM
-set assist_halo [macro_halo $assist $macro_halo_pin_edge $macro_halo_other]
-
-# Strip beside the table
-# The density limit binds global placement alone. The blockage is soft and
-# is taken off once global placement is done, so that legalization and the
-# repairs still use every site of the strip.
-lassign $assist_halo halo_x1 halo_y1 halo_x2 halo_y2
-set strip [odb::dbBlockage_create $block $halo_x2 $halo_y1 \
-  [[[dict get $slices u_slice2] getBBox] xMin] $halo_y2]
-$strip setSoft
-$strip setMaxDensity $strip_max_density
-
-# Middle of the spine
-# Every net between the die's south and north halves crosses the spine here,
-# between the slices' pin regions beside the middle channel, and the cells
-# placed here use the same tracks for their own pins.
-set middle_y [expr {([[[dict get $slices u_slice0] getBBox] yMax] + [[[dict get $slices u_slice1] getBBox] yMin]) / 2}]
-set middle [odb::dbBlockage_create $block \
-  [expr {[[[dict get $slices u_slice0] getBBox] xMax] + [um [expr {$macro_halo_pin_edge + $diode_band}]]}] \
-  [expr {$middle_y - [um $middle_band]}] \
-  [expr {[[[dict get $slices u_slice2] getBBox] xMin] - [um [expr {$macro_halo_pin_edge + $diode_band}]]}] \
-  [expr {$middle_y + [um $middle_band]}]]
-$middle setSoft
-$middle setMaxDensity $middle_max_density
+macro_halo $assist $macro_halo_pin_edge $macro_halo_other
 
 cut_rows -halo_width_x $macro_halo_other -halo_width_y $macro_halo_pin_edge
-
-# ------------------------------------------------------------------------------
-# Room for the slices' antenna diodes
-# ------------------------------------------------------------------------------
-# After the clock tree a diode goes beside each slice input, and the legalizer
-# packs them into the rows just beyond the pin-edge halo, where the slices'
-# nets turn along the spine. Global placement holds the band in front of each
-# pin region below its density by the diodes' share, so that they fill room
-# left for them rather than crowd the logic there.
-set diode [$db findMaster $antenna_cell]
-set diode_area [expr {[to_um [$diode getWidth]] * [to_um [$diode getHeight]]}]
-dict for {name inst} $slices {
-  set inputs 0
-  set y1 [[$block getDieArea] yMax]
-  set y2 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set y1 [expr {min($y1, [$box yMin])}]
-    set y2 [expr {max($y2, [$box yMax])}]
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    }
-  }
-  set box [$inst getBBox]
-  if {[macro_pin_edge $inst] eq "east"} {
-    set x1 [expr {[$box xMax] + [um $macro_halo_pin_edge]}]
-    set x2 [expr {$x1 + [um $diode_band]}]
-  } else {
-    set x2 [expr {[$box xMin] - [um $macro_halo_pin_edge]}]
-    set x1 [expr {$x2 - [um $diode_band]}]
-  }
-  set share [expr {$inputs * $diode_area / ($diode_band * [to_um [expr {$y2 - $y1}]])}]
-  set density [expr {100 * ($place_density - $share)}]
-  set band [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $band setSoft
-  $band setMaxDensity $density
-  puts [format "floorplan: %s, %d inputs, diode band at %.0f%% from %.1f to %.1f um" \
-    $name $inputs $density [to_um $y1] [to_um $y2]]
-}
 
 # The margins beside the slices carry the supply bars and take no cells, so
 # their pieces of row go. Without rails there, the grid generator also leaves
@@ -212,43 +146,3 @@ source $flow_dir/pins.tcl
 # Read-data registers
 # ------------------------------------------------------------------------------
 place_macro_readers $assist {*_DOUT*} $macro_halo_pin_edge
-
-# ------------------------------------------------------------------------------
-# Core reset synchronizer
-# ------------------------------------------------------------------------------
-# It stands at the spine's south end, where its tree starts, fixed for global
-# placement and freed with the read-data registers. In the south channel's
-# single row the placer can leave it anywhere between the reset pin and the
-# spine, since the wire is as long on either side of it, and the tree's
-# branches to the slices' reset pins then ran up to 0.14 ns late.
-set site [um $site_width]
-set sync_y [expr {int(ceil($south_channel / $row_height)) * [um $row_height]}]
-set sync_x [expr {(($halo_x2 + $site - 1) / $site) * $site}]
-set sync_cells {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && [string match $reset_sync_pattern [$inst getName]]} {
-    lappend sync_cells $inst
-  }
-}
-if {[llength $sync_cells] == 0} {
-  flow_fail "no cell matches $reset_sync_pattern"
-}
-set sync_row NULL
-foreach segment [row_segments $sync_y] {
-  lassign $segment row x_min x_max
-  if {$sync_x >= $x_min && $sync_x < $x_max} {
-    set sync_row $row
-  }
-}
-if {$sync_row eq "NULL"} {
-  flow_fail "no row at the spine's south end for the reset synchronizer"
-}
-foreach inst $sync_cells {
-  $inst setOrient [$sync_row getOrient]
-  $inst setLocation $sync_x $sync_y
-  $inst setPlacementStatus FIRM
-  set sync_x [expr {$sync_x + [[$inst getMaster] getWidth]}]
-}
-lassign [[lindex $sync_cells 0] getLocation] first_x first_y
-puts [format "floorplan: %d reset synchronizer cells from (%.2f, %.2f) um" \
-  [llength $sync_cells] [to_um $first_x] [to_um $first_y]]

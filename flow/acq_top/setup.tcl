@@ -52,13 +52,10 @@ set macro_halo_pin_edge  10.0
 set macro_halo_other     5.0
 
 # The assistance table stands upright at the spine's west side, pins east, at
-# its south end, which carries fewer nets than the north end. It stands 2 um
-# from u_slice0, whose pins all lie north of it: a wider gap would carry no
-# wire, and every um goes to the strip east of the table, whose nets all leave
-# through its north end.
+# its south end, which carries fewer nets than the north end.
 set macro_master         {u_assist RM_IHPSG13_1P_256x64_c2_bm_bist}
 set macro_orient         {u_assist R90}
-set assist_offset        2.0
+set assist_offset        10.0
 
 # Pin groups by edge and span, as shares of the die width.
 set pins_southwest       {clk_core clk_smp clk_apb rst_core_n rst_smp_n smp_i* smp_q*}
@@ -132,26 +129,6 @@ set metal_bits           4
 # Placement
 # ------------------------------------------------------------------------------
 set place_density        0.50
-
-# Largest share of the strip between the table's pin-edge halo and u_slice2
-# that global placement may fill. The strip opens only at the table's north
-# end, where about 350 nets crossed its 360 tracks at the full density. At
-# 50% about 260 do, and the spine's middle takes about 45 more.
-set strip_max_density    50
-
-# Band beyond each slice's pin-edge halo where the legalizer puts the slice's
-# antenna diodes: 633 of the 650 beside the pin regions lay within 20 um.
-set diode_band           20.0
-
-# Rows within 40 um of the die's middle, between the diode bands, take half
-# the placement density. After the first routing they had the least free
-# room of the spine: 5 to 19 vertical tracks in all, against 37 to 130 beside
-# the pin regions.
-set middle_band          40.0
-set middle_max_density   25
-
-# Cells of the core reset synchronizer, placed at the spine's south end
-set reset_sync_pattern   {u_core_rst_sync.*}
 set place_seed           1
 set port_buffer_cell     sg13g2_buf_2
 

@@ -74,3 +74,7 @@ release-1.3-slice-cef32a8,9_eco,0.737,0.000,0.100,-,0,1319296
 release-1.3-top-cef32a8,9_eco,1.022,0.000,0.106,25,0,6098968
 release-1.3-slice-record,signoff,0.733,0.000,0.094,-,0,1319296
 release-1.3-top-record,signoff,1.055,0.000,0.101,25,0,6098968
+top-groute-release-1.4,6_groute,0.704,0.000,0.098,25,-,6098968
+top-groute-attempt-1,6_groute,0.289,0.000,0.103,1202,-,6098968
+top-groute-attempt-2,6_groute,0.888,0.000,0.104,164,-,6098968
+top-groute-attempt-3,6_groute,0.338,0.000,0.102,68,-,6098968

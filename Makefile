@@ -11,6 +11,7 @@ include mk/flow.mk
 include mk/reset_apb.mk
 include mk/review.mk
 include mk/regress.mk
+include mk/scan_capture.mk
 
 .PHONY: all test ci test-rest function bench widths checks early-all signoff signoff-slice \
         signoff-top own-checks flat-timing scan-sim reset-sim reset-domains em antenna-strict lint clean \
@@ -230,7 +231,7 @@ signoff-slice: slice slice-eco
 signoff-top: top top-eco
 	$(SIGNOFF) run signoff/acq_top.toml -j $(JOBS) $(SIGNOFF_ARGS)
 
-own-checks: flat-timing scan-sim reset-sim reset-domains em antenna-strict handoff-apb-check \
+own-checks: flat-timing scan-sim scan-capture reset-sim reset-domains em antenna-strict handoff-apb-check \
             spare-reach metal-ties unclocked-check layout-utilization kept-pins
 	$(PYTHON) scripts/check_floorplan.py acq_slice
 	$(PYTHON) scripts/check_floorplan.py acq_top

@@ -56,7 +56,7 @@ Port                      Dir   Width  Clock       Function
 ``scan_en``               in    1      shift       scan shift enable
 ``scan_in``               in    20     shift       scan chain inputs
 ``scan_out``              out   20     shift       scan chain outputs
-``mbist_en``              in    1      async       memory BIST request, level
+``mbist_en``              in    1      async       memory BIST request (section 9)
 ``mbist_done``            out   1      clk_core    memory BIST finished
 ``mbist_fail``            out   1      clk_core    memory BIST found a fault
 ========================= ===== ====== =========== ===========================================
@@ -165,14 +165,22 @@ periods k\ :sub:`2` = 0 and k\ :sub:`3` = 1, and
 multiple of T\ :sub:`core`, more than the 1.1 ns of the condition, so every
 such access takes four or five cycles.
 
+The first access after the APB slave leaves reset, and the first after a core
+reset that followed an answer, can take one ``clk_apb`` cycle more than these
+bounds, because the APB side first waits to see the acknowledge low.
+
 An access to an address that is not listed below completes with
 ``apb_pslverr`` and has no effect. A read of a write-only register returns 0,
 and a write to a read-only register is ignored without an error. An access
 whose request meets the core domain in reset completes with ``apb_pslverr``,
 returns 0 and has no effect. An access already in flight when ``rst_core_n``
-falls completes normally if the core domain answered it before the reset, and
-with ``apb_pslverr`` otherwise. A write in flight may or may not have taken
-effect, including its address increment.
+falls completes with the core domain's answer (read data and error) if the
+core domain answered it at a ``clk_core`` edge before the reset, however close,
+and with ``apb_pslverr`` and read data 0 otherwise. The core domain holds its
+acknowledge through the reset until the APB side has seen it, so no access
+completes with an answer other than the one that the core domain gave. A
+write in flight may or may not have taken effect, including its address
+increment.
 
 4.2 Register map
 ----------------
@@ -232,7 +240,9 @@ that condition within four ``clk_apb`` cycles. ``window_done`` is set when the
 sorter takes the second beat of a slice's peak report. ``smp_reset`` is set
 while the sample domain is in reset (section 8). The overrun and overflow bits
 of a slice are set when its ``stat_overrun`` or ``stat_overflow`` rises.
-``STATUS[6]`` reads 1 from ``mbist_en`` rising until ``mbist_done``.
+``STATUS[6]`` reads 1 from the cycle in which the core domain takes a BIST
+request until ``mbist_done`` rises, and 0 otherwise, also while ``mbist_en``
+stays high after ``mbist_done`` (section 9).
 
 4.3 Pending entries
 -------------------
@@ -254,8 +264,10 @@ data chips of the same numbers in bits 63:32. Chip value 0 stands for +1 and
 are never read. A write to ``CODE_HI`` stores ``{CODE_HI, CODE_LO}`` in word
 ``CODE_ADDR[8:0]`` of slice ``CODE_ADDR[13:12]`` and then increments
 ``CODE_ADDR[8:0]``. The write is done only if that slice's ``hold`` bit is set,
-the slice is idle and memory BIST is not active; otherwise the access
+the slice is idle and ``STATUS[6]`` is clear; otherwise the access
 completes with ``apb_pslverr`` and nothing changes, ``CODE_ADDR`` included.
+After ``mbist_done`` the write is done again under these rules, whatever the
+level of ``mbist_en``.
 
 4.5 Assistance table access
 ---------------------------
@@ -267,8 +279,10 @@ words ``8e`` to ``8e+7``). A write to ``TAB_LO`` stages bits 31:0. A write to
 returns bits 31:0 and keeps bits 63:32. A read of ``TAB_HI`` returns the kept
 bits and increments ``TAB_ADDR``.
 
-While memory BIST is active (``STATUS[6]``) a read of ``TAB_LO`` or a write of
-``TAB_HI`` completes with ``apb_pslverr`` and has no effect.
+While ``STATUS[6]`` is set, a read of ``TAB_LO`` or a write of ``TAB_HI``
+completes with ``apb_pslverr`` and has no effect, ``TAB_ADDR`` included. Such
+an access that is in flight when the bit is set either completes normally or
+is refused in this way. After ``mbist_done`` table accesses are done as usual.
 
 The scheduler reads all six used words of an entry as one unit when it takes
 the entry. An APB access to the table waits while such a fetch is in
@@ -299,6 +313,7 @@ Release      Read of ``0x06C``                               Value
 1.0 to 1.2   no register, completes with ``apb_pslverr``     not specified
 1.3          completes without error                         ``0x0000_1300``
 1.4          completes without error                         ``0x0000_1301``
+1.5          completes without error                         ``0x0000_1500``
 ============ =============================================== ===============
 
 ``REVISION`` is a constant, so it reads the same after every reset, and like
@@ -378,8 +393,8 @@ both L5 and E5a.
 ----------------
 
 The scheduler serves pending entries when ``CTRL.run``, ``ref_valid`` and
-``LOADED[4]`` are set, ``mbist_en`` is low, and memory BIST has not run since
-the last core reset. It takes the lowest-numbered pending entry whose slice
+``LOADED[4]`` are set and no BIST request has been taken since the last core
+reset (section 9). It takes the lowest-numbered pending entry whose slice
 is idle, not held, marked in ``LOADED[3:0]`` and ready for a command. It clears the pending
 bit, fetches the entry and sets the window's start sample
 ``S = SAMPLE_COUNT + 256``, where ``SAMPLE_COUNT`` is read in the cycle the
@@ -545,7 +560,7 @@ cycle after that slot issues. Release 1.3 counted the chunk as finished a
 cycle early, so a sample of chunk ``c + 4`` that reached the slice's port in
 the cycle in which chunk ``c``'s last slot issued overwrote a sample of chunk
 ``c`` before that slot read it, without setting ``overrun``, and the slot's
-result was wrong. Release 1.4 sets ``overrun`` in that case.
+result was wrong. Releases 1.4 and 1.5 set ``overrun`` in that case.
 The window still runs to its end and reports with the flag; ``EVENT`` records
 the overrun when the flag rises, which can be long before the report
 (section 4.2). The budget assumes the
@@ -611,7 +626,9 @@ Reset           Clears                                                    Minimu
 =============== ========================================================= ===========
 ``rst_core_n``  all core-domain logic and registers, the slices, the      150 ns
                 sample FIFO's write side; the APB side ends its access
-                in flight within four ``clk_apb`` cycles
+                in flight within four ``clk_apb`` cycles. The link's
+                acknowledge is held until that side has seen it
+                (section 4.1).
 ``rst_smp_n``   the sample FIFO's write side; the core side stops reading 100 ns
                 and clears its read pointer within four ``clk_core``
                 cycles
@@ -627,7 +644,8 @@ reset. The 100 ns of ``rst_smp_n`` cover two ``clk_smp`` cycles.
 -------------
 
 While the core domain is in reset: ``res_valid`` and ``mbist_done`` are low,
-samples are dropped, and APB accesses complete with ``apb_pslverr``. While the
+samples are dropped, and APB accesses complete with ``apb_pslverr``, but for
+one that the core domain answered before the reset (section 4.1). While the
 sample domain is in reset, samples are dropped. While the APB domain is in
 reset, ``apb_pready`` is low.
 
@@ -639,9 +657,12 @@ it), and the scheduler starts no window until software writes ``REF_SAMPLE``
 again. ``SAMPLE_COUNT`` keeps counting broadcast samples; samples in the FIFO
 or arriving during the reset are lost and not counted, and ``SMP_RESUME``
 records the number of the first sample after the reset. Pending bits,
-registers and the table are kept. A window that has passed its last chunk,
-or whose report has begun, reports normally. A command counts as in progress
-until its sixth beat is accepted.
+registers and the table are kept. The abort reaches the slices at the fourth
+``clk_core`` edge after ``rst_smp_n`` falls (the fifth when the fall meets the
+synchronizer's setup window). A window whose slice has issued the last slot of
+chunk ``c_end`` (section 6.5) before that edge, or whose report has begun,
+reports normally, because it reads no sample after that slot. A command counts
+as in progress until its sixth beat is accepted.
 
 An APB reset alone aborts a transfer in flight. An access in flight, read or
 write, may or may not take effect, with its side effects. No other state
@@ -674,17 +695,89 @@ scheduler, and sets that entry's pending bit again.
 9. Memory BIST
 ==============
 
-While ``mbist_en`` is high the scheduler starts no window. A core reset during
-BIST drops ``BIST_EN`` in the middle of an access, which the macros forbid;
-the memory contents are then undefined, and the wrapper's access-rule
-assertion reports it in simulation. Each of the five
-controllers (one per slice and one at the top) waits until its memories are
-idle, runs March C- over its memories through their BIST ports at speed, and
-reports. A controller that has started runs to its end even if ``mbist_en``
-falls. After BIST the scheduler starts no window until a core reset. ``mbist_done`` rises when all five have finished, and ``mbist_fail``
-is high with it if any found a fault. Both hold until a core reset. BIST runs
-once per core reset. It leaves test patterns in every memory, so a core reset
-and a reload of the codes and the table must follow.
+9.1 Request
+-----------
+
+A rise of ``mbist_en`` requests memory BIST. The core domain samples the pin
+through a two-stage synchronizer and takes the request at the second
+``clk_core`` edge that sees it high, or the third when the rise meets the
+synchronizer's setup window. From then on the request is held until the next
+core reset, whatever ``mbist_en`` does. The held request starts the five
+controllers (one per slice and one at the top), stops the scheduler and sets
+``STATUS[6]``. Each controller waits until its memories are idle, runs March
+C- over them through their BIST ports at speed, and reports. ``mbist_done``
+rises when all five have finished, and ``mbist_fail`` rises in the same cycle
+if any found a fault. Both then hold, and fall only when ``rst_core_n``
+falls. With every memory idle,
+``mbist_done`` rises at the 5,137th ``clk_core`` edge after ``mbist_en``
+rises (design specification, section 8). BIST runs once per core reset and
+leaves test patterns in every memory, so a core reset and a reload of the
+codes and the table must follow.
+
+The outcome of a request is given below. Cycles are ``clk_core`` cycles
+(8.7 ns), and a request that is taken always runs all five controllers.
+
+============================================== ==================================================
+Request                                        Outcome
+============================================== ==================================================
+high for at least two cycles, beginning three  taken
+or more cycles after ``rst_core_n`` rises
+high for less than two cycles                  taken or not, never in part
+high when ``rst_core_n`` rises, or rising      taken if still high five cycles after
+within three cycles after it                   ``rst_core_n`` rises, otherwise taken or not
+falling while ``rst_core_n`` is low            not taken
+any change of ``mbist_en`` once a request is   none until a core reset, so BIST runs once
+taken, a second request included
+============================================== ==================================================
+
+A core reset during BIST clears the held request, ``mbist_done`` and
+``mbist_fail``. It drops ``BIST_EN`` in the middle of an access, which the
+macros forbid, so the memory contents are then undefined, and the wrapper's
+access-rule assertion reports it in simulation.
+
+9.2 Windows and entries
+-----------------------
+
+A slice's controller starts only when no window runs, no report is pending
+and no command beat or code word can still reach the slice. A window whose
+command the slice took whole before the request therefore runs to its end on
+the loaded codes and reports normally, and BIST waits until the peak sorter
+has taken that report (section 7). A command that the slice has not taken
+whole when the request is taken is dropped: the scheduler withdraws it, the
+entry's pending bit stays clear, and the window neither runs nor reports. If
+a sample reset drops the same command in that cycle, the pending bit is set
+again as in section 8.2. The sixth beat of a command reaches the slice about
+100 ``clk_core`` cycles after the scheduler takes the entry, and ``STATUS[5]``
+reads 0 once it has been sent. Software that needs every started entry to
+report clears ``CTRL.run`` and waits for ``STATUS[5]`` to read 0 before it
+requests BIST.
+
+From the request until the next core reset the scheduler takes no entry, and
+no slice accepts a command beat, so no window runs on test patterns and no
+result is computed on them. Entries that are pending at the request, or are
+started during or after BIST, stay pending until the core reset clears them.
+
+9.3 Registers
+-------------
+
+The registers that BIST concerns behave as follows, from the request to
+``mbist_done`` (during BIST) and from ``mbist_done`` to the next core reset
+(after BIST).
+
+============================= ============================== ==============================
+Register or access            During BIST                    After BIST
+============================= ============================== ==============================
+``STATUS[6]``                 1                              0, whatever the level of
+                                                             ``mbist_en``
+``PENDING``                   no entry taken; software sets  the same
+                              and clears bits as usual
+``LOADED``                    as software wrote it; the      the same; the core reset
+                              scheduler stays stopped        clears it
+``TAB_LO`` read, ``TAB_HI``   refused with ``apb_pslverr``   done, on the test patterns
+write                         (section 4.5)                  that the table holds
+``CODE_HI`` write             refused with ``apb_pslverr``   done under the rules of
+                              (section 4.4)                  section 4.4
+============================= ============================== ==============================
 
 10. Slice ports
 ===============
@@ -706,7 +799,7 @@ Port                 Dir   Width  Function
 ``win_data``         in    64     window command beat
 ``win_abort``        in    1      abort, level (section 10.2)
 ``code_valid``       in    1      code word write valid
-``code_ready``       out   1      high while idle and not in BIST
+``code_ready``       out   1      high while idle and no BIST runs (section 10.5)
 ``code_addr``        in    9      code word number
 ``code_data``        in    64     code word
 ``pk_valid``         out   1      peak report beat valid
@@ -719,7 +812,7 @@ Port                 Dir   Width  Function
 ``scan_en``          in    1      scan shift enable
 ``scan_in``          in    4      scan chain inputs
 ``scan_out``         out   4      scan chain outputs
-``mbist_en``         in    1      start memory BIST
+``mbist_en``         in    1      memory BIST request, held until core reset
 ``mbist_done``       out   1      memory BIST finished
 ``mbist_fail``       out   1      memory BIST found a fault
 ==================== ===== ====== ===================================================
@@ -736,7 +829,7 @@ reset, which equals ``SAMPLE_COUNT[15:0]`` of the top. The sample with count
 
 A command is six beats, accepted one per cycle where ``win_valid`` and
 ``win_ready`` are high. ``win_ready`` is high only while the slice is idle,
-out of reset and not in BIST. Fields are as in section 5.
+out of reset and ``mbist_en`` is low. Fields are as in section 5.
 
 ===== ======= ===================================================
 Beat  Bits    Field
@@ -792,9 +885,14 @@ again until it is taken. A beat transfers in a cycle where ``pk_valid`` and
 10.5 Memory BIST
 ----------------
 
-The slice's controller counts the slice as idle only when no window runs, no
-report is pending, and no command beat or code word can still be taken. A
-partly received command may stay in the command registers during BIST; it is
+The top holds ``mbist_en`` high from the request until a core reset. The
+slice's controller starts once ``mbist_en`` is high and the slice is idle,
+and it counts the slice as idle only when no window runs, no report is
+pending, and no command beat or code word can still be taken. ``win_ready``
+stays low while ``mbist_en`` is high. ``code_ready`` is low from ``mbist_en``
+rising until the controller has finished, and then follows the slice's idle
+state again, so that code words can be written after BIST. A partly received
+command may stay in the command registers during and after BIST; it is
 discarded by the core reset that must follow BIST.
 
 11. Errata
@@ -802,33 +900,39 @@ discarded by the core reset that must follow BIST.
 
 Releases 1.3 and 1.4 depart from this description in the cases below. Each
 was found in the review of release 1.3 and has a test that shows it (design
-review section 10). Release 1.4 was made in metal alone and fixes the
-overrun edge of section 6.6 only. The others wait for a release with new base
-layers.
+review section 10). Release 1.4 was made in metal alone and fixed only the
+overrun edge of section 6.6, which release 1.3 had. Release 1.5 has new base
+layers, built from RTL that fixes all five errata below and keeps the overrun
+edge fix of release 1.4. The workaround applies to the releases listed.
 
-===== ======== ================================================= ================================================
-ID    Section  Behaviour of releases 1.3 and 1.4                 Workaround
-===== ======== ================================================= ================================================
-X1    9        BIST follows the level of ``mbist_en``. A         Hold ``mbist_en`` high until ``mbist_done``
-               request shorter than about three ``clk_core``     rises, assert ``rst_core_n``, and lower
-               cycles starts only the table's controller, which  ``mbist_en`` only while ``rst_core_n`` is low;
-               clears the table while ``LOADED`` stays set and   then reload the table and codes (section 9).
-               ``mbist_done`` never rises. Once ``mbist_en``     Clearing ``CTRL`` does not stop a command
-               falls, ``STATUS`` bit 6 reads 0 before            already sent to a slice.
-               ``mbist_done``, pending entries are taken again
-               without a core reset, and a window taken just
-               before BIST runs after it on the memories' test
-               patterns and reports a result with no flag.
-X2    4.5      Table accesses complete without error while       Access the table only with ``STATUS`` bit 6
-               ``STATUS`` bit 6 is set, once the table's         clear.
-               controller has finished and the slices' have not.
-X3    8.2      A sample reset in the last few core cycles of a   Start the entry again.
-               window, after its last chunk, aborts the window.
-X4    4.4      Code words are refused with ``apb_pslverr`` after Load codes after the core reset that follows
-               ``mbist_done`` until a core reset, also while      BIST, as section 9 asks.
-               ``mbist_en`` is still high.
-X5    4.1      An access whose answer the core domain gives in   Treat such an error as any error during a core
-               the last ``clk_apb`` cycle before ``rst_core_n``  reset: the write may or may not have taken
-               falls completes with ``apb_pslverr`` and returns  effect, and the core reset clears it in any
-               0.                                                case.
-===== ======== ================================================= ================================================
+===== ======== ========= ========================================== ========================================== =====
+ID    Section  Releases  Behaviour                                  Workaround                                 Fixed
+===== ======== ========= ========================================== ========================================== =====
+X1    9        1.3, 1.4  BIST follows the level of ``mbist_en``. A  Hold ``mbist_en`` high until               1.5
+                         request shorter than about three           ``mbist_done`` rises, assert
+                         ``clk_core`` cycles starts only the        ``rst_core_n``, and lower ``mbist_en``
+                         table's controller, which clears the table only while ``rst_core_n`` is low; then
+                         while ``LOADED`` stays set and             reload the table and codes (section 9).
+                         ``mbist_done`` never rises. Once           Clearing ``CTRL`` does not stop a command
+                         ``mbist_en`` falls, ``STATUS`` bit 6 reads already sent to a slice.
+                         0 before ``mbist_done``, pending entries
+                         are taken again without a core reset, and
+                         a window taken just before BIST runs after
+                         it on the memories' test patterns and
+                         reports a result with no flag.
+X2    4.5      1.3, 1.4  Table accesses complete without error      Access the table only with ``STATUS`` bit  1.5
+                         while ``STATUS`` bit 6 is set, once the    6 clear.
+                         table's controller has finished and the
+                         slices' have not.
+X3    8.2      1.3, 1.4  A sample reset in the last few core cycles Start the entry again.                     1.5
+                         of a window, after its last chunk, aborts
+                         the window.
+X4    4.4      1.3, 1.4  Code words are refused with                Load codes after the core reset that       1.5
+                         ``apb_pslverr`` after ``mbist_done`` until follows BIST, as section 9 asks.
+                         a core reset, also while ``mbist_en`` is
+                         still high.
+X5    4.1      1.3, 1.4  An access whose answer the core domain     Treat such an error as any error during a  1.5
+                         gives in the last ``clk_apb`` cycle before core reset: the write may or may not have
+                         ``rst_core_n`` falls completes with        taken effect, and the core reset clears it
+                         ``apb_pslverr`` and returns 0.             in any case.
+===== ======== ========= ========================================== ========================================== =====

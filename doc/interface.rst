@@ -166,8 +166,8 @@ multiple of T\ :sub:`core`, more than the 1.1 ns of the condition, so every
 such access takes four or five cycles.
 
 The first access after the APB slave leaves reset, and the first after a core
-reset that followed an answer, can take one ``clk_apb`` cycle more than these
-bounds, because the APB side first waits to see the acknowledge low.
+reset, can take one ``clk_apb`` cycle more than these bounds, because the APB
+side first waits to see the acknowledge low.
 
 An access to an address that is not listed below completes with
 ``apb_pslverr`` and has no effect. A read of a write-only register returns 0,

@@ -471,62 +471,165 @@ constrained-random regression of 20 seeds with directed BIST runs
 (``make regress``), and a fresh reviewer who read the requirements, both
 specifications and the RTL and worked cases through at limits, errors and
 mode changes (``make review-cases``). Every fault below has a test that
-fails on release 1.3. The interface specification lists those not fixed as
-errata (section 11). Every failing seed of the regression failed on G2 or
+fails on release 1.3. Every failing seed of the regression failed on G2 or
 G3; 20 further seeds with the BIST rounds left out passed, with 741 windows
 equal to the reference model, so no fault was found in the search datapath
 or the reset paths. The regression does not reach overrun, codes over 1,400
 chips, the full 10,230-chip code, scan or test mode, or same-cycle races of
 ``START`` against a take.
 
-==== ============================================== ======== ======================================== ==============================
-ID   Failing case                                   Severity Fix                                      Test or run
-==== ============================================== ======== ======================================== ==============================
-G1   A sample of chunk c + 4 that reaches the       high     Release 1.4, in metal: ``chunks_done``   Testbench overrun run with
-     slice in the cycle in which chunk c's last              loads with ``cool_q``, a cycle later,    ``+overrun_edge``: twelve
-     slot issues overwrites that slot's sample               through one spare NAND2 of group         arrival cycles around the last
-     without setting ``overrun``; the result is              ``spare_slot_seq_1`` and rewiring of     slot, one wrong result without
-     silently wrong (interface 6.6)                          seven pins (interface 6.6)               overrun on 1.3, none on 1.4
-                                                                                                      (``FIGURE
-                                                                                                      overrun_edge_faults``)
-G2   BIST follows the level of ``mbist_en``: a      medium   Not fixed: a latched request needs a     ``review-cases``
-     request of two ``clk_core`` cycles clears the           spare flop on the core clock tree and a  (``bist_short_request``,
-     table with ``LOADED`` still set and never               scan chain at the top; erratum X1 with   ``bist_after_done``);
-     raises ``mbist_done``; a request that falls             its workaround                           ``make regress`` runs
-     early clears ``STATUS`` bit 6 before                                                             ``bist_restart`` and
-     ``mbist_done``; once it falls, entries are                                                       ``bist_inflight``
-     taken again without a core reset, and a
-     window taken just before BIST reports a
-     result of the test patterns with no flag
-G3   Table accesses complete without error while    low      Not fixed (one gate at the register      ``review-cases``
-     ``STATUS`` bit 6 is set, once the table's               file; software avoids it); erratum X2    (``bist_table_access``);
-     controller has finished                                                                          ``make regress`` (15 of 20
-                                                                                                      seeds and run
-                                                                                                      ``bist_access``)
-G4   A sample reset in the last cycles of a         low      Not fixed (software starts the entry     ``review-cases``
-     window, after its last chunk, aborts the                again); erratum X3                       (``sample_reset_last_chunk``)
-     window (interface 8.2)
-G5   Code words are refused after ``mbist_done``    low      Not fixed; erratum X4                    ``review-cases``
-     while ``mbist_en`` is still high (interface                                                      (``bist_code_after_done``)
-     4.4)
-G6   An answer that the core gives in the last      low      Not fixed: an exact fix needs two flops  ``make reset-apb``: 56 of
-     ``clk_apb`` cycle before ``rst_core_n`` falls           and three gates across the slave and the 25,464 transfers; ``review-
-     is lost, and the access ends with                       register file; erratum X5                cases``
-     ``apb_pslverr`` (interface 4.1)                                                                  (``core_reset_after_answer``)
-G7   Interface 6.6 said ``EVENT`` records an        low      Interface 6.6 now says the bit is set    ``make regress`` scratch run
-     overrun when the report reaches the sorter;             when the flag rises, as section 4.2 and  with a 3% fast sample clock:
-     section 4.2 and the RTL set it when the flag            the RTL have it                          bit set 1.07 ms before the
-     rises                                                                                            report
-==== ============================================== ======== ======================================== ==============================
+Release 1.4 fixed G1 in metal. Release 1.5 has new base layers, and its RTL
+fixes G1 to G6; the interface specification lists G2 to G6 as errata X1 to X5
+of releases 1.3 and 1.4 (section 11). The table gives the failing case on
+release 1.3, the fix and the test that now passes.
+
+==== ======================================== ======== ============================================ ==================================
+ID   Failing case on release 1.3              Severity Fix                                          Test or run
+==== ======================================== ======== ============================================ ==================================
+G1   A sample of chunk c + 4 that reaches the high     Release 1.4, in metal: ``chunks_done`` loads Testbench overrun run with
+     slice in the cycle in which chunk c's             with ``cool_q``, a cycle later, through one  ``+overrun_edge``: twelve arrival
+     last slot issues overwrites that slot's           spare NAND2 of group ``spare_slot_seq_1``    cycles around the last slot, one
+     sample without setting ``overrun``; the           and rewiring of seven pins. Release 1.5 has  wrong result without overrun on
+     result is silently wrong (interface 6.6)          the same change in ``acq_slot_seq``, with no 1.3, none on 1.4 (``FIGURE
+                                                       logic added (interface 6.6)                  overrun_edge_faults``) and none on
+                                                                                                    1.5
+G2   BIST follows the level of ``mbist_en``:  medium   The top holds the synchronized request in    ``review-cases``
+     a request of two ``clk_core`` cycles              one flop until a core reset and drives the   (``bist_short_request``,
+     clears the table with ``LOADED`` still            five controllers, the scheduler's stop and   ``bist_after_done``); ``make
+     set and never raises ``mbist_done``; a            ``STATUS[6]`` from it. The scheduler drops a regress`` runs ``bist_restart``
+     request that falls early clears                   command that the slice has not taken whole,  and ``bist_inflight``
+     ``STATUS`` bit 6 before ``mbist_done``;           and a slice refuses command beats while its
+     once it falls, entries are taken again            request is high (one more term in each
+     without a core reset, and a window taken          condition). Interface section 9
+     just before BIST reports a result of the
+     test patterns with no flag
+G3   Table accesses complete without error    low      The register file refuses ``TAB_LO`` reads   ``review-cases``
+     while ``STATUS`` bit 6 is set, once the           and ``TAB_HI`` writes on ``STATUS[6]``       (``bist_table_access``); ``make
+     table's controller has finished                   instead of the table controller's hold, with regress`` (15 of 20 seeds on 1.3
+                                                       no logic added. Interface 4.5                and run ``bist_access``)
+G4   A sample reset in the last cycles of a   low      The slot sequencer's ``finished_q`` goes to  ``review-cases``
+     window, after its last chunk, aborts the          the window interface, which ignores          (``sample_reset_last_chunk``)
+     window (interface 8.2)                            ``win_abort`` once the last slot has issued
+                                                       (one more term). Interface 8.2
+G5   Code words are refused after             low      A slice's ``code_ready`` depends on its      ``review-cases``
+     ``mbist_done`` while ``mbist_en`` is              request only until its own controller has    (``bist_code_after_done``)
+     still high (interface 4.4)                        finished (one more term in ``acq_slice``).
+                                                       Interface 4.4 and 10.5
+G6   An answer that the core gives in the     low      The core's acknowledge loses its reset and   ``make reset-apb``: 56 of 25,464
+     last ``clk_apb`` cycle before                     holds through a core reset until the request transfers on 1.3, none on 1.5;
+     ``rst_core_n`` falls is lost, and the             is seen low; the APB side completes on a     ``review-cases``
+     access ends with ``apb_pslverr``                  seen acknowledge with the core down, and its (``core_reset_after_answer``)
+     (interface 4.1)                                   acknowledge synchronizer resets high. No
+                                                       flop is added. Interface 4.1
+G7   Interface 6.6 said ``EVENT`` records an  low      Interface 6.6 now says the bit is set when   ``make regress`` scratch run with
+     overrun when the report reaches the               the flag rises, as section 4.2 and the RTL   a 3% fast sample clock: bit set
+     sorter; section 4.2 and the RTL set it            have it                                      1.07 ms before the report
+     when the flag rises
+==== ======================================== ======== ============================================ ==================================
 
 G1 was chosen for release 1.4 because it changes a result that software
 cannot see or avoid, and its fix fits one spare group within 60 um of the
 logic that it changes. The others either have a workaround in the software
 sequence of interface section 9 or need a flop and a scan connection, and
-go to the next release with new base layers.
+went to release 1.5.
+
+In release 1.5 the BIST request is held in ``mbist_taken_q`` at the top,
+cleared by the core reset alone, and ``mbist_req`` is the synchronizer's
+output ORed with it, so the count from ``mbist_en`` to ``mbist_done`` stays
+5,137 edges. Holding the request forced two further changes. A command that
+the scheduler was still computing or sending when the request came would
+otherwise wait through BIST and then run on the test patterns, so the
+scheduler drops it as it does for a sample reset, without setting its
+pending bit again. A slice's ``code_ready`` would otherwise stay low until
+the core reset, which is G5 made worse, so it now follows the slice's own
+controller while ``win_ready`` follows the held request. For G6 an answer
+has to outlast the reset by at least one ``clk_apb`` edge, and a held
+acknowledge must not complete a later access: after an APB reset the
+acknowledge synchronizer reads high until it has sampled the core's level, so
+no request is raised against an acknowledge left from before a core reset.
+The first access after an APB or a core reset can therefore take one
+``clk_apb`` cycle more (interface section 4.1). The acknowledge is also
+unknown at power-up until the core has left reset, which moves the first
+accesses of some regression seeds (118 and 120) and so their whole random
+sequence.
 
 The APB bench found no request taken, lost, duplicated or corrupted across a
 core reset of 150 ns: every request was withdrawn at least 87 ns before the
 core left reset. With the reset shortened to 50 ns, requests from before it
 were taken after it, so the minimum length holds with a margin of about
 90 ns at the nominal clocks.
+
+The tests were run on release 1.3's RTL (commit ``07a9b7c``, to which release
+1.4 adds its patch) and on release 1.5's, at seed 3 for the review cases and with
+the regression's listed seeds. The overrun edge test was run alone from a
+harness outside the repository, because the testbench includes it only
+through the release 1.4 patch. The testbench still expects ``REVISION`` to
+read ``0x0000_1300``, so the regression and the two testbench runs that read
+``REVISION`` were also run on a copy of the testbench whose expected value
+alone was changed to ``0x0000_1500``.
+
+=================================== ================================ ================================
+Test                                Release 1.3 RTL                  Release 1.5 RTL
+=================================== ================================ ================================
+``make review-cases``               6 of 7 cases fail                7 of 7 pass
+``make reset-apb``                  56 of 25,464 transfers fail;     0 of 25,464 fail; 440 answered,
+                                    56 of 440 answered before the    none with ``apb_pslverr``
+                                    reset end with ``apb_pslverr``
+``make regress``                    15 of 20 seeds fail (G3), and    1 of 20 seeds fails (107, on a
+                                    all 3 BIST runs                  testbench race, below); 3 of 3
+                                                                     runs pass; 643 windows equal to
+                                                                     the model
+overrun edge test alone             1 fault, at the last slot's      0 faults
+                                    cycle
+``make bench``                      not run                          15 of 17 runs pass; ``resets``
+                                                                     (39 checks) and ``apb`` (2) fail
+                                                                     on ``REVISION`` alone, and pass
+                                                                     with the changed value
+``make mbist-unit``                 not run                          11 and 4 runs pass, ``mbist_done``
+                                                                     at edge 5,137
+``make reset-sim``                  not run                          pass
+=================================== ================================ ================================
+
+The failing lines on release 1.3 and the same checks on release 1.5 were::
+
+   bist_short_request       8,000 cycles after the request table word 3 reads 00000000 (written 89abcdef)
+                            and mbist_done is 0                                   -> mbist_done is 1
+   bist_after_done          STATUS 00000010 after mbist_en fell and before mbist_done, bit 6 must be set
+                                                                                  -> STATUS 00000050
+                            PENDING 00000000 after BIST without a core reset      -> PENDING 00000001
+                            2 result beats after BIST without a core reset        -> 0 result beats
+   bist_table_access        TAB_HI write with STATUS[6] set completed with apb_pslverr 0 -> 1
+                            TAB_ADDR 17 after the refused TAB_HI write            -> TAB_ADDR 16
+   bist_code_after_done     CODE_HI write with hold set, slice idle and STATUS[6] clear
+                            completed with apb_pslverr 1                          -> 0, CODE_ADDR 6
+   sample_reset_last_chunk  aborted flags 1 1, best power 0                       -> 0 0, best power 1076
+   core_reset_after_answer  ID read answered before the core reset returned 00000000 with
+                            apb_pslverr 1                                         -> 41435131, 0
+   reset-apb                in flight at the reset: 1344, 960 with apb_pslverr, answered before it 440
+                            (56 of them with apb_pslverr)                         -> 904, 440 (0)
+   overrun edge             offset 164 (edge 0): overrun 0, best power 1280 slot 159, FAULT
+                                                                                  -> overrun 1, ok
+   regress seed 104         check failed: 233 table or code accesses completed without pslverr while
+                            STATUS[6] was set                  -> memory BIST done 982840.0 ns after
+                                                                  the request, 328 accesses refused
+                                                                  and 0 accepted during it
+   regress bist_restart     entry 0 taken after memory BIST without a core reset: PENDING 00000000
+                            STATUS 00000010, 2 results         -> PASS
+   regress bist_inflight    entry 0, taken before memory BIST, ran after it without a core reset:
+                            2 results                          -> PASS
+
+Seed 107 fails on release 1.5 with one check, ``apb_pready high during APB
+reset`` at 2,654,087 ns. In that round the testbench lowers ``rst_apb_n``
+exactly at a falling edge of the 20 ns ``clk_apb``, with the core domain in
+reset as well, and the check samples at that edge before the reset has
+propagated. A trace of that step shows ``apb_pready`` high from the
+access that ended at the edge before, then the synchronized APB reset low and
+``apb_pready`` low, all within the same time step. The RTL clears
+``apb_pready`` as the reset asserts, so the check needs to sample after the
+reset edge, and the seed does not reach that point on release 1.3, which fails
+earlier on G3.
+
+Synthesis, layout, equivalence, timing, coverage and mutants were not run on
+release 1.5's RTL. The metal ECO of release 1.4 patches a copy of the current
+sources with ``eco/rtl.patch``, which no longer applies now that the RTL
+holds the same change and a new ``REVISION``.

@@ -590,6 +590,16 @@ overrun edge test alone             1 fault, at the last slot's      0 faults
 ``make reset-sim``                  not run                          pass
 =================================== ================================ ================================
 
+No test of the project covers every request outcome of interface section 9,
+so a directed case outside the repository, on the review cases' harness,
+checked a one-cycle request, a second request after ``mbist_done``, a request
+within a core reset and one held across its release, and an entry taken 40
+and 130 cycles before the request (dropped, and run with its report). All
+held on release 1.5. On release 1.3 the one-cycle request never raised
+``mbist_done``, and the second request started the slices' controllers, so
+the case's next core reset fell during BIST and the memory wrapper's
+access-rule assertion ended it.
+
 The failing lines on release 1.3 and the same checks on release 1.5 were::
 
    bist_short_request       8,000 cycles after the request table word 3 reads 00000000 (written 89abcdef)

@@ -560,9 +560,13 @@ module acq_tb;
     end
   end
 
+  // The reset can fall on this very edge; look once it has reached the slave.
   always @(negedge clk_apb) begin
-    if (bench_live && rst_apb_n === 1'b0)
-      bench_log::check(apb_pready === 1'b0, "apb_pready high during APB reset");
+    if (bench_live && rst_apb_n === 1'b0) begin
+      #0.001;
+      if (rst_apb_n === 1'b0)
+        bench_log::check(apb_pready === 1'b0, "apb_pready high during APB reset");
+    end
   end
 
   // ==========================================================================

@@ -14,66 +14,82 @@ for a 1.2 V supply. It contains four placed copies of the hardened slice
 ``acq_slice`` and 17 SRAM macros. The chip places ``acq_top`` alone. The
 slice's views are supplied so that the chip can time the block flat.
 
-The block is delivered as release 1.4, made in metal alone on release 1.3's
-base layers. It fixes one fault of release 1.3 and sets the metal revision
-to 1. The changes against release 1.3 that the chip sees are listed below.
+The block is delivered as release 1.5, built from RTL on new base layers.
+Release 1.4 was made in metal alone on release 1.3's base layers. A chip that
+took release 1.4 sees the changes listed below.
 
-=============================== ==============================================
-Change                          Effect for the chip
-=============================== ==============================================
-overrun edge of the sample ring a sample of chunk ``c + 4`` that reaches a
-                                slice in the cycle of chunk ``c``'s last slot
-                                now sets ``overrun``; release 1.3 overwrote
-                                that slot's sample and reported a wrong result
-                                without the flag (interface specification,
-                                section 6.6)
-``REVISION`` register           ``0x06C`` reads ``0x0000_1301`` (section 9)
-masks of the slice              Metal1 to Metal4 and Via1 to Via3 change;
-                                every cell, Metal5, TopMetal1 and TopMetal2
-                                and their vias are as in release 1.3
-masks of the top                Metal1 to Metal3, Via1 and Via2 change, and
-                                the four slices carry the slice's change
-spare cells                     one ``sg13g2_nand2_1`` of group
-                                ``spare_slot_seq_1`` in the slice is used
-                                (section 9.1)
-outline, pins, placement, clock as in release 1.3
-tree and grid
-=============================== ==============================================
+======================================= ==================================================
+Item                                    Release 1.5 for a chip that took release 1.4
+======================================= ==================================================
+outline, signal pins, pin order, taps   unchanged (sections 3, 4 and 5.1)
+BIST request (X1)                       a request of two ``clk_core`` cycles or more is
+                                        taken and held until a core reset, whatever
+                                        ``mbist_en`` does after it (section 8.2)
+``mbist_done``, ``STATUS[6]`` (X1)      every request that is taken runs all five
+                                        controllers and raises ``mbist_done``.
+                                        ``STATUS[6]`` reads 1 from the request until
+                                        ``mbist_done`` rises, and 0 after it.
+``LOADED``, entries after BIST (X1)     ``LOADED`` keeps the value that software wrote,
+                                        but the scheduler takes no entry from the request
+                                        until the core reset, which clears ``LOADED``.
+                                        No window runs on the test patterns.
+table access during BIST (X2)           a ``TAB_LO`` read or ``TAB_HI`` write completes
+                                        with ``apb_pslverr`` and has no effect for as
+                                        long as ``STATUS[6]`` reads 1
+code words after BIST (X4)              a ``CODE_HI`` write after ``mbist_done`` is done
+                                        under the usual rules (interface specification,
+                                        section 4.4), whatever the level of ``mbist_en``
+sample reset after the last slot (X3)   a window whose slice has issued its last slot
+                                        reports normally and is no longer aborted
+answer before a core reset (X5)         an access that the core domain answered at a
+                                        ``clk_core`` edge before ``rst_core_n`` falls
+                                        completes with that answer (read data and error)
+first access after a reset (X5)         the first access after an APB or a core reset
+                                        can take one ``clk_apb`` cycle more than the
+                                        bounds of interface specification, section 4.1
+overrun edge of the sample ring         behaves as in release 1.4 (interface
+                                        specification, section 6.6), with the fix now in
+                                        the slot sequencer's logic instead of a spare gate
+``REVISION`` register                   ``0x06C`` reads ``0x0000_1500`` (base-layer
+                                        revision ``0x15``, metal revision 0)
+masks                                   all new. Release 1.4's metal masks do not apply to
+                                        release 1.5's wafers, nor release 1.5's masks to
+                                        the wafers of releases 1.3 and 1.4.
+spare and decap cells                   placed again by the same scripts, so their places
+                                        move (section 9.1). Every spare group is whole, and
+                                        the metal-revision tie pairs stay.
+======================================= ==================================================
 
-Releases 1.3 and 1.4 share the base layers, so a chip can take release 1.4's
-metal masks on release 1.3's wafers. The faults of release 1.3 that release
-1.4 does not fix are listed with their workarounds in the interface
-specification, section 11.
+The IDs in parentheses are the errata of releases 1.3 and 1.4 in the interface
+specification, section 11. Release 1.5 fixes all five, and that section lists
+none for it.
 
-The measured figures below come from the release 1.3 sign-off runs: the
-sign-off command, whole, on ``acq_slice`` and on ``acq_top``, the project's
-own checks on the same layout (flat timing, electromigration, scan shift
-simulation, four-state reset simulation, reset domains, strict antenna,
-floorplan and kept pins), and the drop report that ``make handoff`` writes
-from the two sign-off runs. They hold for release 1.4, which keeps release
-1.3's cells and changes a few wires: its whole sign-off runs of
-``acq_slice_eco`` and ``acq_top_eco`` gave SIGNOFF PASS and release 1.3's
-worst slack at every corner to 0.1 ps, its drop to 0.001% and its power to
-0.001 mW, and its own checks passed (run record ``release-1.4``).
+The measured figures of this section come from release 1.5's release run
+(run record ``release-1.5``): the sign-off command, whole, on ``acq_slice``
+and on ``acq_top``, the project's own checks on the same layout (flat timing,
+electromigration, scan shift and scan capture simulation, four-state reset
+simulation, reset domains, strict antenna, floorplan and kept pins), and the
+drop report that ``make handoff`` writes from the two sign-off runs.
+Sections 2 to 7 give release 1.3's layout figures, which release 1.4 kept,
+until release 1.5's run replaces them (@@R15@@).
 
 The worst setup and hold slack of each run in the functional mode are given
-below. In both sign-off runs the BIST mode gives the same figures, and scan
-shift the same hold slack with more setup slack. The top's sign-off times
-each slice by its timing view, while the flat timing check times both levels
-together on their parasitics.
+below. The sign-off runs time the BIST and scan shift modes as well. The
+top's sign-off times each slice by its timing view, while the flat timing
+check times both levels together on their parasitics.
 
 =============== ========= ================== =================
 Run             Corner    Setup slack (ns)   Hold slack (ns)
 =============== ========= ================== =================
-slice sign-off  slow      +0.733             +0.272
-slice sign-off  typical   +3.466             +0.161
-slice sign-off  fast      +3.847             +0.094
-top sign-off    slow      +1.055             +0.282
-top sign-off    typical   +2.372             +0.167
-top sign-off    fast      +2.994             +0.101
-flat timing     slow      +0.707             +0.244
-flat timing     typical   +2.260             +0.146
-flat timing     fast      +2.888             +0.087
+slice sign-off  slow      @@R15@@            @@R15@@
+slice sign-off  typical   @@R15@@            @@R15@@
+slice sign-off  fast      @@R15@@            @@R15@@
+top sign-off    slow      @@R15@@            @@R15@@
+top sign-off    typical   @@R15@@            @@R15@@
+top sign-off    fast      @@R15@@            @@R15@@
+flat timing     slow      @@R15@@            @@R15@@
+flat timing     typical   @@R15@@            @@R15@@
+flat timing     fast      @@R15@@            @@R15@@
 =============== ========= ================== =================
 
 2. Deliverables
@@ -584,63 +600,110 @@ Scan is full mux-D scan. For shift, ``test_mode`` and ``scan_en`` are 1,
 every clock pin runs at 25 MHz and the resets are held inactive. In test
 mode the reset synchronizers are bypassed and every clock gate is open. The
 chains stay within one clock domain and need no lockup latch. The chain
-lengths below are from the chain lists of the release 1.3 build.
+lengths below are from the chain lists of release 1.5's build.
 
-================= ============================ =========== ============
-``scan_in`` bit   Chain                        Clock       Flops
-================= ============================ =========== ============
-0, 4, 8, 12       chain 0 of ``u_slice0`` to   clk_core    903 each
-                  ``u_slice3``
-1 to 3, 5 to 7,   chains 1 to 3 of each slice  clk_core    904 each
-9 to 11, 13 to 15
-16                top                          clk_core    970
-17                top                          clk_core    971
-18                top                          clk_smp     50
-19                top                          clk_apb     89
-================= ============================ =========== ============
+=================================== ============================ =========== ============
+``scan_in`` bit                     Chain                        Clock       Flops
+=================================== ============================ =========== ============
+0, 4, 8, 12                         chain 0 of ``u_slice0`` to   clk_core    @@R15@@ each
+                                    ``u_slice3``
+1 to 3, 5 to 7, 9 to 11, 13 to 15   chains 1 to 3 of each slice  clk_core    @@R15@@ each
+16                                  top                          clk_core    @@R15@@
+17                                  top                          clk_core    @@R15@@
+18                                  top                          clk_smp     @@R15@@
+19                                  top                          clk_apb     @@R15@@
+=================================== ============================ =========== ============
 
-The chains hold 16,540 flops, and the spare flops (section 9.1) are on none
-of them. The longest chain, 971 flops, loads in 38.84 us at 25 MHz.
+The chains hold @@R15@@ flops, and the spare flops (section 9.1) are on none
+of them. The longest chain, @@R15@@ flops, loads in @@R15@@ us at 25 MHz.
 ``scan_out`` bit n is the end of the chain that ``scan_in`` bit n starts.
-The scan shift simulation shifted every chain at these lengths without
-error.
+The scan shift simulation shifts every chain at these lengths, and in
+release 1.5's release run it gave @@R15@@.
+
+The SRAM macros are neither bypassed nor held in test mode. Their enables,
+addresses and ``BIST_EN`` come from functional logic and scan flops, so the
+macros read and write during shift as the shifted state sets them, and
+``BIST_EN`` changes without the idle cycles that the macros require. Their
+contents are undefined after scan, and a core reset and a reload (section 9)
+must follow any scan test. The read data at the capture edge is the word of
+the last read during shift. It is defined in silicon but not set by the
+pattern, so a pattern generator must take the flops that it feeds as
+unknown at capture. Flops whose input comes from a register of another clock
+capture across clocks without a hold check, and should be masked or
+captured one clock at a time.
+
+The scan capture simulation (run record ``scan-capture``) loads all 20
+chains of both final netlists, the top with its four slices, gives one
+capture edge with ``scan_en`` low for each of 66 patterns, and compares every
+captured flop with the synthesized netlist before scan insertion. The flops
+behind the macros and those across clocks are excluded from the comparison.
+It passes when no compared flop differs. Release 1.5's release run gave the
+figures below, where the top's count includes its slices' flops.
+
+=========== ========== ========== ============== ========== ============
+Level       Chained    Compared   Behind macros  Crossing   Mismatches
+=========== ========== ========== ============== ========== ============
+acq_slice   @@R15@@    @@R15@@    @@R15@@        @@R15@@    @@R15@@
+acq_top     @@R15@@    @@R15@@    @@R15@@        @@R15@@    @@R15@@
+=========== ========== ========== ============== ========== ============
+
+The simulation has no cell or wire delays, so it checks the capture logic
+and not its timing. Stuck-at fault coverage is not computed, and neither
+scan simulation gives a measure of it.
 
 8.2 Memory BIST
 ---------------
 
 Memory BIST runs March C- at speed over all 17 macros through their BIST
-ports, in five controllers (one per slice and one at the top). The sequence
-is as follows.
+ports, in five controllers (one per slice and one at the top). The core
+domain takes a request once and holds it until the next core reset
+(interface specification, section 9). The sequence is as follows.
 
-1. With ``clk_core`` running at its functional frequency and the core out of
-   reset, the chip raises ``mbist_en`` and holds it high. It is a level,
-   synchronized inside, and can be asynchronous to every clock.
-2. ``mbist_done`` rises after the run. ``mbist_fail`` is high with it if any
-   memory failed. Both hold until a core reset, and ``STATUS[6]`` reads 1 in
-   between.
-3. The chip asserts ``rst_core_n``, which ends BIST, and software reloads the
-   codes and the assistance table (section 9).
+1. Software that needs a report from every entry it has started clears
+   ``CTRL.run`` and waits until ``STATUS[5]`` reads 0, so that no window
+   command is still being sent.
+2. With ``clk_core`` running at its functional frequency and the core out of
+   reset for three cycles or more, the chip raises ``mbist_en`` for at least
+   two ``clk_core`` cycles. The pin is synchronized inside and can be
+   asynchronous to every clock. It need not be held, since any later change
+   of ``mbist_en``, a second request included, has no effect until a core
+   reset.
+3. A window whose command a slice took whole before the request runs to its
+   end and reports, and that slice's controller starts once the report is
+   taken. A command not fully sent at the request is dropped. Its window
+   neither runs nor reports, and its entry's pending bit stays clear.
+   ``STATUS[6]`` reads 1 from the request until ``mbist_done`` rises.
+4. ``mbist_done`` rises after the run, and ``mbist_fail`` rises with it if any
+   memory failed. Both hold until ``rst_core_n`` falls.
+5. The chip asserts ``rst_core_n``, and software reloads the codes and the
+   assistance table (section 9).
+
+The outcome of a request shorter than two cycles, or near a core reset, is
+given in the interface specification, section 9.1. Releases 1.3 and 1.4 need
+the request held (section 9).
 
 The run length below is the count of the design specification, section 8.
-The testbench's ``mbist`` run expects exactly this count, and it passed on
-the RTL, the synthesized netlist and the final netlist in the top sign-off.
+The testbench's ``mbist`` run expects exactly this count. It passed on
+release 1.5's RTL (design review, section 10), and on the synthesized and
+final netlists in the top sign-off of release 1.5's release run it gave
+@@R15@@.
 
-=============================================== ==================================
-Item                                            Value
-=============================================== ==================================
-``mbist_en`` rising to ``mbist_done`` rising    5,137 ``clk_core`` edges, counting
-                                                the first edge that samples
-                                                ``mbist_en`` high (44.7 us)
-when ``mbist_en`` meets the synchronizer's       one edge more (5,138)
-setup window
-when a slice is busy at the request             later by the wait for its window
-                                                to end and its report to be taken
-=============================================== ==================================
+======================================================= ==================================
+Item                                                    Value
+======================================================= ==================================
+``mbist_en`` rising to ``mbist_done`` rising            5,137 ``clk_core`` edges, counting
+                                                        the first edge that samples
+                                                        ``mbist_en`` high (44.7 us)
+when the rise meets the synchronizer's setup window     one edge more (5,138)
+when a slice is busy at the request                     later by the wait for its window
+                                                        to end and its report to be taken
+======================================================= ==================================
 
-While ``mbist_en`` is high the scheduler starts no window, and after BIST it
-starts none until a core reset. BIST runs once per core reset. A core reset
-during BIST drops the macros' BIST enable in the middle of an access, which
-the macros forbid, and leaves their contents undefined.
+From the request until the next core reset the scheduler takes no entry.
+Entries pending at the request, or started during or after BIST, stay
+pending until the core reset clears them. BIST runs once per core reset. A
+core reset during BIST drops the macros' BIST enable in the middle of an
+access, which the macros forbid, and leaves their contents undefined.
 
 9. Resets and software sequence
 ===============================
@@ -665,15 +728,33 @@ An entry is updated only while it is not pending, so software writes all its
 words and then writes ``START``. A write to a pending entry is refused with
 ``apb_pslverr``.
 
-Software tells the release from ``REVISION`` at ``0x06C``, which reads
-``0x0000_1300`` in release 1.3 (base-layer revision ``0x13`` in bits 15:8,
-metal revision 0 in bits 3:0). Releases 1.0 to 1.2 have no such register and
-complete the read with ``apb_pslverr``. Every register completes with
-``apb_pslverr`` while the core domain is in reset, so an error at ``0x06C``
-alone does not mark an earlier release. Software must identify the release
-with the three reads of the interface specification, section 4.6 (``ID``,
-``REVISION``, ``ID``), outside any core reset.
+Software tells the release from ``REVISION`` at ``0x06C``, which holds the
+base-layer revision in bits 15:8 and the metal revision in bits 3:0. It reads
+as listed below.
 
+============ ==========================================================
+Release      Read of ``0x06C``
+============ ==========================================================
+1.0 to 1.2   no register, the read completes with ``apb_pslverr``
+1.3          ``0x0000_1300``
+1.4          ``0x0000_1301``
+1.5          ``0x0000_1500``
+============ ==========================================================
+
+Every register completes with ``apb_pslverr`` while the core domain is in
+reset, and may do so in the first four ``clk_apb`` cycles after
+``rst_core_n`` rises, so an error at ``0x06C`` alone does not mark an earlier
+release. Software must identify the release with the three reads of the
+interface specification, section 4.6 (``ID``, ``REVISION``, ``ID``), outside
+any core reset.
+
+On releases 1.3 and 1.4 software must also keep the workarounds of their
+errata (interface specification, section 11). Among them, ``mbist_en`` is held
+high until ``mbist_done`` and lowered only while ``rst_core_n`` is low, the
+table is accessed only while ``STATUS[6]`` reads 0, and codes are loaded only
+after the core reset that follows BIST. Release 1.5 needs none of them, but
+they are still correct on it, so software that keeps them runs on releases
+1.3 to 1.5 alike.
 
 9.1 Spare cells and metal revision
 ----------------------------------
@@ -687,45 +768,28 @@ tie every input low. Outputs are open, and the spare flop's clock is tied low
 and on no scan chain. The cells are named ``spare_MODULE_GROUP_cellN`` and
 ``spare_MODULE_GROUP_tieN``, the flop being ``cell8``. Their places are
 listed below as the mean of each group's cells, in um in the level's own
-coordinates, from the flow build of the sources at commit ``cef32a8``
-(written by ``scripts/spare_groups_table.py``; the places move with each
-placement run).
+coordinates, from release 1.5's build at commit @@R15@@ (written by
+``scripts/spare_groups_table.py``; the places move with each placement run).
 
-============= ================= ====== =========================================================
-Level         Module            Groups Group centres (x, y)
-============= ================= ====== =========================================================
-``acq_slice`` ``u_coh_update``      14 (143, 499), (193, 371), (333, 318), (373, 288),
-                                       (703, 390), (707, 247), (789, 274), (848, 266),
-                                       (907, 253), (888, 392), (1018, 386), (1108, 389),
-                                       (1139, 246), (1209, 389)
-``acq_slice`` ``u_slot_seq``        10 (69, 657), (98, 591), (98, 792), (125, 539), (148, 704),
-                                       (199, 931), (188, 646), (248, 787), (255, 688),
-                                       (315, 303)
-``acq_slice`` ``u_win_if``           6 (67, 435), (95, 763), (94, 875), (226, 865), (216, 982),
-                                       (130, 974)
-``acq_top``   ``u_peak_sorter``      6 (1371, 1693), (1511, 1737), (1386, 1822), (1518, 1913),
-                                       (1365, 1971), (1481, 2038)
-``acq_top``   ``u_reg_file``        10 (1373, 1091), (1389, 1152), (1487, 1182), (1422, 1234),
-                                       (1342, 1241), (1511, 1303), (1365, 1316), (1490, 1485),
-                                       (1366, 1571), (1466, 1804)
-``acq_top``   ``u_scheduler``       16 (1518, 181), (1517, 303), (1491, 495), (1524, 633),
-                                       (1514, 765), (1393, 865), (1347, 945), (1522, 906),
-                                       (1462, 953), (1396, 1026), (1517, 1092), (1507, 1331),
-                                       (1362, 1403), (1428, 1482), (1522, 1526), (1451, 1641)
-============= ================= ====== =========================================================
+============= ================= ======= =========================================================
+Level         Module            Groups  Group centres (x, y)
+============= ================= ======= =========================================================
+@@R15@@       @@R15@@           @@R15@@ @@R15@@
+============= ================= ======= =========================================================
 
-Release 1.4 uses one cell, ``spare_slot_seq_1_cell0`` (``sg13g2_nand2_1``)
-in the slice's group at (98, 591), whose other 13 cells stay free. Every
-other group of both levels is whole, so 419 spare cells remain in the slice
-(each of its four copies) and 448 at the top. The group's place is the same
-in release 1.4, since no cell moved.
+Release 1.4 used one cell, ``spare_slot_seq_1_cell0`` (``sg13g2_nand2_1``) of
+the slice's group ``spare_slot_seq_1``, for its fix of the overrun edge.
+Release 1.5 has that fix in its logic, so every group of both levels is
+whole, with 420 spare cells in the slice (each of its four copies) and 448 at
+the top (count of release 1.5's build: @@R15@@).
 
 The metal revision (``REVISION[3:0]``, interface specification 4.6) comes
 from the tie pairs ``u_reg_file.g_metal[N].u_metal_bit.u_tie_low`` and
 ``u_tie_high``, which abut in one row and are locked. A metal-only change
 sets bit N by moving its read-path input from one cell of the pair to the
 other, and specification 9.2 gives what else the change must carry. Release
-1.4 moved bit 0 to its tie-high cell; bits 1 to 3 read their tie-low cells.
+1.4 moved bit 0 to its tie-high cell. In release 1.5 every bit reads its
+tie-low cell, for metal revision 0.
 
 10. Known weaknesses
 ====================
@@ -733,57 +797,88 @@ other, and specification 9.2 gives what else the change must carry. Release
 The weaknesses below were found by tests, reviews, runs or reasoning and
 are not fixed. The table gives what each means for the chip.
 
-==================================== ==================================================
-Weakness                             Consequence for the chip
-==================================== ==================================================
-Sign-off's DRC of the block did not  The chip's density check must cover the block's
-check metal density, and the block   layout, which the abstract hides. Only the
-has no metal fill.                   TopMetal2 density is known (section 3.3).
-The drop and electromigration        The full-rate access power of the code memories,
-figures rest on estimated macro      noncoherent grids and assistance table is added
-power and on the slice's abstract.   from their typical Liberty views, the top's
-                                     analysis draws each slice's power as one lump at
-                                     its pins, and the activity comes from a simulation
-                                     without cell delays, so glitch power is left out.
-Sign-off analyses static drop only,  The chip's dynamic analysis must cover the block
-and the decap cells are sized by     where a droop figure is needed. By the estimate of
-estimate.                            specification 7.1, the decap cells alone hold about
-                                     a third of a cycle's charge within 60 mV in the
-                                     slice and a quarter at the top.
-A metal-only change has spare cells  A fix whose wires must cross the spine where its
-but no reserved tracks.              vertical tracks are all in use may need new base
-                                     layers instead.
-The hand-off parasitics at maximum   The corners follow the sign-off command's own
-and minimum RC are the nominal       derivation, not separate extraction rules.
-extraction with capacitance scaled
-by 1.12 and 0.88.
-The block's timing depends on the    The APB port slacks come out 10 to 24 ps smaller
-revision of the cell Liberty that    with the kit's own Liberty (revision 0.1.4) than
-is read.                             with the platform's copy (revision 0.1.3) that
-                                     sign-off reads (section 2.2).
-The APB access time bound holds      Near a ratio where 2 or 3 core periods are a whole
-for synchronizers that sample at     number of APB periods, a metastable stage can add
-the clock edge, as the simulator     a cycle beyond the bound. The testbench checks the
-does, and is tested at two APB       bound at 25 ns and 20 ns only.
-periods.
-A sample clock more than 1.5% fast   The window's results then carry the ``overrun``
-can overrun a window at the slot     flag and are invalid.
-limit.
-The core never takes an APB request  The margin rests on the core reset's minimum
-from before its own reset only       length of 150 ns. No simulation shows it.
-because the APB side withdraws it
-within four ``clk_apb`` cycles.
-A core reset that meets a write to   The table and every code memory are undefined
-the table or a code memory can store after any core reset, and software must reload
-a wrong word.                        them.
-A core reset during memory BIST      The macros' contents are undefined, and a core
-breaks the macros' access rule.      reset and a reload must follow in any case.
-The memory wrappers' access-rule     In a chip simulation these assertions can fire
-assertions can fire on random        before reset in one random-initialization mode of
-register values before reset.        the simulator. Sign-off's random starts pass.
-Scan capture and test patterns are   Only shift through every chain has been simulated.
-not simulated.
-The equivalence proof in CI runs     Glitches on clocks and resets are not checked by
-with its clock and reset control     it.
-rule off.
-==================================== ==================================================
++--------------------------------------+----------------------------------------------------+
+| Weakness                             | Consequence for the chip                           |
++======================================+====================================================+
+| Sign-off's DRC of the block did not  | The chip's density check must cover the block's    |
+| check metal density, and the block   | layout, which the abstract hides. Only the         |
+| has no metal fill.                   | TopMetal2 density is known (section 3.3).          |
++--------------------------------------+----------------------------------------------------+
+| The drop and electromigration        | The full-rate access power of the code memories,   |
+| figures rest on estimated macro      | noncoherent grids and assistance table is added    |
+| power and on the slice's abstract.   | from their typical Liberty views, the top's        |
+|                                      | analysis draws each slice's power as one lump at   |
+|                                      | its pins, and the activity comes from a simulation |
+|                                      | without cell delays, so glitch power is left out.  |
++--------------------------------------+----------------------------------------------------+
+| Sign-off analyses static drop only,  | The chip's dynamic analysis must cover the block   |
+| and the decap cells are sized by     | where a droop figure is needed. By the estimate of |
+| estimate.                            | specification 7.1, the decap cells alone hold      |
+|                                      | about a third of a cycle's charge within 60 mV in  |
+|                                      | the slice and a quarter at the top.                |
++--------------------------------------+----------------------------------------------------+
+| A metal-only change has spare cells  | A fix whose wires must cross the spine where its   |
+| but no reserved tracks.              | vertical tracks are all in use may need new base   |
+|                                      | layers instead.                                    |
++--------------------------------------+----------------------------------------------------+
+| The top's global routing leaves      | Release 1.5 leaves @@R15@@ edges (release 1.4 left |
+| gcell edges over capacity in the     | 25, each over by one or two tracks, which detailed |
+| spine.                               | routing completed without violation). Three        |
+|                                      | attempts to remove them failed (run record         |
+|                                      | ``top-groute-overflow``). The spine's middle has   |
+|                                      | little room left for the wires of a metal-only     |
+|                                      | change.                                            |
++--------------------------------------+----------------------------------------------------+
+| The hand-off parasitics at maximum   | The corners follow the sign-off command's own      |
+| and minimum RC are the nominal       | derivation, not separate extraction rules.         |
+| extraction with capacitance scaled   |                                                    |
+| by 1.12 and 0.88.                    |                                                    |
++--------------------------------------+----------------------------------------------------+
+| The block's timing depends on the    | The APB port slacks come out 10 to 24 ps smaller   |
+| revision of the cell Liberty that is | with the kit's own Liberty (revision 0.1.4) than   |
+| read.                                | with the platform's copy (revision 0.1.3) that     |
+|                                      | sign-off reads (section 2.2).                      |
++--------------------------------------+----------------------------------------------------+
+| The APB access time bound holds for  | Near a ratio where 2 or 3 core periods are a whole |
+| synchronizers that sample at the     | number of APB periods, a metastable stage can add  |
+| clock edge, as the simulator does,   | a cycle beyond the bound. The testbench checks the |
+| and is tested at two APB periods.    | bound at 25 ns and 20 ns only.                     |
++--------------------------------------+----------------------------------------------------+
+| A sample clock more than 1.5% fast   | The window's results then carry the ``overrun``    |
+| can overrun a window at the slot     | flag and are invalid.                              |
+| limit.                               |                                                    |
++--------------------------------------+----------------------------------------------------+
+| The core never takes an APB request  | The margin rests on the core reset's minimum       |
+| from before its own reset only       | length of 150 ns. The APB bench around a core      |
+| because the APB side withdraws it    | reset (design review, section 10) saw every        |
+| within four ``clk_apb`` cycles.      | request withdrawn at least 87 ns before the core   |
+|                                      | left reset, on release 1.3's RTL at the nominal    |
+|                                      | clocks.                                            |
++--------------------------------------+----------------------------------------------------+
+| A core reset that meets a write to   | The table and every code memory are undefined      |
+| the table or a code memory can store | after any core reset, and software must reload     |
+| a wrong word.                        | them.                                              |
++--------------------------------------+----------------------------------------------------+
+| A core reset during memory BIST      | The macros' contents are undefined, and a core     |
+| breaks the macros' access rule.      | reset and a reload must follow in any case.        |
++--------------------------------------+----------------------------------------------------+
+| The memory wrappers' access-rule     | In a chip simulation these assertions can fire     |
+| assertions can fire on random        | before reset in one random-initialization mode of  |
+| register values before reset.        | the simulator. Sign-off's random starts pass.      |
++--------------------------------------+----------------------------------------------------+
+| The memories are neither bypassed    | Their contents are undefined after shift, and      |
+| nor held in scan.                    | ``BIST_EN`` toggles during shift without the idle  |
+|                                      | cycles that the macros require. A core reset and a |
+|                                      | reload must follow scan test, and the flops fed by |
+|                                      | the macros' read data capture values that the      |
+|                                      | pattern does not set (section 8.1).                |
++--------------------------------------+----------------------------------------------------+
+| The scan capture simulation has no   | It checks the capture logic, not its timing, so    |
+| delays.                              | the hold of flops that capture across clocks is    |
+|                                      | not shown. Stuck-at fault coverage is not          |
+|                                      | computed.                                          |
++--------------------------------------+----------------------------------------------------+
+| The equivalence proof in CI runs     | Glitches on clocks and resets are not checked by   |
+| with its clock and reset control     | it.                                                |
+| rule off.                            |                                                    |
++--------------------------------------+----------------------------------------------------+

@@ -9,7 +9,10 @@
 # forced fault (REVIEW_WRONG_ID).
 REVIEW_DIR     ?= build/review-cases
 REVIEW_CASES   ?= bist_after_done bist_short_request bist_table_access bist_code_after_done \
-                  sample_reset_last_chunk core_reset_after_answer apb_reset_table_read
+                  sample_reset_last_chunk core_reset_after_answer apb_reset_table_read \
+                  bist_command_drop bist_access_states bist_request_pulses bist_sample_reset_drop \
+                  reset_after_answer_sweep sample_reset_edge_sweep bist_done_timing apb_latency_resets \
+                  bist_window_states bist_apb_handshake bist_resets overrun_slot_limit
 REVIEW_WIDTH   ?= 48
 REVIEW_JOBS    ?= 2
 REVIEW_SEED    ?= 3

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# review.mk : directed cases from the release 1.3 functional review
+# review.mk : directed cases of the functional reviews
 # ------------------------------------------------------------------------------
 
 # Each case of tb/review is built and run on its own and judged at the top's

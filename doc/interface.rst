@@ -167,7 +167,11 @@ such access takes four or five cycles.
 
 The first access after the APB slave leaves reset, and the first after a core
 reset, can take one ``clk_apb`` cycle more than these bounds, because the APB
-side first waits to see the acknowledge low.
+side first waits to see the acknowledge low. The slave leaves reset at the
+second ``clk_apb`` edge after ``rst_apb_n`` rises (the third when the rise
+meets the synchronizer's setup window), so an access whose setup phase comes
+earlier also waits for that edge. At the nominal periods such an access
+completes within seven cycles of its access phase.
 
 An access to an address that is not listed below completes with
 ``apb_pslverr`` and has no effect. A read of a write-only register returns 0,
@@ -175,8 +179,11 @@ and a write to a read-only register is ignored without an error. An access
 whose request meets the core domain in reset completes with ``apb_pslverr``,
 returns 0 and has no effect. An access already in flight when ``rst_core_n``
 falls completes with the core domain's answer (read data and error) if the
-core domain answered it at a ``clk_core`` edge before the reset, however close,
-and with ``apb_pslverr`` and read data 0 otherwise. The core domain holds its
+core domain answered it at a ``clk_core`` edge before the reset, and with
+``apb_pslverr`` and read data 0 otherwise. The answer and the reset reach
+the APB side through separate synchronizers, so when the answer comes within
+a synchronizer's resolution time of the reset, the access may complete
+either way. The core domain holds its
 acknowledge through the reset until the APB side has seen it, so no access
 completes with an answer other than the one that the core domain gave. A
 write in flight may or may not have taken effect, including its address
@@ -266,6 +273,8 @@ are never read. A write to ``CODE_HI`` stores ``{CODE_HI, CODE_LO}`` in word
 ``CODE_ADDR[8:0]``. The write is done only if that slice's ``hold`` bit is set,
 the slice is idle and ``STATUS[6]`` is clear; otherwise the access
 completes with ``apb_pslverr`` and nothing changes, ``CODE_ADDR`` included.
+A write that is in flight when ``STATUS[6]`` is set either completes normally
+or is refused in this way.
 After ``mbist_done`` the write is done again under these rules, whatever the
 level of ``mbist_en``.
 
@@ -690,7 +699,8 @@ sample 0. A result transfer can start in the first cycle
 after the core domain's synchronizer releases.
 
 A sample reset also drops a fetch or window command in progress at the
-scheduler, and sets that entry's pending bit again.
+scheduler, and sets that entry's pending bit again. When software clears
+that bit through ``PENDING`` in the same cycle, the bit ends set.
 
 9. Memory BIST
 ==============
@@ -829,7 +839,10 @@ reset, which equals ``SAMPLE_COUNT[15:0]`` of the top. The sample with count
 
 A command is six beats, accepted one per cycle where ``win_valid`` and
 ``win_ready`` are high. ``win_ready`` is high only while the slice is idle,
-out of reset and ``mbist_en`` is low. Fields are as in section 5.
+out of reset and ``mbist_en`` is low. Because the port is registered,
+``win_ready`` falls two cycles after ``mbist_en`` rises, and a beat taken in
+those cycles stays a partly received command (section 10.5). Fields are as in
+section 5.
 
 ===== ======= ===================================================
 Beat  Bits    Field
@@ -888,10 +901,13 @@ again until it is taken. A beat transfers in a cycle where ``pk_valid`` and
 The top holds ``mbist_en`` high from the request until a core reset. The
 slice's controller starts once ``mbist_en`` is high and the slice is idle,
 and it counts the slice as idle only when no window runs, no report is
-pending, and no command beat or code word can still be taken. ``win_ready``
-stays low while ``mbist_en`` is high. ``code_ready`` is low from ``mbist_en``
-rising until the controller has finished, and then follows the slice's idle
-state again, so that code words can be written after BIST. A partly received
+pending, and no command beat or code word can still be taken. Both ready
+ports are registered, so they follow ``mbist_en`` two cycles late.
+``win_ready`` stays low from then while ``mbist_en`` is high. ``code_ready``
+is low from then until the controller has finished, and then follows the
+slice's idle state again, so that code words can be written after BIST.
+The controller counts the slice as idle only once ``code_ready`` is low, so
+a word taken in those two cycles is written before BIST begins. A partly received
 command may stay in the command registers during and after BIST; it is
 discarded by the core reset that must follow BIST.
 

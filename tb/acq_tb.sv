@@ -4590,6 +4590,7 @@ module acq_tb;
 
   task automatic code_step();
     int          slice;
+    logic [31:0] code_high;
     logic [31:0] rdata;
     bit          error;
     bit          done;
@@ -4610,10 +4611,10 @@ module acq_tb;
     checked_write(REG_CODE_ADDR, (slice << 12) | code_word, begin_ns, end_ns);
     code_staged = $urandom;
     apb_write(REG_CODE_LO, code_staged);
-    rdata = $urandom;
-    raw_access(1'b1, REG_CODE_HI, rdata, rdata, error, done, begin_ns, end_ns);
+    code_high = $urandom;
+    raw_access(1'b1, REG_CODE_HI, code_high, rdata, error, done, begin_ns, end_ns);
     if (!error && smp_disturbed) begin
-      acq_model::store_code_word(slice, code_word, code_staged, rdata);
+      acq_model::store_code_word(slice, code_word, code_staged, code_high);
       code_word++;
     end
     else

@@ -560,45 +560,38 @@ were taken after it, so the minimum length holds with a margin of about
 90 ns at the nominal clocks.
 
 The tests were run on release 1.3's RTL (commit ``07a9b7c``, to which release
-1.4 adds its patch) and on release 1.5's, at seed 3 for the review cases and with
-the regression's listed seeds. The overrun edge test was run alone from a
-harness outside the repository, because the testbench includes it only
-through the release 1.4 patch. The testbench still expects ``REVISION`` to
-read ``0x0000_1300``, so the regression and the two testbench runs that read
-``REVISION`` were also run on a copy of the testbench whose expected value
-alone was changed to ``0x0000_1500``.
+1.4 adds its patch) and on release 1.5's, at seed 3 for the review cases and
+with the regression's listed seeds. On release 1.3 the overrun edge test ran
+alone from a harness outside the repository, and the testbench's expected
+``REVISION`` was changed to ``0x0000_1500`` in a copy for the release 1.5
+runs. The testbench of release 1.5 expects ``0x0000_1500`` and runs the
+overrun edge test in sign-off's bench (goal ``bench_overrun_edge_faults``
+= 0 at the top). The release 1.5 column gives the runs on the frozen RTL.
 
 =================================== ================================ ================================
 Test                                Release 1.3 RTL                  Release 1.5 RTL
 =================================== ================================ ================================
-``make review-cases``               6 of 7 cases fail                7 of 7 pass
+``make review-cases``               6 of 7 cases fail                19 of 19 pass (the 7 of release
+                                                                     1.3 and the 12 of section 11)
 ``make reset-apb``                  56 of 25,464 transfers fail;     0 of 25,464 fail; 440 answered,
                                     56 of 440 answered before the    none with ``apb_pslverr``
                                     reset end with ``apb_pslverr``
-``make regress``                    15 of 20 seeds fail (G3), and    1 of 20 seeds fails (107, on a
-                                    all 3 BIST runs                  testbench race, below); 3 of 3
-                                                                     runs pass; 643 windows equal to
-                                                                     the model
-overrun edge test alone             1 fault, at the last slot's      0 faults
-                                    cycle
-``make bench``                      not run                          15 of 17 runs pass; ``resets``
-                                                                     (39 checks) and ``apb`` (2) fail
-                                                                     on ``REVISION`` alone, and pass
-                                                                     with the changed value
+``make regress``                    15 of 20 seeds fail (G3), and    40 of 40 seeds and 3 of 3 runs
+                                    all 3 BIST runs                  pass at ``b246f17``; 1,300 windows
+                                                                     equal to the model (run record
+                                                                     ``regression-1.5``)
+overrun edge test                   1 fault, at the last slot's      0 faults (sign-off bench,
+                                    cycle                            ``FIGURE overrun_edge_faults``)
+sign-off bench, 12 runs             not run                          all pass, at both levels
 ``make mbist-unit``                 not run                          11 and 4 runs pass, ``mbist_done``
                                                                      at edge 5,137
 ``make reset-sim``                  not run                          pass
 =================================== ================================ ================================
 
-No test of the project covers every request outcome of interface section 9,
-so a directed case outside the repository, on the review cases' harness,
-checked a one-cycle request, a second request after ``mbist_done``, a request
-within a core reset and one held across its release, and an entry taken 40
-and 130 cycles before the request (dropped, and run with its report). All
-held on release 1.5. On release 1.3 the one-cycle request never raised
-``mbist_done``, and the second request started the slices' controllers, so
-the case's next core reset fell during BIST and the memory wrapper's
-access-rule assertion ended it.
+The request outcomes of interface section 9 were first checked by a directed
+case outside the repository. The review of section 11 then added cases that
+cover them (``bist_request_pulses``, ``bist_done_timing``,
+``bist_command_drop``), which run in ``make review-cases``.
 
 The failing lines on release 1.3 and the same checks on release 1.5 were::
 
@@ -628,18 +621,72 @@ The failing lines on release 1.3 and the same checks on release 1.5 were::
    regress bist_inflight    entry 0, taken before memory BIST, ran after it without a core reset:
                             2 results                          -> PASS
 
-Seed 107 fails on release 1.5 with one check, ``apb_pready high during APB
-reset`` at 2,654,087 ns. In that round the testbench lowers ``rst_apb_n``
-exactly at a falling edge of the 20 ns ``clk_apb``, with the core domain in
-reset as well, and the check samples at that edge before the reset has
-propagated. A trace of that step shows ``apb_pready`` high from the
-access that ended at the edge before, then the synchronized APB reset low and
-``apb_pready`` low, all within the same time step. The RTL clears
-``apb_pready`` as the reset asserts, so the check needs to sample after the
-reset edge, and the seed does not reach that point on release 1.3, which fails
-earlier on G3.
+Regression seed 107 failed on release 1.5's RTL with one check,
+``apb_pready high during APB reset`` at 2,654,087 ns. In that round the
+testbench lowers ``rst_apb_n`` exactly at a falling edge of the 20 ns
+``clk_apb``, with the core domain in reset as well, and the check sampled at
+that edge before the reset had propagated. The RTL clears ``apb_pready`` as
+the reset asserts, so the check now looks one picosecond after the edge, and
+it still fails on a copy of the RTL whose ``apb_pready`` is set by the reset.
+The seed does not reach that point on release 1.3, which fails earlier on G3.
+Release 1.4's metal-only ECO builds from its tag, since its patch no longer
+applies to the RTL that holds the same change.
 
-Synthesis, layout, equivalence, timing, coverage and mutants were not run on
-release 1.5's RTL. The metal ECO of release 1.4 patches a copy of the current
-sources with ``eco/rtl.patch``, which no longer applies now that the RTL
-holds the same change and a new ``REVISION``.
+11. Review of release 1.5's changes
+===================================
+
+A fresh reviewer read the requirements, the interface description, the
+design specification and the RTL changed for release 1.5, and worked cases
+through the fixes: a BIST request in each state of a window and of each APB
+handshake, short, repeated and back-to-back requests and requests around a
+core reset, the table and code ports and ``LOADED`` in each BIST state, and
+each reset alone and together around the fixes of G4 and G6. It found no
+fault of the RTL that a test shows. Twelve directed cases were written and
+pass on release 1.5 (``make review-cases``). Eight of them fail on release
+1.4's RTL, and each of the other four was seen to fail on a copy of the
+release 1.5 RTL with one change (the slice's idle state blind to its window,
+a refused code write that moves ``CODE_ADDR``, a held request that ignores
+the core reset, overrun flagged one chunk early).
+
+The findings below are places where the interface description was
+ambiguous or incomplete. The regression's 20 new seeds found one fault of
+the testbench (H7).
+
+==== ======================================== ======== ============================================ ==================================
+ID   Finding                                  Severity Fix                                          Test or run
+==== ======================================== ======== ============================================ ==================================
+H1   ``win_ready`` and ``code_ready`` come    low      Interface 10.2 and 10.5 say the ports        ``bist_window_states``; a port
+     from registers and follow ``mbist_en``            follow two cycles late, and that a beat      monitor on the slice (not kept)
+     two cycles late; a beat can be taken in           taken then stays a partly received command   saw one beat taken in those
+     those cycles                                                                                   cycles
+H2   An answer and the fall of                low      Not fixed in the RTL: a further flop on the  None: RTL simulation has no
+     ``rst_core_n`` reach the APB side                 alive path would be needed. Interface 4.1    metastability, so no test shows
+     through separate synchronizers, so an             says the access may complete either way      it
+     answer within a synchronizer's                    when the answer comes within a
+     resolution time of the reset can be               synchronizer's resolution time of the reset
+     lost                                                                                           
+H3   Interface 4.1 gave no bound for an       low      Interface 4.1 gives the slave's release edge ``apb_latency_resets``: at most
+     access that begins as the APB slave               and seven cycles at the nominal periods      seven cycles
+     leaves reset
+H4   Interface 4.4 did not say what becomes   low      Interface 4.4: it completes normally or is   ``bist_apb_handshake``: both
+     of a ``CODE_HI`` write in flight when             refused, ``CODE_ADDR`` included              outcomes seen, each whole
+     ``STATUS[6]`` is set
+H5   The outcome was not given when a sample  low      Interface 8.2: the bit ends set, as the RTL  RTL read; no directed case
+     reset sets a pending bit again in the             has it
+     cycle that software clears it
+H6   A core reset during BIST can be checked  low      None: the description stands, and the        ``bist_resets``, with the reset
+     in simulation only while no controller            wrapper's assertion reports the forbidden    while a controller waits
+     tests its memories, since the memory              access
+     wrapper's assertion ends the run
+H7   Regression seed 619 reported powers      low      Testbench: the model stores the word         ``make regress`` seed 619: fails
+     above the model's for a window after a            written; the RTL was unchanged               on releases 1.4 and 1.5 before
+     sample reset. A ``CODE_HI`` write taken                                                        the fix, passes after it
+     after the reset had ended the slice's
+     window was stored in the model with the
+     transfer's read data (0) for its data
+     chips
+==== ======================================== ======== ============================================ ==================================
+
+The bench cannot read a code word back, so a wrong word in the model shows
+only when a later window reads it, and a fault of this kind can pass in
+other seeds.

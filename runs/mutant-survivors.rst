@@ -185,3 +185,53 @@ counter's high bit), and none lies in the changed logic: the beat 5 field,
 the slice's new flops, the fraction's start, or the scheduler's beat 5 load.
 The drift run's peak column check catches a fraction that starts wrong,
 since release 1.1's RTL, whose fraction starts at 0, fails it.
+
+9 Release 1.5
+=============
+
+Release 1.5's RTL fixes G1 to G6 (design review, section 10), which moved the
+draw by one number above mutant 20 at the top. The whole run of the RTL with
+its fixes (the working tree's build of the frozen RTL, before the
+``--record`` run) caught::
+
+   acq_slice  all 27 of 30 caught (1 proved equivalent), control 18 of 20
+   acq_top    all 26 of 30 caught (1 proved equivalent), control 17 of 20
+
+The top's survivors are listed below with the reason that no check within
+the specification shows them.
+
+==== ========= ============================================ ================================================
+No.  Draw      Mutant                                       Reason
+==== ========= ============================================ ================================================
+16   all       the slice's ``win_valid_q`` never reset      a legal reset spans many clock edges, and the
+                                                            flop loads its cleared source at the first
+21   all       ``bist_read_men`` of a coherent grid stuck   extra BIST reads are never compared (section 3,
+               at 1                                         top 20 of earlier draws)
+25   all       ``smp_valid`` of the sample distribution     as mutant 16
+               never reset
+26   all       the code memory's BIST write enable stuck at a read that becomes a write of the expected
+               1                                            value changes nothing in a good memory
+93   control   the noncoherent pipeline's flush constant    a stale entry repeats a value already seen and
+                                                            is never strictly larger (section 3, top 92)
+99   control   the coherent update's ``delay_q`` never      as mutant 16
+               reset
+103  control   bit 6 of the row counter's increment stuck   at most 43 rows fit in 348 slots of at least 8
+               at 0                                         columns (section 3, top 102)
+==== ========= ============================================ ================================================
+
+None of them lies in the logic that release 1.5 changed: the held BIST
+request and its fan-out to the scheduler, the slices and ``STATUS[6]``, the
+scheduler's dropped command, the table and code refusals, the slice's ready
+ports and BIST idle condition, the chunk count of G1, the abort gate of G4,
+and the acknowledge and its synchronizer of G6. The bar of 26 is met with
+none to spare, as before.
+
+At the slice the control draw moved as well: mutants 107 to 109 are now the
+BIST busy condition, the slot sequencer's dump enable and the BIST's
+single-operation phase, and the bench catches all three (the ``mbist`` run
+catches the phase, which section 3 listed as a survivor of an earlier draw).
+The slice's survivors are mutants 9 and 10 (the noncoherent grid's clock and
+functional enable in BIST, section 3), 29 (``last_word_q[2]``, section 4),
+and control mutants 104 (the BIST fail path, caught by ``make mbist-unit``,
+section 7) and 106 (``load_q`` never reset, section 3). The survivors of
+both levels are those of the ``--record`` run of release 1.5 as well.

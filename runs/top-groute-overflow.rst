@@ -204,3 +204,23 @@ any later density limit needs it again.
 The core reset synchronizer's place in the south channel is left to chance,
 and the reset's path to the slices' pins had 0.97 ns in release 1.4 after
 the electrical repair but failed by 0.14 ns in the second attempt.
+
+8 Release 1.5
+=============
+
+Release 1.5 keeps release 1.4's top scripts, and its netlist differs by the
+fixes of design review section 10 (one more flop at the top and a few gates
+in the register file, the APB slave, the scheduler and the slices). Its
+routing stage, in the ``--record`` run's build of the frozen RTL, left more
+edges than release 1.4, in the same tightest area::
+
+   first routing    45 gcell edges over the adjusted capacity by 50 tracks
+   after repair     38 gcell edges over by 42 tracks
+   tightest area    (1512.0, 907.2) (1540.8, 936.0) um, 118% (110% before)
+
+The changed netlist moved the global placement of the spine's cells, and
+the overflow, which sits where section 6 says the middle has no tracks to
+spare, follows such moves by tens of edges. Detailed routing again completed
+every net with 0 violations, and both levels passed sign-off's routing and
+DRC checks. The overflow stays a listed weakness with the cause of section
+6.

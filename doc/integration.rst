@@ -43,7 +43,10 @@ sample reset after the last slot (X3)   a window whose slice has issued its last
                                         reports normally and is no longer aborted
 answer before a core reset (X5)         an access that the core domain answered at a
                                         ``clk_core`` edge before ``rst_core_n`` falls
-                                        completes with that answer (read data and error)
+                                        completes with that answer (read data and
+                                        error), but for an answer within a
+                                        synchronizer's resolution time of the reset
+                                        (interface specification, section 4.1)
 first access after a reset (X5)         the first access after an APB or a core reset
                                         can take one ``clk_apb`` cycle more than the
                                         bounds of interface specification, section 4.1
@@ -64,32 +67,33 @@ The IDs in parentheses are the errata of releases 1.3 and 1.4 in the interface
 specification, section 11. Release 1.5 fixes all five, and that section lists
 none for it.
 
-The measured figures of this section come from release 1.5's release run
+The measured figures of this datasheet come from release 1.5's record run
 (run record ``release-1.5``): the sign-off command, whole, on ``acq_slice``
 and on ``acq_top``, the project's own checks on the same layout (flat timing,
 electromigration, scan shift and scan capture simulation, four-state reset
-simulation, reset domains, strict antenna, floorplan and kept pins), and the
-drop report that ``make handoff`` writes from the two sign-off runs.
-Sections 2 to 7 give release 1.3's layout figures, which release 1.4 kept,
-until release 1.5's run replaces them (@@R15@@).
+simulation, reset domains, strict antenna, floorplan and kept pins), which
+all passed, and the hand-off drop report written from the two sign-off runs.
+A figure from an earlier release says so where it is given.
 
 The worst setup and hold slack of each run in the functional mode are given
-below. The sign-off runs time the BIST and scan shift modes as well. The
-top's sign-off times each slice by its timing view, while the flat timing
-check times both levels together on their parasitics.
+below. The sign-off runs time the BIST and scan shift modes as well. In
+both sign-off runs the BIST mode gives the same figures, and scan shift the
+same hold slack with more setup slack. The top's sign-off times each slice
+by its timing view, while the flat timing check times both levels together
+on their parasitics.
 
 =============== ========= ================== =================
 Run             Corner    Setup slack (ns)   Hold slack (ns)
 =============== ========= ================== =================
-slice sign-off  slow      @@R15@@            @@R15@@
-slice sign-off  typical   @@R15@@            @@R15@@
-slice sign-off  fast      @@R15@@            @@R15@@
-top sign-off    slow      @@R15@@            @@R15@@
-top sign-off    typical   @@R15@@            @@R15@@
-top sign-off    fast      @@R15@@            @@R15@@
-flat timing     slow      @@R15@@            @@R15@@
-flat timing     typical   @@R15@@            @@R15@@
-flat timing     fast      @@R15@@            @@R15@@
+slice sign-off  slow      +0.755             +0.262
+slice sign-off  typical   +3.187             +0.161
+slice sign-off  fast      +3.685             +0.099
+top sign-off    slow      +1.031             +0.373
+top sign-off    typical   +2.224             +0.213
+top sign-off    fast      +2.929             +0.107
+flat timing     slow      +0.728             +0.239
+flat timing     typical   +2.207             +0.143
+flat timing     fast      +2.891             +0.082
 =============== ========= ================== =================
 
 2. Deliverables
@@ -98,7 +102,7 @@ flat timing     fast      @@R15@@            @@R15@@
 2.1 Views
 ---------
 
-``make handoff`` builds both levels of release 1.3 and collects their views in
+``make handoff`` builds both levels of release 1.5 and collects their views in
 ``build/handoff/``. The views are rebuilt from the repository and are never
 committed. The table lists the views of ``acq_top``.
 
@@ -157,18 +161,18 @@ a number, because the inputs' hold and the outputs' setup are counted at the
 pin and a port takes one reference for both of its checks. The inputs' maximum
 delay is then 11 ns plus the mean, and the outputs' minimum delay is minus
 the mean. Since that number is the file's own corner's, a file must not be
-read at another corner. On release 1.3's layout the files hold 1.088 ns at
-slow, 0.735 ns at typical and 0.529 ns at fast, within 1 ps of the top
+read at another corner. On release 1.5's layout the files hold 1.088 ns at
+slow, 0.734 ns at typical and 0.528 ns at fast, within 1 ps of the top
 sign-off run's own means.
 
-Read with the top sign-off run's parasitics, release 1.3's files give every
+Read with the top sign-off run's parasitics, release 1.5's files give every
 APB port's setup and hold slack within 0.5 ps of that run's at slow and fast
 (``make handoff-apb-check``, which fails on a port more than 10 ps off). The
 figures rest on the Liberty that the sign-off command reads, the
 OpenROAD flow platform's copy of the kit's cells (revision 0.1.3). The kit's
 own Liberty (revision 0.1.4) gave the same paths 10 to 24 ps less slack with
 the same constraints and parasitics on release 1.2's layout, because its pin
-capacitances differ. That comparison was not repeated on release 1.3.
+capacitances differ. That comparison was not repeated on releases 1.3 to 1.5.
 
 3. Outline and layers
 =====================
@@ -177,10 +181,10 @@ capacitances differ. That comparison was not repeated on release 1.3.
 -----------
 
 Both levels are rectangles with their origin at the southwest corner. The
-outlines are those of the abstracts of the release 1.3 sign-off runs. They
-are the outlines of releases 1.0 to 1.2, which the floorplan keeps although
-the drift fix added cells (specification, section 5.3). The project's
-kept-pins check compared both routed layouts with them and passed.
+outlines are those of the abstracts of release 1.5's record run. They are
+the outlines of releases 1.0 to 1.4, which the floorplan keeps although the
+drift fix added cells (specification, section 5.3). The project's kept-pins
+check compared both routed layouts with them and passed.
 
 ============== ===================== ============
 Level          Outline (um)          Area (mm2)
@@ -252,9 +256,9 @@ fill.
 =======
 
 The signal pins are 0.2 um wide and reach 0.72 um into the outline on their
-layer. They stand on two edges, as read from the abstract of the release 1.3
-sign-off runs. Every signal pin of both levels has the place and layer that
-it had in releases 1.1 and 1.2, as the kept-pins check found on both routed
+layer. They stand on two edges, as read from the abstract of release 1.5's
+record run. Every signal pin of both levels has the place and layer that it
+had in releases 1.1 to 1.4, as the kept-pins check found on both routed
 layouts, so the chip's routing to the block need not change. ``clk_apb``
 enters at the southwest corner with the other clocks, while ``rst_apb_n``
 stays with the APB bus. The table gives pin centres, and the die's middle is
@@ -323,31 +327,31 @@ counts with the power of its own run.
 Item                            Power (mW)   Current a net    Run
                                              (mA at 1.2 V)
 =============================== ============ ================ ==========================
-one slice                       49.99        41.7             slice sign-off
-block, four slices included     221.12       184.3            top sign-off
-block at 1.25 times the power   276.39       230.3            derived
+one slice                       49.58        41.3             slice sign-off
+block, four slices included     219.50       182.9            top sign-off
+block at 1.25 times the power   274.38       228.7            derived
 =============================== ============ ================ ==========================
 
 The table below gives each tap's share of that current, from the hand-off
 drop report of the same top run. Each net's taps together deliver the
-current that the net draws (184.263 mA), to within 0.01%.
+current that the net draws (182.920 mA), to within 0.01%.
 
 ====== ====== =========== ================ ================
 Net    Edge   Height (um) Current (mA)     At 1.25 times
                                            (mA)
 ====== ====== =========== ================ ================
-VDD    west   350         31.645           39.56
-VDD    west   1,070       27.042           33.80
-VDD    west   1,790       33.195           41.49
-VDD    east   350         31.774           39.72
-VDD    east   1,070       27.227           34.03
-VDD    east   1,790       33.379           41.72
-VSS    west   380         35.408           44.26
-VSS    west   1,100       27.249           34.06
-VSS    west   1,820       30.167           37.71
-VSS    east   380         34.840           43.55
-VSS    east   1,100       26.876           33.59
-VSS    east   1,820       29.716           37.15
+VDD    west   350         31.407           39.26
+VDD    west   1,070       26.863           33.58
+VDD    west   1,790       32.944           41.18
+VDD    east   350         31.543           39.43
+VDD    east   1,070       27.045           33.81
+VDD    east   1,790       33.116           41.39
+VSS    west   380         35.143           43.93
+VSS    west   1,100       27.062           33.83
+VSS    west   1,820       29.943           37.43
+VSS    east   380         34.574           43.22
+VSS    east   1,100       26.692           33.37
+VSS    east   1,820       29.494           36.87
 ====== ====== =========== ================ ================
 
 5.3 Drop and electromigration
@@ -371,23 +375,24 @@ of its four copies.
 =========== ===== ========= ======== ====== =========================== ==============
 Level       Net   Drop (mV) Drop     Share  Worst place                 Run
 =========== ===== ========= ======== ====== =========================== ==============
-acq_top     VDD   8.85      0.738%   1.0%   1,430.65, 476.88 (Metal1)   top sign-off
-acq_top     VSS   8.66      0.721%   1.0%   1,533.37, 684.64 (Metal1)   top sign-off
-acq_slice   VDD   1.04      0.086%   0.6%   922.99, 650.65 (Metal1)     slice sign-off
-acq_slice   VSS   0.95      0.079%   0.6%   1,049.53, 645.92 (Metal1)   slice sign-off
+acq_top     VDD   10.19     0.849%   1.0%   1,312.80, 1,685.88 (Metal1) top sign-off
+acq_top     VSS   8.65      0.721%   1.0%   1,531.45, 646.84 (Metal1)   top sign-off
+acq_slice   VDD   1.45      0.121%   0.6%   566.17, 492.00 (Metal1)     slice sign-off
+acq_slice   VSS   0.91      0.076%   0.6%   638.28, 382.16 (Metal1)     slice sign-off
 =========== ===== ========= ======== ====== =========================== ==============
 
-The top's figures use 74% (VDD) and 72% (VSS) of its 1.0% share. Both worst
-points of the top lie in the spine's south part, between ``u_assist`` and
-the east slices.
+The top's figures use 85% (VDD) and 72% (VSS) of its 1.0% share. The top's
+worst VDD point lies in the west half of the spine's north part, and its
+worst VSS point at the east side of the spine's south part, beside the east
+slices.
 
 The allocation leaves no share of the 2% to the chip grid. The chip grid's
 own drop, from the chip's supply to the taps, comes on top of the block's
 figures above. Added together, the top's and the slice's worst drops are at
-most 9.89 mV (0.82%) on VDD and 9.61 mV (0.80%) on VSS at the workload's
+most 11.64 mV (0.97%) on VDD and 9.56 mV (0.80%) on VSS at the workload's
 power. Of the 1.6% (19.2 mV) that the limit allows at that power, the
-block's figures leave 9.31 mV (0.78%) on VDD and 9.59 mV (0.80%) on VSS
-unused, which is 11.6 mV and 12.0 mV of the 2% (24 mV) at 1.25 times the
+block's figures leave 7.56 mV (0.63%) on VDD and 9.64 mV (0.80%) on VSS
+unused, which is 9.45 mV and 12.05 mV of the 2% (24 mV) at 1.25 times the
 power. If the chip holds the 2% limit from its own supply to the cells, that
 remainder is all that the chip grid may drop to the taps.
 
@@ -400,22 +405,22 @@ which feeds the slice at those pins, and is loaded in the top's run.
 =========== ========== ===== ========= ============= =============================
 Level       Layer      Net   Use       Current (mA)  Worst place (um)
 =========== ========== ===== ========= ============= =============================
-acq_top     TopMetal2  VSS   22.1%     35.410        5.00, 380.00 (a west tap)
-acq_top     Metal1     VSS   13.4%     0.059         1,470.59, 1,288.98
-acq_top     TopMetal1  VDD   11.2%     3.695         2,736.04, 1,606.08
-acq_top     TopVia2    VDD   8.5%      21.179        2,830.64, 1,790.00 (east bar)
-acq_top     Metal4     VSS   3.6%      0.200         1,355.00, 82.81
-acq_top     Via1-Via4  VDD   3.3%      0.066         1,508.61, 1,292.76
-acq_top     TopVia1    VDD   2.4%      0.066         1,508.61, 1,292.76
-acq_slice   Metal1     VDD   21.1%     0.093         1,093.03, 650.16
+acq_top     TopMetal2  VSS   22.0%     35.150        5.00, 380.00 (a west tap)
+acq_top     Metal1     VSS   15.2%     0.067         1,319.24, 1,077.30
+acq_top     TopMetal1  VDD   11.1%     3.666         2,736.04, 1,606.08
+acq_top     TopVia2    VDD   8.4%      21.016        2,830.64, 1,790.00 (east bar)
+acq_top     Via1-Via4  VSS   3.8%      0.076         1,319.61, 1,077.30
+acq_top     Metal4     VSS   3.5%      0.199         1,355.00, 82.81
+acq_top     TopVia1    VSS   2.7%      0.076         1,319.61, 1,077.30
+acq_slice   Metal1     VSS   14.4%     0.063         472.63, 646.38
 acq_slice   TopVia1    VDD   7.5%      0.209         1,109.80, 199.28
 acq_slice   Metal5     VDD   5.9%      0.235         880.25, 947.44
 acq_slice   Metal4     VDD   3.4%      0.193         883.43, 113.67
-acq_slice   Via1-Via4  VDD   2.6%      0.053         1,109.80, 650.16
+acq_slice   Via1-Via4  VDD   2.7%      0.055         505.00, 650.16
 =========== ========== ===== ========= ============= =============================
 
 The chip's wire into each tap carries the tap's current of section 5.2, up to
-35.4 mA at the workload's power and 44.3 mA at 1.25 times.
+35.1 mA at the workload's power and 43.9 mA at 1.25 times.
 
 5.4 Decoupling
 --------------
@@ -465,12 +470,12 @@ arrival at the ``clk_core`` pin.
 Corner  Registers (ns)   Memory clock pins  Skew, all    Skew, registers
                          (ns)               sinks (ns)   alone (ns)
 ======= ================ ================= ============ ====================
-slow    2.321 to 2.497   2.200 to 2.456     0.297        0.176
-typical 1.512 to 1.689   1.430 to 1.618     0.259        0.177
-fast    1.045 to 1.219   0.992 to 1.132     0.227        0.174
+slow    2.133 to 2.375   2.078 to 2.265     0.297        0.242
+typical 1.403 to 1.550   1.342 to 1.472     0.208        0.147
+fast    0.982 to 1.075   0.915 to 1.019     0.160        0.094
 ======= ================ ================= ============ ====================
 
-There are 16,401 register clock pins and 25 memory clock pins. The memory
+There are 16,402 register clock pins and 25 memory clock pins. The memory
 clock pins are balanced with their read-data registers or ahead of them, so
 they set the earliest arrival.
 
@@ -485,9 +490,9 @@ insertion in the same way as the core clock's.
 ======= ====================
 Corner  Registers (ns)
 ======= ====================
-slow    1.149 to 1.157
-typical 0.778 to 0.784
-fast    0.561 to 0.566
+slow    1.148 to 1.157
+typical 0.777 to 0.784
+fast    0.560 to 0.566
 ======= ====================
 
 The APB budgets hold at the pin (section 7.1), so the chip need not balance
@@ -567,14 +572,14 @@ interface. The APB rows hold the budgets at the ``clk_apb`` pin as well
 =================================== ========== =========== ==================== ====================
 Ports                               Clock      Budget      Setup slack (ns)     Hold slack (ns)
 =================================== ========== =========== ==================== ====================
-``smp_i``, ``smp_q``                clk_smp    in 22 ns    +22.598              +0.424
-``apb_*`` inputs                    clk_apb    in 11 ns    +10.432              +0.292
-``apb_*`` outputs                   clk_apb    out 11 ns   +11.314              +0.128
-``res_ready``                       clk_core   in 4.3 ns   +1.166               +0.132
-``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.173               +0.165
-``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +2.826               +0.223
-``scan_in``                         chain's    in 4.3 ns   +1.326               +0.107
-``scan_out``                        chain's    out 4.3 ns  +1.293               +0.204
+``smp_i``, ``smp_q``                clk_smp    in 22 ns    +22.707              +0.381
+``apb_*`` inputs                    clk_apb    in 11 ns    +9.998               +0.375
+``apb_*`` outputs                   clk_apb    out 11 ns   +11.044              +0.138
+``res_ready``                       clk_core   in 4.3 ns   +1.170               +0.088
+``res_valid``, ``res_data``         clk_core   out 4.3 ns  +3.212               +0.187
+``mbist_done``, ``mbist_fail``      clk_core   out 4.3 ns  +2.831               +0.302
+``scan_in``                         chain's    in 4.3 ns   +1.001               +0.116
+``scan_out``                        chain's    out 4.3 ns  +0.836               +0.195
 ``mbist_en``                        async      8.695 ns    not timed here       none
                                                at most
 ``rst_core_n``, ``rst_smp_n``,      async      8.695 ns    not timed here       none
@@ -585,10 +590,10 @@ The asynchronous inputs are bounded by one core period and timed by the top
 sign-off, which passed their recovery and maximum-delay checks. In scan
 shift the scan ports have 10 ns on the 40 ns clock, and the sign-off timing
 of that mode passed. The top sign-off's clock check puts every port register
-within its limit of its clock's mean arrival. ``res_ready`` and
-``scan_out``, whose worst path comes out of a slice, have the least setup
-margin. ``res_ready`` is not registered at the boundary and feeds the
-sorter's hand-over logic.
+within its limit of its clock's mean arrival. The scan ports, whose worst
+paths enter or leave a slice, and ``res_ready`` have the least setup margin.
+``res_ready`` is not registered at the boundary and feeds the sorter's
+hand-over logic.
 
 8. Test
 =======
@@ -605,20 +610,22 @@ lengths below are from the chain lists of release 1.5's build.
 =================================== ============================ =========== ============
 ``scan_in`` bit                     Chain                        Clock       Flops
 =================================== ============================ =========== ============
-0, 4, 8, 12                         chain 0 of ``u_slice0`` to   clk_core    @@R15@@ each
+0, 4, 8, 12                         chain 0 of ``u_slice0`` to   clk_core    903 each
                                     ``u_slice3``
-1 to 3, 5 to 7, 9 to 11, 13 to 15   chains 1 to 3 of each slice  clk_core    @@R15@@ each
-16                                  top                          clk_core    @@R15@@
-17                                  top                          clk_core    @@R15@@
-18                                  top                          clk_smp     @@R15@@
-19                                  top                          clk_apb     @@R15@@
+1 to 3, 5 to 7, 9 to 11, 13 to 15   chains 1 to 3 of each slice  clk_core    904 each
+16                                  top                          clk_core    971
+17                                  top                          clk_core    971
+18                                  top                          clk_smp     50
+19                                  top                          clk_apb     89
 =================================== ============================ =========== ============
 
-The chains hold @@R15@@ flops, and the spare flops (section 9.1) are on none
-of them. The longest chain, @@R15@@ flops, loads in @@R15@@ us at 25 MHz.
-``scan_out`` bit n is the end of the chain that ``scan_in`` bit n starts.
-The scan shift simulation shifts every chain at these lengths, and in
-release 1.5's release run it gave @@R15@@.
+The chains hold 16,541 flops, 3,615 in each slice and 2,081 at the top, and
+the spare flops (section 9.1) are on none of them. The longest chain, 971
+flops, loads in 38.84 us at 25 MHz. ``scan_out`` bit n is the end of the
+chain that ``scan_in`` bit n starts. The scan shift simulation shifts every
+chain at these lengths. In release 1.5's record run it passed at both
+levels: no chain gave a differing bit at its own length, while every chain
+gave hundreds at one flop fewer or more.
 
 The SRAM macros are neither bypassed nor held in test mode. Their enables,
 addresses and ``BIST_EN`` come from functional logic and scan flops, so the
@@ -637,14 +644,15 @@ chains of both final netlists, the top with its four slices, gives one
 capture edge with ``scan_en`` low for each of 66 patterns, and compares every
 captured flop with the synthesized netlist before scan insertion. The flops
 behind the macros and those across clocks are excluded from the comparison.
-It passes when no compared flop differs. Release 1.5's release run gave the
-figures below, where the top's count includes its slices' flops.
+It passes when no compared flop differs. Release 1.5's record run gave the
+figures below, where the top's count includes its slices' flops. It passed
+at both levels.
 
 =========== ========== ========== ============== ========== ============
 Level       Chained    Compared   Behind macros  Crossing   Mismatches
 =========== ========== ========== ============== ========== ============
-acq_slice   @@R15@@    @@R15@@    @@R15@@        @@R15@@    @@R15@@
-acq_top     @@R15@@    @@R15@@    @@R15@@        @@R15@@    @@R15@@
+acq_slice   3,615      3,295      320            0          0
+acq_top     16,541     14,802     1,408          331        0
 =========== ========== ========== ============== ========== ============
 
 The simulation has no cell or wire delays, so it checks the capture logic
@@ -685,8 +693,10 @@ the request held (section 9).
 The run length below is the count of the design specification, section 8.
 The testbench's ``mbist`` run expects exactly this count. It passed on
 release 1.5's RTL (design review, section 10), and on the synthesized and
-final netlists in the top sign-off of release 1.5's release run it gave
-@@R15@@.
+final netlists in the top sign-off of release 1.5's record run. There it
+passed from each of four start states (three random seeds and all ones) on
+both netlists, and ``mbist_done`` rose at edge 5,137 after the idle request
+in every run.
 
 ======================================================= ==================================
 Item                                                    Value
@@ -768,20 +778,38 @@ tie every input low. Outputs are open, and the spare flop's clock is tied low
 and on no scan chain. The cells are named ``spare_MODULE_GROUP_cellN`` and
 ``spare_MODULE_GROUP_tieN``, the flop being ``cell8``. Their places are
 listed below as the mean of each group's cells, in um in the level's own
-coordinates, from release 1.5's build at commit @@R15@@ (written by
-``scripts/spare_groups_table.py``; the places move with each placement run).
+coordinates. The table was written by ``scripts/spare_groups_table.py`` from
+the routed layouts of release 1.5's record run, built from the sources of
+release 1.5 (commit @@COMMIT@@). The places move with each placement run.
 
-============= ================= ======= =========================================================
-Level         Module            Groups  Group centres (x, y)
-============= ================= ======= =========================================================
-@@R15@@       @@R15@@           @@R15@@ @@R15@@
-============= ================= ======= =========================================================
+============= ================= ====== =========================================================
+Level         Module            Groups Group centres (x, y)
+============= ================= ====== =========================================================
+``acq_slice`` ``u_coh_update``      14 (150, 468), (197, 437), (263, 309), (302, 259),
+                                       (600, 244), (668, 389), (789, 377), (881, 357),
+                                       (974, 356), (1005, 255), (1048, 389), (1127, 247),
+                                       (1139, 355), (1209, 389)
+``acq_slice`` ``u_slot_seq``        10 (77, 793), (162, 659), (135, 720), (122, 592), (170, 555),
+                                       (216, 492), (173, 885), (230, 391), (218, 601),
+                                       (232, 669)
+``acq_slice`` ``u_win_if``           6 (42, 450), (71, 707), (93, 868), (186, 779), (138, 980),
+                                       (203, 905)
+``acq_top``   ``u_peak_sorter``      6 (1370, 1712), (1518, 1739), (1403, 1833), (1522, 1903),
+                                       (1357, 1967), (1492, 2063)
+``acq_top``   ``u_reg_file``        10 (1411, 1099), (1450, 1182), (1371, 1196), (1519, 1192),
+                                       (1501, 1248), (1344, 1285), (1359, 1424), (1462, 1511),
+                                       (1364, 1564), (1452, 1733)
+``acq_top``   ``u_scheduler``       16 (1517, 184), (1518, 311), (1525, 490), (1519, 630),
+                                       (1523, 752), (1363, 883), (1505, 861), (1435, 963),
+                                       (1520, 1011), (1351, 1030), (1471, 1100), (1525, 1129),
+                                       (1443, 1325), (1522, 1339), (1509, 1459), (1463, 1633)
+============= ================= ====== =========================================================
 
 Release 1.4 used one cell, ``spare_slot_seq_1_cell0`` (``sg13g2_nand2_1``) of
 the slice's group ``spare_slot_seq_1``, for its fix of the overrun edge.
 Release 1.5 has that fix in its logic, so every group of both levels is
 whole, with 420 spare cells in the slice (each of its four copies) and 448 at
-the top (count of release 1.5's build: @@R15@@).
+the top, as counted in the routed layouts of release 1.5's record run.
 
 The metal revision (``REVISION[3:0]``, interface specification 4.6) comes
 from the tie pairs ``u_reg_file.g_metal[N].u_metal_bit.u_tie_low`` and
@@ -821,10 +849,11 @@ are not fixed. The table gives what each means for the chip.
 | but no reserved tracks.              | vertical tracks are all in use may need new base   |
 |                                      | layers instead.                                    |
 +--------------------------------------+----------------------------------------------------+
-| The top's global routing leaves      | Release 1.5 leaves @@R15@@ edges (release 1.4 left |
-| gcell edges over capacity in the     | 25, each over by one or two tracks, which detailed |
-| spine.                               | routing completed without violation). Three        |
-|                                      | attempts to remove them failed (run record         |
+| The top's global routing leaves      | Release 1.5 leaves 38 edges, over by 42 tracks in  |
+| gcell edges over capacity in the     | all (release 1.4 left 25, each over by one or two  |
+| spine.                               | tracks). Detailed routing completed every net      |
+|                                      | without violation in both releases. Three attempts |
+|                                      | to remove the overflow failed (run record          |
 |                                      | ``top-groute-overflow``). The spine's middle has   |
 |                                      | little room left for the wires of a metal-only     |
 |                                      | change.                                            |
@@ -837,7 +866,8 @@ are not fixed. The table gives what each means for the chip.
 | The block's timing depends on the    | The APB port slacks come out 10 to 24 ps smaller   |
 | revision of the cell Liberty that is | with the kit's own Liberty (revision 0.1.4) than   |
 | read.                                | with the platform's copy (revision 0.1.3) that     |
-|                                      | sign-off reads (section 2.2).                      |
+|                                      | sign-off reads, as measured on release 1.2's       |
+|                                      | layout (section 2.2).                              |
 +--------------------------------------+----------------------------------------------------+
 | The APB access time bound holds for  | Near a ratio where 2 or 3 core periods are a whole |
 | synchronizers that sample at the     | number of APB periods, a metastable stage can add  |

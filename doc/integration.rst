@@ -779,8 +779,9 @@ and on no scan chain. The cells are named ``spare_MODULE_GROUP_cellN`` and
 ``spare_MODULE_GROUP_tieN``, the flop being ``cell8``. Their places are
 listed below as the mean of each group's cells, in um in the level's own
 coordinates. The table was written by ``scripts/spare_groups_table.py`` from
-the routed layouts of release 1.5's record run, built from the sources of
-release 1.5 (commit @@COMMIT@@). The places move with each placement run.
+the routed layouts of release 1.5's record run, whose sources are those of
+commit ``cb5ccac``, and the release run's layouts give the same table. The
+places move with each placement run of changed sources.
 
 ============= ================= ====== =========================================================
 Level         Module            Groups Group centres (x, y)

@@ -36,8 +36,10 @@ whose spine could not reach the top's starting utilization. Its die outline
 supply pins from then on. From release 1.1 the APB clock enters at the
 southwest corner with the other clocks (section 6), and the RTL is
 unchanged. Release 1.3 reopened the RTL for the drift fix of section 3.6 and
-the ``REVISION`` register (section 4), and the RTL is frozen again at commit
-``b944466``, with the same rule for any later change. The outline and the
+the ``REVISION`` register (section 4), and the RTL was frozen again at commit
+``b944466``. Release 1.5 reopened it for the fixes of the faults found in
+release 1.3 (design review, section 10), and it is frozen again at commit
+``a85017b``, with the same rule for any later change. The outline and the
 pins stay as they were (section 5.3).
 
 2. Clocks and modes
@@ -275,7 +277,8 @@ keeps the wrapper whole, so neither tie cell is merged with another or folded
 into the read logic, and the flow keeps both cells from repair and places the
 free one beside the one in use (section 5.4). A metal-only change sets a bit by moving the read path's input
 from one tie cell to its neighbour (section 9.2). Release 1.3 reads
-base-layer revision ``0x13`` and metal revision 0.
+base-layer revision ``0x13`` and metal revision 0, and release 1.5
+``0x15`` and 0.
 
 A core reset can meet a write to the assistance table or a code memory, and
 the macro can then store a wrong word, because the address and enable

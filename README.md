@@ -16,37 +16,41 @@ table (17 SRAMs in all).
 <img src="doc/images/acq_top_layout.png" width="480" alt="Routed acq_top: four slices around the spine">
 
 Release 1.5's figures against the targets are listed below. They come from
-its clean-checkout release run (run record @@R15@@), and the Run column names
+its clean-checkout release run (run record
+[runs/release-1.5.rst](runs/release-1.5.rst)), and the Run column names
 the check.
 
 | Target | Limit | Release 1.5 | Run |
 |---|---|---|---|
-| Setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns | @@R15@@ | sign-off slack, flat timing |
-| Hold, slow and fast | 0 ns | @@R15@@ | sign-off slack, flat timing |
-| Port budgets: samples, APB, results | 22, 11, 4.3 ns | @@R15@@ | top sign-off, flat timing |
-| Core clock insertion, flat, slow | 5.1 ns | @@R15@@ | flat timing |
-| Core clock skew, flat | 0.6 ns | @@R15@@ | flat timing |
-| Static drop, top / slice (2% at 1.25 x peak) | 1.0% / 0.6% | @@R15@@ | sign-off ir |
-| Supply electromigration (70% at 1.25 x) | 56% of DC limit | @@R15@@ | own check |
-| Peak column error | 0 | @@R15@@ | testbench drift run |
-| Overrun edge faults | 0 | @@R15@@ | testbench overrun run |
-| Hypotheses in real time, per sample of width / built | 21.6 / 1,037 | @@R15@@ | testbench workload |
-| Die area, slice / top | 1.34 / 6.15 mm2 | @@R15@@ | sign-off goals |
-| Starting utilization, slice / top | 52% / 50% | @@R15@@ | own floorplan check |
-| Aspect, channels | 1.2 to 1.5, 40 um | @@R15@@ | own floorplan check |
-| Cells, slice / top | 16,000 / 12,000 | @@R15@@ | sign-off size |
-| Clocks southwest, APB and results on the north edge's west half | placed | @@R15@@ | own floorplan check |
-| DRC, LVS | clean | @@R15@@ | sign-off |
-| Scan chains, slice / top | 4 / 4 | @@R15@@ | own scan shift simulation |
-| Scan capture, final netlists | simulated | @@R15@@ | own scan capture simulation |
-| Memory BIST, 17 SRAMs | March C- | @@R15@@ | testbench, `make mbist-unit` |
+| Setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns | +0.755 slice, +1.031 top, +0.728 flat ns | sign-off slack, flat timing |
+| Hold, slow and fast | 0 ns | +0.099 slice, +0.107 top, +0.082 flat ns (fast) | sign-off slack, flat timing |
+| Port budgets: samples, APB, results | 22, 11, 4.3 ns | all met; worst flat setup +1.170 ns (`res_ready`), hold +0.088 ns | top sign-off, flat timing |
+| Core clock insertion, flat, slow | 5.1 ns | 2.375 ns | flat timing |
+| Core clock skew, flat | 0.6 ns | 0.297 ns | flat timing |
+| Static drop, top / slice (2% at 1.25 x peak) | 1.0% / 0.6% | 0.849% / 0.121% (VDD) | sign-off ir |
+| Supply electromigration (70% at 1.25 x) | 56% of DC limit | 22.0% (TopMetal2) | own check |
+| Peak column error | 0 | 0 | testbench drift run |
+| Overrun edge faults | 0 | 0 of 12 arrival cycles | testbench overrun run |
+| Hypotheses in real time, per sample of width / built | 21.6 / 1,037 | 21.75 / 1,044 | testbench workload |
+| Die area, slice / top | 1.34 / 6.15 mm2 | 1.319 / 6.099 mm2 | sign-off goals |
+| Starting utilization, slice / top | 52% / 50% | 52% / 50% (placed 54.2% / 52.3%) | own floorplan check |
+| Aspect, channels | 1.2 to 1.5, 40 um | 1.32, 10.1 um | own floorplan check |
+| Cells, slice / top | 16,000 / 12,000 | 18,879 / 10,908 synthesized (83,866 in all, placed) | sign-off size |
+| Clocks southwest, APB and results on the north edge's west half | placed | as placed since release 1.1 | own floorplan check |
+| DRC, LVS | clean | clean at both levels | sign-off |
+| Scan chains, slice / top | 4 / 4 | 4 / 4, 16,541 flops, shift passes through all 20 | own scan shift simulation |
+| Scan capture, final netlists | simulated | 66 patterns, 0 mismatches; 14,802 of 16,541 flops compared at the top | own scan capture simulation |
+| Memory BIST, 17 SRAMs | March C- | passes on RTL, synthesized and final netlists | testbench, `make mbist-unit` |
 
 ## Status
 
-Release 1.5 is commit @@R15@@. From a clean checkout of it,
-`make signoff SIGNOFF_ARGS=--release` gave @@R15@@ for `acq_slice` and
-`acq_top`, and the own checks gave @@R15@@. The RTL is frozen at commit
-@@R15@@, with a correlator width of 48
+Release 1.5 is tag `release-1.5`. From a clean checkout of commit `cb5ccac`
+beside the working checkout, `make signoff SIGNOFF_ARGS=--release` gave
+SIGNOFF PASS for `acq_slice` (30 checks passed) and `acq_top` (31, `lock`,
+`record` and `levels` included), and every own check passed
+([runs/release-1.5.rst](runs/release-1.5.rst)). The commits after `cb5ccac`
+up to the tag change documents, run records and the layout pictures only.
+The RTL is frozen again at commit `a85017b`, with a correlator width of 48
 ([runs/slice-width-choice.rst](runs/slice-width-choice.rst)). Release 1.4 is
 tag `release-1.4`, and the history of releases 1.0 to 1.4 is in
 [runs/release-history.rst](runs/release-history.rst).
@@ -63,18 +67,18 @@ section 5).
 | Base layers | release 1.3's, metal-only ECO | new, from RTL | `make signoff` |
 | Fault G1 (overrun edge) | fixed in metal | fixed in the RTL | testbench overrun run |
 | Errata X1 to X5 (G2 to G6) | open (interface specification, section 11) | fixed in the RTL | design review, section 10 |
-| Failing review cases, APB transfers, regression seeds | 6 of 7, 56 of 25,464, 15 of 20 | @@R15@@ | `make review-cases`, `reset-apb`, `regress` |
+| Failing review cases, APB transfers, regression seeds | 6 of 7, 56 of 25,464, 15 of 20 | 0 of 19, 0 of 25,464, 0 of 40 ([runs/regression-1.5.rst](runs/regression-1.5.rst)) | `make review-cases`, `reset-apb`, `regress` |
 | `REVISION` | `0x0000_1301` | `0x0000_1500` | testbench apb run |
 | Scan capture simulated | no | yes | own scan capture simulation |
-| Top gcell edges over capacity | 25 | @@R15@@ | flow |
-| Bench: simulated, wall time in sign-off | 16.57 ms, 28.4 to 37.6 s | @@R15@@ | sign-off bench |
-| Setup slack, slice / top | +0.733 / +1.055 ns | @@R15@@ | sign-off slack |
-| Hold slack, slice / top | +0.094 / +0.101 ns | @@R15@@ | sign-off slack |
-| Flat setup / hold | +0.707 / +0.087 ns | @@R15@@ | own flat timing |
-| Drop VDD / VSS, slice; top | 0.087% / 0.079%; 0.738% / 0.721% | @@R15@@ | sign-off ir |
-| Electromigration, worst | 22.1% | @@R15@@ | own check |
-| Power, slice / top | 49.99 / 221.12 mW | @@R15@@ | sign-off power |
-| Cells, slice / top | 18,862 / 10,903 (release 1.3's) | @@R15@@ | sign-off size |
+| Top gcell edges over capacity | 25 | 38 ([runs/top-groute-overflow.rst](runs/top-groute-overflow.rst)) | flow |
+| Bench: wall time in the release run, slice / top | 28.4 / 32.6 s (37.1 / 37.6 s ECO) | 37.9 / 35.4 s (limit 40 s) | sign-off bench |
+| Setup slack, slice / top | +0.733 / +1.055 ns | +0.755 / +1.031 ns | sign-off slack |
+| Hold slack, slice / top | +0.094 / +0.101 ns | +0.099 / +0.107 ns | sign-off slack |
+| Flat setup / hold | +0.707 / +0.087 ns | +0.728 / +0.082 ns | own flat timing |
+| Drop VDD / VSS, slice; top | 0.087% / 0.079%; 0.738% / 0.721% | 0.121% / 0.076%; 0.849% / 0.721% | sign-off ir |
+| Electromigration, worst | 22.1% | 22.0% | own check |
+| Power, slice / top | 49.99 / 221.12 mW | 49.58 / 219.51 mW | sign-off power |
+| Cells, slice / top | 18,862 / 10,903 (release 1.3's) | 18,879 / 10,908 | sign-off size |
 
 ## Building and testing
 
@@ -94,12 +98,14 @@ The main commands are listed below.
 | `make mbist-unit` | Memory BIST against memories with one stuck bit |
 | `make long-cases` | The model cases too long for the bench |
 | `make regress` | Constrained-random regression, 40 seeds and three directed BIST runs |
-| `make reset-apb`, `make review-cases` | APB transfers around a minimum core reset, and the cases of design review, section 10 |
+| `make reset-apb`, `make review-cases` | APB transfers around a minimum core reset, and the cases of design review, sections 10 and 11 |
+| `make scan-sim`, `make scan-capture` | Scan shift through all 20 chains, and one capture from loaded chains compared with the logic, on the final netlists |
 | `make handoff-apb-check` | Hand-off APB slacks within 10 ps of the top's sign-off run |
 
 `make signoff SIGNOFF_ARGS=--release` builds release 1.5 from RTL and signs
-it off, in @@R15@@ at 8 jobs. `make test` takes @@R15@@ on 4 threads, and
-`make slice top` about five minutes on 8. Older releases are built from their
+it off, in 1 h 1 min 16 s at 8 jobs, and `make handoff` then takes 63 s. `make test` took 17 min 17 s in CI on 4 threads
+(fresh clone of `5bdb37b`, empty HOME), and `make slice top` 1 min 51 s on 8
+from an empty build. Older releases are built from their
 tags (release history, section 2). `build/` may be a link to a scratch
 folder.
 
@@ -108,13 +114,28 @@ simulations give no measure of it.
 
 ## Known weaknesses
 
-These apply to release 1.5. Items marked @@R15@@ are meant to be fixed by it.
+These were found by tests, reviews, runs or reasoning, and apply to release
+1.5.
 
-- @@R15@@ Global routing of the top left 25 gcell edges over capacity in
-  releases 1.1 to 1.4 ([runs/top-congestion-fold.rst](runs/top-congestion-fold.rst)).
-- @@R15@@ Errata X1 to X5 are fixed in the RTL, and `make review-cases`,
-  `make reset-apb` and `make regress` must pass.
-- @@R15@@ Scan capture was not simulated before release 1.5.
+- Global routing of the top leaves 38 gcell edges over capacity (25 in
+  releases 1.1 to 1.4), which detailed routing completes with no violation.
+  Three attempts did not remove them: the spine's middle has about 725
+  usable vertical tracks for 630 to 690 crossing nets
+  ([runs/top-groute-overflow.rst](runs/top-groute-overflow.rst)).
+- The top's worst VDD drop rose to 0.849% of its 1.0% share (0.738% in
+  release 1.3), because the clock tree placed a level-7 buffer beside the
+  peak sorter at the spine's west edge
+  ([runs/release-1.5.rst](runs/release-1.5.rst), section 3).
+- The memories are neither held nor bypassed in test mode. They read and
+  write during shift, so their contents are undefined after scan, and the
+  flops behind them capture no computed value
+  ([runs/scan-capture.rst](runs/scan-capture.rst)). The capture simulation
+  has no delays, so capture across clocks is not shown safe.
+- An answer that the core gives within a synchronizer's resolution time of
+  `rst_core_n` falling can still end its access with `apb_pslverr`
+  (interface specification, section 4.1; design review, section 11).
+- The bench cannot read a code word back, so a wrong word in its model shows
+  only when a later window reads it.
 - Three of the slice's drawn mutants and four of the top's survive, and no
   check within the specification shows them
   ([runs/mutant-survivors.rst](runs/mutant-survivors.rst)).

@@ -6,7 +6,9 @@
 # ports. A case passes only with a clean exit and its single pass line. A
 # failed build or a run without a verdict counts as a failure. RTL_FILES can
 # name a patched copy of the RTL, and REVIEW_DEFINES takes the harness's
-# forced fault (REVIEW_WRONG_ID).
+# forced fault (REVIEW_WRONG_ID). Each case's compiled model is deleted once
+# it has run, leaving its build and run logs, so that the nineteen cases need
+# the disk of one (about 160 MB, against 3 GB kept); REVIEW_KEEP=1 keeps them.
 REVIEW_DIR     ?= build/review-cases
 REVIEW_CASES   ?= bist_after_done bist_short_request bist_table_access bist_code_after_done \
                   sample_reset_last_chunk core_reset_after_answer apb_reset_table_read \
@@ -18,6 +20,7 @@ REVIEW_JOBS    ?= 2
 REVIEW_SEED    ?= 3
 REVIEW_TIMEOUT ?= 600
 REVIEW_DEFINES ?=
+REVIEW_KEEP    ?= 0
 RTL_FILES      ?= $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: review-cases
@@ -39,10 +42,12 @@ review-cases:
 	    echo "review-cases: CASE $$name FAIL: build failed (log $$out/build.log)"; \
 	    grep -m 3 '%Error' $$out/build.log; \
 	    failed=$$((failed + 1)); \
+	    [ "$(REVIEW_KEEP)" = 1 ] || rm -rf $$out/obj; \
 	    continue; \
 	  fi; \
 	  status=0; \
 	  timeout $(REVIEW_TIMEOUT) $$out/obj/$$name +verilator+seed+$(REVIEW_SEED) > $$out/sim.log 2>&1 || status=$$?; \
+	  [ "$(REVIEW_KEEP)" = 1 ] || rm -rf $$out/obj; \
 	  lines=$$(grep -c '^CASE ' $$out/sim.log); \
 	  verdict=$$(grep -m 1 "^CASE $$name \(PASS\|FAIL\)" $$out/sim.log); \
 	  if [ $$status -eq 0 ] && [ $$lines -eq 1 ] && [ "$$verdict" = "CASE $$name PASS" ]; then \

@@ -780,7 +780,8 @@ and on no scan chain. The cells are named ``spare_MODULE_GROUP_cellN`` and
 listed below as the mean of each group's cells, in um in the level's own
 coordinates. The table was written by ``scripts/spare_groups_table.py`` from
 the routed layouts of release 1.5's record run, whose sources are those of
-commit ``cb5ccac``, and the release run's layouts give the same table. The
+commit ``cb5ccac``, and the layouts of both release runs (commits ``cb5ccac``
+and ``75ef3e5``, the same DEF byte for byte) give the same table. The
 places move with each placement run of changed sources.
 
 ============= ================= ====== =========================================================

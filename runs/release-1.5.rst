@@ -146,11 +146,57 @@ Stuck-at fault coverage is not computed by any tool here.
 ====================
 
 - The top's global routing still leaves gcell edges over capacity (38).
-- The release run's bench time is a wall time. The slice's 37.9 s leaves
-  about 5% to sign-off's 40 s, and a loaded machine can push it over
+- The release run's bench time is a wall time. The slice's 37.9 s in the
+  first release run left about 5% to sign-off's 40 s (34.6 s in the run of
+  section 7), and a loaded machine can push it over
   (``runs/bench-time.rst``).
 - The layout pictures and the spare table of the integration notes come
   from the record run's build; the release run's build gave the same
   pictures byte for byte and the same table.
 - The memories are neither held nor bypassed in test mode, and capture
   across clocks is simulated without delays.
+
+7 Release commit
+================
+
+Commit ``f906d95`` was the first release commit. Its CI run stopped after
+648 s on a full disk: each of the nineteen review cases kept its compiled
+model (about 160 MB), and the cases took 2.9 GB of the clone. Commit
+``75ef3e5`` deletes each case's model once it has run and keeps its build
+and run logs; a case still fails on a failed build, a run without its single
+pass line, or a forced fault (``REVIEW_DEFINES=REVIEW_WRONG_ID`` fails
+``apb_reset_table_read`` and the make exits 2). No design, constraint,
+layout or sign-off file changed.
+
+Commit ``75ef3e5`` was then cloned into an empty folder beside the working
+checkout, and the release run of section 1 was repeated there with one
+command (runs of 25 December 2026). Its excerpts in ``runs/signoff/`` come
+from this run, written by ``scripts/signoff_excerpts.sh``.
+
+============================================= ==========================================
+Step                                          Result
+============================================= ==========================================
+``make signoff SIGNOFF_ARGS=--release``       make exit 0 in 49 min 53 s, 8 jobs
+``acq_slice``, ``--release``                  SIGNOFF PASS, 30 passed, ``lock`` and
+                                              record included
+``acq_top``, ``--release``                    SIGNOFF PASS, 31 passed, ``lock``, record,
+                                              levels and goals included
+                                              (``bench_overrun_edge_faults`` = 0)
+own checks                                    all pass, scan shift and scan capture
+                                              at both levels (0 mismatches)
+Bench runs in all, slice / top                34.6 s / 24.9 s (``rtl_simulation_s``,
+                                              limit 40 s)
+Mutants, all / control                        slice 27 of 30, 18 of 20; top 26 of 30,
+                                              17 of 20
+``make handoff``                              views of both levels in 44 s
+CI, fresh clone of ``75ef3e5``, empty HOME,   passed in 18 min 6 s; at most 1.8 GB of
+4 threads                                     disk in the clone, sampled every 10 s
+============================================= ==========================================
+
+The final DEF and netlist of both levels are byte for byte those of the
+first release run, so every layout figure of section 2 stands: setup
++0.755 / +1.031 ns, hold +0.099 / +0.107 ns, drop VDD 0.121% / 0.849%, power
+49.58 / 219.51 mW, 18,879 / 10,908 cells (slice / top), and the layout
+pictures are unchanged. KLayout's layout comparison finds the GDS of both
+levels equal to the first run's, though the files are not equal byte for
+byte.

@@ -44,12 +44,14 @@ the check.
 
 ## Status
 
-Release 1.5 is tag `release-1.5`. From a clean checkout of commit `cb5ccac`
+Release 1.5 is tag `release-1.5`. From a clean checkout of commit `75ef3e5`
 beside the working checkout, `make signoff SIGNOFF_ARGS=--release` gave
 SIGNOFF PASS for `acq_slice` (30 checks passed) and `acq_top` (31, `lock`,
 `record` and `levels` included), and every own check passed
-([runs/release-1.5.rst](runs/release-1.5.rst)). The commits after `cb5ccac`
-up to the tag change documents, run records and the layout pictures only.
+([runs/release-1.5.rst](runs/release-1.5.rst), section 7; excerpts in
+[runs/signoff/](runs/signoff/)). The commits after `75ef3e5` up to the tag
+change documents and run records only. The figures below come from that run
+and from the record run of commit `5bdb37b`, which gave the same layouts.
 The RTL is frozen again at commit `a85017b`, with a correlator width of 48
 ([runs/slice-width-choice.rst](runs/slice-width-choice.rst)). Release 1.4 is
 tag `release-1.4`, and the history of releases 1.0 to 1.4 is in
@@ -71,7 +73,7 @@ section 5).
 | `REVISION` | `0x0000_1301` | `0x0000_1500` | testbench apb run |
 | Scan capture simulated | no | yes | own scan capture simulation |
 | Top gcell edges over capacity | 25 | 38 ([runs/top-groute-overflow.rst](runs/top-groute-overflow.rst)) | flow |
-| Bench: wall time in the release run, slice / top | 28.4 / 32.6 s (37.1 / 37.6 s ECO) | 37.9 / 35.4 s (limit 40 s) | sign-off bench |
+| Bench: wall time in the release run, slice / top | 28.4 / 32.6 s (37.1 / 37.6 s ECO) | 34.6 / 24.9 s (limit 40 s; 37.9 / 35.4 s in the first release run) | sign-off bench |
 | Setup slack, slice / top | +0.733 / +1.055 ns | +0.755 / +1.031 ns | sign-off slack |
 | Hold slack, slice / top | +0.094 / +0.101 ns | +0.099 / +0.107 ns | sign-off slack |
 | Flat setup / hold | +0.707 / +0.087 ns | +0.728 / +0.082 ns | own flat timing |
@@ -103,8 +105,10 @@ The main commands are listed below.
 | `make handoff-apb-check` | Hand-off APB slacks within 10 ps of the top's sign-off run |
 
 `make signoff SIGNOFF_ARGS=--release` builds release 1.5 from RTL and signs
-it off, in 1 h 1 min 16 s at 8 jobs, and `make handoff` then takes 63 s. `make test` took 17 min 17 s in CI on 4 threads
-(fresh clone of `5bdb37b`, empty HOME), and `make slice top` 1 min 51 s on 8
+it off, in 49 min 53 s at 8 jobs (clean checkout of `75ef3e5`), and `make
+handoff` then takes 44 s. `make test` took 18 min 6 s in CI on 4 threads
+(fresh clone of `75ef3e5`, empty HOME) and used at most 1.8 GB of disk in the
+clone, and `make slice top` 1 min 51 s on 8
 from an empty build. Older releases are built from their
 tags (release history, section 2). `build/` may be a link to a scratch
 folder.
@@ -144,7 +148,7 @@ These were found by tests, reviews, runs or reasoning, and apply to release
 - Register access time is tested at APB periods of 25 and 20 ns only, and a
   metastable stage can add a cycle to its bound.
 - The slice exceeds the planned 16,000 cells at every accepted width
-  (18,862 at W = 48 in releases 1.3 and 1.4, sign-off size).
+  (18,879 at W = 48 in release 1.5, sign-off size).
 - The weak-signal model case runs outside sign-off's bench
   (`make long-cases`). Case noise uses the C library's logarithm, sine and
   cosine, which two builds may round differently.

@@ -15,9 +15,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
 # Test pins
 # ------------------------------------------------------------------------------
 
-# Shift with the reset synchronizers bypassed and the clock gates open.
+# Test mode bypasses the reset synchronizers and holds the clock gates open.
+# The scan enable stays free, so that its tree to every scan flop is timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/acq_slice.common.sdc
 
@@ -29,3 +29,5 @@ set_input_delay  {*}$core_outside -max 10.0 [get_ports scan_in*]
 set_input_delay  {*}$core_outside -min 0.0  [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0.0  [get_ports scan_out*]
+set_input_delay  {*}$core_outside -max 10.0 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0.0  [get_ports scan_en]

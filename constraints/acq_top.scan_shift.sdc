@@ -19,9 +19,9 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # Test pins
 # ------------------------------------------------------------------------------
 
-# Shift with the reset synchronizers bypassed and the clock gates open.
+# Test mode bypasses the reset synchronizers and holds the clock gates open.
+# The scan enable stays free, so that its tree to every scan flop is timed.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/acq_top.common.sdc
 
@@ -42,3 +42,12 @@ set_output_delay {*}$smp_outside  -max 10.0 $smp_scan_out
 set_output_delay {*}$smp_outside  -min 0.0  $smp_scan_out
 set_output_delay {*}$apb_outside  -max 10.0 $apb_scan_out
 set_output_delay {*}$apb_outside  -min 0.0  $apb_scan_out
+
+# The scan enable switches the chains of all three clocks, so it has the scan
+# ports' budget on each of them.
+set_input_delay  {*}$core_outside -max 10.0           [get_ports scan_en]
+set_input_delay  {*}$core_outside -min 0.0            [get_ports scan_en]
+set_input_delay  {*}$smp_outside  -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$smp_outside  -min 0.0  -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$apb_outside  -min 0.0  -add_delay [get_ports scan_en]

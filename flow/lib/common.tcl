@@ -97,9 +97,10 @@ proc read_constraints {{implementation 1}} {
     # Test mode is held low in every mode that runs at the core clock.
     set_case_analysis 0 [get_ports $::test_mode_port]
 
-    # The scan enable switches only while the chains shift at 40 ns, which
-    # sign-off times in its own mode. Its setup to the functional clocks is
-    # left out here, and its hold and the shift paths stay timed.
+    # The scan enable switches only on the 40 ns shift clocks, where the scan
+    # shift constraints time it with a 10 ns budget. Its setup to the
+    # functional clock is left out here, and its hold and the shift paths stay
+    # timed.
     set_false_path -setup -from [get_ports $::scan_enable_port]
   }
   set_layer_and_wire_rc

@@ -66,8 +66,10 @@ Three modes are constrained.
 Mode           Conditions
 ============== =========================================================
 ``func``       functional, ``test_mode`` and ``scan_en`` at 0
-``scan_shift`` every clock pin at 40 ns (25 MHz), ``test_mode`` and
-               ``scan_en`` at 1; full mux-D scan, clock gates open
+``scan_shift`` every clock pin at 40 ns (25 MHz), ``test_mode`` at 1,
+               ``scan_en`` free with the scan ports' budget, so that
+               shift and capture are both timed; full mux-D scan,
+               clock gates open
 ``mbist``      functional clocks, ``mbist_en`` at 1; the memory BIST
                controllers drive the macros' BIST ports at speed
 ============== =========================================================
@@ -808,10 +810,11 @@ two ``clk_core`` chains, one ``clk_smp`` chain and one ``clk_apb`` chain.
 Clock gates have a test enable driven by ``scan_en`` or ``test_mode``, and
 reset synchronizers are bypassed in test mode. In scan shift every clock pin
 runs at 40 ns, and the scan ports, on the north edge's east half, have 10 ns
-in and out on their chain's clock. As for every port, the budget counts from
-that clock's mean arrival at the chain's registers, so a chain whose clock
-enters at the southwest corner (all of them) needs no delay on its scan
-input.
+in and out on their chain's clock. ``scan_en`` has the same 10 ns on the
+clock of every chain that it switches, all three at the top. As for every
+port, the budget counts from that clock's mean arrival at the chain's
+registers, so a chain whose clock enters at the southwest corner (all of
+them) needs no delay on its scan input.
 
 Each memory BIST controller runs March C- at speed through the macros' BIST
 ports. ``mbist_en`` starts the five controllers, and ``mbist_done`` and

@@ -126,7 +126,10 @@ broadcasts it to the four slices. The common sample counter ``SAMPLE_COUNT``
 counts broadcast samples from 0 after a core reset and wraps at 2^32. The
 sample with counter value ``n`` is called sample ``n`` below. The core side
 drains the FIFO far faster than it fills, so the FIFO never overflows while
-both domains are out of reset.
+both domains are out of reset. A sample's ``smp_valid`` pulse at the slices
+begins at the fourth ``clk_core`` edge after the ``clk_smp`` edge that takes
+the sample (the fifth when the first of those edges meets the synchronizer's
+setup window), since no earlier sample is then waiting in the FIFO.
 
 4. Register interface
 =====================
@@ -165,13 +168,14 @@ periods k\ :sub:`2` = 0 and k\ :sub:`3` = 1, and
 multiple of T\ :sub:`core`, more than the 1.1 ns of the condition, so every
 such access takes four or five cycles.
 
-The first access after the APB slave leaves reset, and the first after a core
-reset, can take one ``clk_apb`` cycle more than these bounds, because the APB
-side first waits to see the acknowledge low. The slave leaves reset at the
-second ``clk_apb`` edge after ``rst_apb_n`` rises (the third when the rise
-meets the synchronizer's setup window), so an access whose setup phase comes
-earlier also waits for that edge. At the nominal periods such an access
-completes within seven cycles of its access phase.
+The first access after the APB slave leaves reset, after a core reset, or
+after both, can take one ``clk_apb`` cycle more than these bounds, because the
+APB side first waits to see the acknowledge low. The slave first samples the
+bus at the third ``clk_apb`` edge after ``rst_apb_n`` rises (the fourth when
+the rise meets the synchronizer's setup window), so an access whose access
+phase begins earlier waits for that edge. At the nominal periods such an
+access completes within eight cycles of its access phase, nine when the rise
+meets the setup window.
 
 An access to an address that is not listed below completes with
 ``apb_pslverr`` and has no effect. A read of a write-only register returns 0,
@@ -202,13 +206,16 @@ Offset     Name             Access Fields
 ``0x004``  ``CTRL``         RW     [0] ``run``: scheduler enable; [7:4] ``hold``: one bit per
                                    slice, keeps the scheduler off the slice; reset 0
 ``0x008``  ``STATUS``       RO     [3:0] slice busy; [4] ``ref_valid``; [5] scheduler fetching
-                                   an entry; [6] memory BIST active; [7] sample domain in reset
+                                   an entry; [6] memory BIST active; [7] sample domain in
+                                   reset, following ``rst_smp_n`` alone through ``clk_core``
+                                   synchronizers, whether ``clk_smp`` runs or not; a core
+                                   reset sets neither it nor ``EVENT.smp_reset``
 ``0x00C``  ``EVENT``        RW1C   [0] ``window_done``; [1] ``smp_reset``; [7:4] overrun per
                                    slice; [11:8] overflow per slice; reset 0
 ``0x010``  ``IRQ_EN``       RW     [1:0] enables for ``EVENT[1:0]``; reset 0
 ``0x014``  ``CODE_LEN``     RW     [13:0] primary code length L in chips, 512 to 10230;
-                                   a write outside that range completes with
-                                   ``apb_pslverr`` and has no effect; reset 10230
+                                   a write whose bits 13:0 are outside that range completes
+                                   with ``apb_pslverr`` and has no effect; reset 10230
 ``0x018``  ``IF_FREQ``      RW     [23:0] intermediate frequency, cycles per sample
                                    times 2^24; reset 0
 ``0x01C``  ``REF_SAMPLE``   RW     [31:0] sample number at which the table's phases hold;
@@ -225,20 +232,24 @@ Offset     Name             Access Fields
 ``0x048``  ``TAB_HI``       RW     write: stores the word (section 4.5); read: section 4.5
 ``0x04C``  ``CONFIG``       RO     [6:0] correlator width ``W``; [24:16] real-time slot limit
                                    ``floor(5.45 * W)``
-``0x050``  ``WIN_START0``   RO     [31:0] start sample ``S`` of the last window taken for slice 0,
-                                   recorded in the cycle the scheduler takes the entry
+``0x050``  ``WIN_START0``   RO     [31:0] start sample ``S`` of the last window taken for
+                                   slice 0, recorded in the cycle the scheduler takes the
+                                   entry; reset 0
 ``0x054``  ``WIN_START1``   RO     the same for slice 1
 ``0x058``  ``WIN_START2``   RO     the same for slice 2
 ``0x05C``  ``WIN_START3``   RO     the same for slice 3
 ``0x060``  ``WIN_ENTRY``    RO     [4:0], [12:8], [20:16], [28:24]: entry of the last window
-                                   taken for slices 0 to 3, recorded with ``WIN_START``
+                                   taken for slices 0 to 3, recorded with ``WIN_START``;
+                                   reset 0
 ``0x064``  ``SMP_RESUME``   RO     [31:0] sample number of the first sample broadcast after the
                                    last sample reset; reset 0
 ``0x068``  ``LOADED``       RW     [3:0] code memory of each slice loaded; [4] assistance
                                    table loaded; set and cleared by software only; reset 0
-``0x06C``  ``REVISION``     RO     [3:0] metal revision; [15:8] base-layer revision; the
-                                   other bits read 0 (section 4.6)
+``0x06C``  ``REVISION``     RO     [3:0] metal revision; [15:8] base-layer revision
+                                   (section 4.6)
 ========== ================ ====== ===========================================================
+
+Bits outside the listed fields read 0 and are ignored on write.
 
 ``EVENT`` bits are set by hardware and cleared by writing 1. When hardware
 sets a bit in the same cycle as software clears it, the bit stays set.
@@ -370,7 +381,7 @@ the chunks. Release 1.0 reads as release 1.1.
 ---------------
 
 Each entry describes one search window. Fields are unsigned unless marked
-signed. Words 6 and 7 are not used.
+signed. Words 6 and 7 are not used. Bits that no field names are ignored.
 
 ====== ======= =================== ===============================================================
 Word   Bits    Field               Meaning
@@ -423,6 +434,10 @@ samples (about 105 s) before it; otherwise the phases are undefined. The carrier
 frequency of row ``r`` is ``f(r) = IF_FREQ + doppler + r * doppler_step``,
 modulo 2^24.
 
+The scheduler reads ``IF_FREQ``, ``REF_SAMPLE`` and ``CODE_LEN`` once for each
+window, in one cycle after the fetch, so a window uses each from before or
+after a write.
+
 6. Search
 =========
 
@@ -438,7 +453,11 @@ A window is rejected when ``C`` is less than 8, when ``N`` is more than 512,
 when ``N`` is more than the real-time limit ``floor(5.45 * W)`` (261 at the
 built correlator width ``W = 48``, 348 at 64), or when ``symbols`` is 0.
 ``W`` is the design's ``CORR_WIDTH``, read from the ``CONFIG`` register. A rejected window reports
-two peaks with the ``rejected`` flag, power 0 and slot 0, at once.
+two peaks with the ``rejected`` flag, power 0 and slot 0, at once, as soon as
+the slice has checked its command, without waiting for samples. The slice
+counts the slots one row per cycle, so ``pk_valid`` rises at most 34
+``clk_core`` cycles after the slice accepts the sixth beat at ``W = 48`` (45
+at 64).
 
 Samples are processed in chunks of ``W`` consecutive samples. Chunk ``c``
 (``c = 0, 1, ...``) holds samples ``S + cW`` to ``S + cW + W - 1``. Within
@@ -552,18 +571,27 @@ larger. Both start at power 0 and slot 0.
 
 The window ends after chunk ``c_end = c* + 1``, where ``c*`` is the first
 chunk in which column 0 reaches ``sigma = symbols + 1``. After the last slot of
-chunk ``c_end`` has been written, the slice sends its peak report (section
-6.7) and goes idle once the report is taken.
+chunk ``c_end`` has been written to the coherent grids, the slice sends its
+peak report (section 6.7) and goes idle once the report is taken. The first
+beat's ``pk_valid`` rises six ``clk_core`` cycles after that write (13 after
+the slot issues), whatever the size of the window.
 
 6.6 Real time and overrun
 -------------------------
 
-A chunk starts when its last sample has arrived, on an even core cycle, and
-at least four cycles after the previous chunk's last slot. A window whose
-slot count is at most ``floor(5.45 W)`` finishes each chunk before the next
-chunk's samples are complete. The slice keeps the samples of the last four
-chunks. When a sample arrives for chunk ``c + 4`` while chunk ``c`` has not
-finished, the window's ``overrun`` flag is set, and its results are invalid.
+A chunk's first slot issues in the first even ``clk_core`` cycle that is at
+least four cycles after the ``smp_valid`` pulse of the chunk's last sample at
+the slice's port, and at least four cycles after the previous chunk's last
+slot. The chunk's slots then issue one per cycle in slot order. Cycles are
+counted from the edge at which the slice leaves reset, the fourth ``clk_core``
+edge after ``rst_core_n`` rises (the fifth when the rise meets the
+synchronizer's setup window), and the cycle that begins at that edge is even.
+
+A window whose slot count is at most ``floor(5.45 W)`` finishes each chunk
+before the next chunk's samples are complete. The slice keeps the samples of
+the last four chunks. When the ``smp_valid`` pulse of a sample for chunk
+``c + 4`` reaches the slice's port while chunk ``c`` has not finished, the
+window's ``overrun`` flag is set, and its results are invalid.
 Chunk ``c`` has finished once its last slot has read its samples, one core
 cycle after that slot issues. Release 1.3 counted the chunk as finished a
 cycle early, so a sample of chunk ``c + 4`` that reached the slice's port in
@@ -608,8 +636,9 @@ The sorter holds up to two beats of each slice. When the output is free it
 emits the held beat of the largest power. Ties go to the lower slice number,
 then to the best peak before the second. A slice's second beat is held only
 after its first has been emitted or held, so the best beat of a slice always
-comes first. Between beats that are not held at the same time the order is
-free.
+comes first. A slice's next report is held only once the second beat of its
+previous report has been emitted, so a slice's beats leave in window order.
+Between beats that are not held at the same time the order is free.
 
 8. Resets
 =========
@@ -634,10 +663,10 @@ covers the cycles of every clock that must act on it.
 Reset           Clears                                                    Minimum
 =============== ========================================================= ===========
 ``rst_core_n``  all core-domain logic and registers, the slices, the      150 ns
-                sample FIFO's write side; the APB side ends its access
-                in flight within four ``clk_apb`` cycles. The link's
-                acknowledge is held until that side has seen it
-                (section 4.1).
+                sample FIFO's write side. ``apb_pready`` of an access
+                in flight rises by the fourth ``clk_apb`` edge after
+                ``rst_core_n`` falls. The link's acknowledge is held
+                until the APB side has seen it (section 4.1).
 ``rst_smp_n``   the sample FIFO's write side; the core side stops reading 100 ns
                 and clears its read pointer within four ``clk_core``
                 cycles
@@ -753,8 +782,9 @@ and no command beat or code word can still reach the slice. A window whose
 command the slice took whole before the request therefore runs to its end on
 the loaded codes and reports normally, and BIST waits until the peak sorter
 has taken that report (section 7). A command that the slice has not taken
-whole when the request is taken is dropped: the scheduler withdraws it, the
-entry's pending bit stays clear, and the window neither runs nor reports. If
+whole when the request is taken is dropped: the scheduler withdraws it and
+that slice's ``STATUS`` busy bit clears with ``STATUS[5]``, the entry's
+pending bit stays clear, and the window neither runs nor reports. If
 a sample reset drops the same command in that cycle, the pending bit is set
 again as in section 8.2. The sixth beat of a command reaches the slice about
 100 ``clk_core`` cycles after the scheduler takes the entry, and ``STATUS[5]``

@@ -665,9 +665,10 @@ H2   An answer and the fall of                low      Not fixed in the RTL: a f
      answer within a synchronizer's                    when the answer comes within a
      resolution time of the reset can be               synchronizer's resolution time of the reset
      lost                                                                                           
-H3   Interface 4.1 gave no bound for an       low      Interface 4.1 gives the slave's release edge ``apb_latency_resets``: at most
-     access that begins as the APB slave               and seven cycles at the nominal periods      seven cycles
-     leaves reset
+H3   Interface 4.1 gave no bound for an       low      Interface 4.1 gives the edge at which the    ``apb_latency_resets``: bound of
+     access that begins as the APB slave               slave first samples the bus, and eight       eight cycles, at most seven seen
+     leaves reset                                      cycles at the nominal periods (nine when
+                                                       the rise meets the setup window)
 H4   Interface 4.4 did not say what becomes   low      Interface 4.4: it completes normally or is   ``bist_apb_handshake``: both
      of a ``CODE_HI`` write in flight when             refused, ``CODE_ADDR`` included              outcomes seen, each whole
      ``STATUS[6]`` is set

@@ -12,11 +12,11 @@
 // normally. The core reset follows an answer by 1 ns, so that the core's
 // acknowledge is held over it.
 //
-// The slave leaves reset at the second clk_apb edge after rst_apb_n rises
-// (section 8.1). An access whose setup phase comes later is held to six
-// cycles; one set up at the first or second edge only has to complete
-// normally within the 32 cycles of section 4.1, since the description gives
-// no figure for it.
+// The slave first samples the bus at the third clk_apb edge after rst_apb_n
+// rises (section 4.1). An access whose access phase begins at that edge or
+// later is held to six cycles, and one that begins earlier to eight. The
+// simulation has no setup window, so the ninth cycle that the description
+// allows when the rise meets it never applies here.
 
 module apb_latency_resets;
 
@@ -84,7 +84,7 @@ module apb_latency_resets;
       repeat (trial % 4) @(posedge clk_apb);
       timed_read(REG_ID, rdata, error, cycles);
       $display("%10.1f ns  note   first access after an APB reset, %0d edges later: %0d cycles", $realtime, trial % 4, cycles);
-      limit = trial % 4 >= 2 ? 6 : 32;
+      limit = trial % 4 >= 2 ? 6 : 8;
       check(!error && rdata == ID_VALUE && cycles <= limit,
             $sformatf("first access after an APB reset, %0d edges later: %h with apb_pslverr %0b in %0d cycles, expected ID, 0, at most %0d",
                       trial % 4, rdata, error, cycles, limit));
@@ -92,7 +92,7 @@ module apb_latency_resets;
         early_longest = cycles > early_longest ? cycles : early_longest;
     end
 
-    $display("%10.1f ns  note   accesses set up at or before the slave's release took up to %0d cycles", $realtime, early_longest);
+    $display("%10.1f ns  note   accesses that began before the slave first sampled the bus took up to %0d cycles", $realtime, early_longest);
 
     // first access after a core reset that follows an answer
     for (int trial = 0; trial < 16; trial++) begin

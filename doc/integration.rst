@@ -67,20 +67,24 @@ The IDs in parentheses are the errata of releases 1.3 and 1.4 in the interface
 specification, section 11. Release 1.5 fixes all five, and that section lists
 none for it.
 
-The measured figures of this datasheet come from release 1.5's record run
-(run record ``release-1.5``): the sign-off command, whole, on ``acq_slice``
-and on ``acq_top``, the project's own checks on the same layout (flat timing,
+The measured figures of this datasheet come from the clean-checkout run of
+commit ``a73d0b8`` on release 1.5's layout (run record
+``scan-enable-timing``): the sign-off command, whole, on ``acq_slice`` and on
+``acq_top``, the project's own checks on the same layout (flat timing,
 electromigration, scan shift and scan capture simulation, four-state reset
 simulation, reset domains, strict antenna, floorplan and kept pins), which
 all passed, and the hand-off drop report written from the two sign-off runs.
-A figure from an earlier release says so where it is given.
+They equal those of release 1.5's record run (run record ``release-1.5``)
+except in scan shift, where the run times ``scan_en`` (section 8.1). A
+figure from an earlier release says so where it is given.
 
 The worst setup and hold slack of each run in the functional mode are given
 below. The sign-off runs time the BIST and scan shift modes as well. In
-both sign-off runs the BIST mode gives the same figures, and scan shift the
-same hold slack with more setup slack. The top's sign-off times each slice
-by its timing view, while the flat timing check times both levels together
-on their parasitics.
+both sign-off runs the BIST mode gives the same figures. Scan shift gives
+more setup slack, and the same hold slack except at the top's fast corner,
+where a path from ``scan_en`` leaves +0.100 ns (section 8.1). The top's
+sign-off times each slice by its timing view, while the flat timing check
+times both levels together on their parasitics.
 
 =============== ========= ================== =================
 Run             Corner    Setup slack (ns)   Hold slack (ns)
@@ -588,9 +592,10 @@ Ports                               Clock      Budget      Setup slack (ns)     
 
 The asynchronous inputs are bounded by one core period and timed by the top
 sign-off, which passed their recovery and maximum-delay checks. In scan
-shift the scan ports have 10 ns on the 40 ns clock, and the sign-off timing
-of that mode passed. The top sign-off's clock check puts every port register
-within its limit of its clock's mean arrival. The scan ports, whose worst
+shift the scan ports, ``scan_en`` included, have 10 ns on the 40 ns clock,
+and the sign-off timing of that mode passed (section 8.1). The top
+sign-off's clock check puts every port register within its limit of its
+clock's mean arrival. The scan ports, whose worst
 paths enter or leave a slice, and ``res_ready`` have the least setup margin.
 ``res_ready`` is not registered at the boundary and feeds the sorter's
 hand-over logic.
@@ -606,6 +611,18 @@ every clock pin runs at 25 MHz and the resets are held inactive. In test
 mode the reset synchronizers are bypassed and every clock gate is open. The
 chains stay within one clock domain and need no lockup latch. The chain
 lengths below are from the chain lists of release 1.5's build.
+
+``scan_en`` has the scan ports' budget on each of the three clocks (section
+7.1). It may change at a rising edge's mean arrival at the port registers
+and must be stable 10 ns after it. At 25 MHz it must therefore be stable from
+30 ns before a capture edge until that edge reaches the registers, and it
+may change again right after that edge. The scan shift constraints time it
+from the pin to the scan enable of every scan flop, at every corner of both
+levels. In the sign-off run of commit ``a73d0b8`` on release 1.5's layout
+its worst slack was +22.536 ns setup (slow) and +0.302 ns hold (fast) in
+the slice, and +15.734 ns setup (slow) and +0.100 ns hold (fast) at the top.
+The clock gates' test enable is ``test_mode`` or ``scan_en``, so with
+``test_mode`` at 1 no path from ``scan_en`` reaches a clock gate.
 
 =================================== ============================ =========== ============
 ``scan_in`` bit                     Chain                        Clock       Flops

@@ -80,3 +80,5 @@ top-groute-attempt-2,6_groute,0.888,0.000,0.104,164,-,6098968
 top-groute-attempt-3,6_groute,0.338,0.000,0.102,68,-,6098968
 release-1.5-slice-record,signoff,0.755,0.000,0.099,-,0,1319296
 release-1.5-top-record,signoff,1.031,0.000,0.107,38,0,6098968
+scan-enable-timing-slice,signoff,0.755,0.000,0.099,-,0,1319296
+scan-enable-timing-top,signoff,1.031,0.000,0.100,38,0,6098968

@@ -16,14 +16,15 @@ table (17 SRAMs in all).
 <img src="doc/images/acq_top_layout.png" width="480" alt="Routed acq_top: four slices around the spine">
 
 Release 1.5's figures against the targets are listed below. They come from
-its clean-checkout release run (run record
-[runs/release-1.5.rst](runs/release-1.5.rst)), and the Run column names
-the check.
+the clean-checkout sign-off run of commit `a73d0b8` on release 1.5's layout,
+with `scan_en` timed in scan shift (run record
+[runs/scan-enable-timing.rst](runs/scan-enable-timing.rst)), and the Run
+column names the check.
 
-| Target | Limit | Release 1.5 | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup, slow 1.08 V 125 C, 5% OCV | 8.695 ns | +0.755 slice, +1.031 top, +0.728 flat ns | sign-off slack, flat timing |
-| Hold, slow and fast | 0 ns | +0.099 slice, +0.107 top, +0.082 flat ns (fast) | sign-off slack, flat timing |
+| Hold, slow and fast | 0 ns | +0.099 slice, +0.100 top (scan shift), +0.082 flat ns (fast) | sign-off slack, flat timing |
 | Port budgets: samples, APB, results | 22, 11, 4.3 ns | all met; worst flat setup +1.170 ns (`res_ready`), hold +0.088 ns | top sign-off, flat timing |
 | Core clock insertion, flat, slow | 5.1 ns | 2.375 ns | flat timing |
 | Core clock skew, flat | 0.6 ns | 0.297 ns | flat timing |
@@ -39,23 +40,46 @@ the check.
 | Clocks southwest, APB and results on the north edge's west half | placed | as placed since release 1.1 | own floorplan check |
 | DRC, LVS | clean | clean at both levels | sign-off |
 | Scan chains, slice / top | 4 / 4 | 4 / 4, 16,541 flops, shift passes through all 20 | own scan shift simulation |
+| Scan enable slack in scan shift (10 ns budget, 40 ns clock) | 0 ns | setup +22.536 / +15.734 ns, hold +0.302 / +0.100 ns, slice / top | sign-off slack |
 | Scan capture, final netlists | simulated | 66 patterns, 0 mismatches; 14,802 of 16,541 flops compared at the top | own scan capture simulation |
 | Memory BIST, 17 SRAMs | March C- | passes on RTL, synthesized and final netlists | testbench, `make mbist-unit` |
 
 ## Status
 
-Release 1.5 is tag `release-1.5`. From a clean checkout of commit `75ef3e5`
-beside the working checkout, `make signoff SIGNOFF_ARGS=--release` gave
-SIGNOFF PASS for `acq_slice` (30 checks passed) and `acq_top` (31, `lock`,
-`record` and `levels` included), and every own check passed
-([runs/release-1.5.rst](runs/release-1.5.rst), section 7; excerpts in
-[runs/signoff/](runs/signoff/)). The commits after `75ef3e5` up to the tag
-change documents and run records only. The figures below come from that run
-and from the record run of commit `5bdb37b`, which gave the same layouts.
-The RTL is frozen again at commit `a85017b`, with a correlator width of 48
-([runs/slice-width-choice.rst](runs/slice-width-choice.rst)). Release 1.4 is
-tag `release-1.4`, and the history of releases 1.0 to 1.4 is in
-[runs/release-history.rst](runs/release-history.rst).
+Release 1.5 is tag `release-1.5` (commit `8fea30a`). After it, the scan
+shift constraints of both levels give `scan_en` the scan ports' 10 ns budget
+on the shift clocks instead of holding it at 1 (commit `091f91e`), so its
+paths to every scan flop are timed for setup and hold at every corner. The
+layout did not change. From a clean checkout of commit `a73d0b8` beside the
+working checkout, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
+`acq_slice` (30 checks passed) and `acq_top` (31, `lock`, `record` and
+`levels` included), every own check passed, and both levels' final DEF and
+netlists equal those of a build of the tag
+([runs/scan-enable-timing.rst](runs/scan-enable-timing.rst), section 5;
+excerpts in [runs/signoff/](runs/signoff/)). The hand-off constraints of
+scan shift built from that commit carry the budget, while the tag's hold
+`scan_en` at 1. The commits after `a73d0b8` change documents, run records
+and the bound of one review case (`apb_latency_resets`). The RTL is frozen
+at commit `a85017b`, with a correlator width of 48
+([runs/slice-width-choice.rst](runs/slice-width-choice.rst)). Release 1.5's
+own release run is recorded in [runs/release-1.5.rst](runs/release-1.5.rst),
+and the history of releases 1.0 to 1.4 is in
+[runs/release-history.rst](runs/release-history.rst). The ECO scripts and
+patches of releases 1.2 and 1.4 are kept in [eco/](eco/README.rst) and run at
+`0cb0ffe` and `07a9b7c` (tags `release-1.2` and `release-1.4`).
+
+## Changes after release 1.5
+
+The layout is release 1.5's. Release 1.5's figures come from its release run
+([runs/release-1.5.rst](runs/release-1.5.rst), section 7).
+
+| Item | Release 1.5 | Now | Run |
+|---|---|---|---|
+| `scan_en` in scan shift | held at 1, not timed | 10 ns on each shift clock, timed at every corner | sign-off slack |
+| Hold slack of the top, all modes | +0.107 ns (functional) | +0.100 ns (a `scan_en` path) | sign-off slack |
+| Hand-off constraints of scan shift | `scan_en` at 1 | `scan_en` with its budget | `make handoff` |
+| First APB access after an APB reset, as documented (interface 4.1) | seven cycles | eight, nine in the synchronizer's setup window | `apb_latency_resets` |
+| Bench wall time, slice / top | 34.6 / 24.9 s | 37.7 / 40.6 s (sign-off's note, not a failure) | sign-off bench |
 
 ## Changes against release 1.4
 
@@ -73,7 +97,7 @@ section 5).
 | `REVISION` | `0x0000_1301` | `0x0000_1500` | testbench apb run |
 | Scan capture simulated | no | yes | own scan capture simulation |
 | Top gcell edges over capacity | 25 | 38 ([runs/top-groute-overflow.rst](runs/top-groute-overflow.rst)) | flow |
-| Bench: wall time in the release run, slice / top | 28.4 / 32.6 s (37.1 / 37.6 s ECO) | 34.6 / 24.9 s (limit 40 s; 37.9 / 35.4 s in the first release run) | sign-off bench |
+| Bench: wall time in the release run, slice / top | 28.4 / 32.6 s (37.1 / 37.6 s ECO) | 34.6 / 24.9 s (37.9 / 35.4 s in the first release run) | sign-off bench |
 | Setup slack, slice / top | +0.733 / +1.055 ns | +0.755 / +1.031 ns | sign-off slack |
 | Hold slack, slice / top | +0.094 / +0.101 ns | +0.099 / +0.107 ns | sign-off slack |
 | Flat setup / hold | +0.707 / +0.087 ns | +0.728 / +0.082 ns | own flat timing |
@@ -104,9 +128,9 @@ The main commands are listed below.
 | `make scan-sim`, `make scan-capture` | Scan shift through all 20 chains, and one capture from loaded chains compared with the logic, on the final netlists |
 | `make handoff-apb-check` | Hand-off APB slacks within 10 ps of the top's sign-off run |
 
-`make signoff SIGNOFF_ARGS=--release` builds release 1.5 from RTL and signs
-it off, in 49 min 53 s at 8 jobs (clean checkout of `75ef3e5`), and `make
-handoff` then takes 44 s. `make test` took 18 min 6 s in CI on 4 threads
+`make signoff SIGNOFF_ARGS=--release` builds both levels from RTL and signs
+them off, in 69 min 57 s at 8 jobs (clean checkout of `a73d0b8`; 49 min 53 s
+for `75ef3e5`), and `make handoff` then takes 64 s. `make test` took 18 min 6 s in CI on 4 threads
 (fresh clone of `75ef3e5`, empty HOME) and used at most 1.8 GB of disk in the
 clone, and `make slice top` 1 min 51 s on 8
 from an empty build. Older releases are built from their
@@ -147,13 +171,18 @@ These were found by tests, reviews, runs or reasoning, and apply to release
   own memory models.
 - Register access time is tested at APB periods of 25 and 20 ns only, and a
   metastable stage can add a cycle to its bound.
+- The review case `apb_latency_resets` holds the first access after an APB
+  reset to eight cycles, but its release phases never give the eight-cycle
+  access, so it would also pass with a bound of seven.
 - The slice exceeds the planned 16,000 cells at every accepted width
   (18,879 at W = 48 in release 1.5, sign-off size).
 - The weak-signal model case runs outside sign-off's bench
   (`make long-cases`). Case noise uses the C library's logarithm, sine and
   cosine, which two builds may round differently.
-- The bench's 40 s bound is on wall time, so its margin shrinks on a loaded
-  machine ([runs/bench-time.rst](runs/bench-time.rst)).
+- The bench's time is wall time, so it grows on a loaded machine. In the
+  run of `a73d0b8` the top's runs took 40.6 s, over the 40 s above which
+  sign-off notes that its gate-level and mutant runs slow down
+  ([runs/bench-time.rst](runs/bench-time.rst)).
 - General windows skip the peak position check when the satellite counts
   symbols one ahead of column 0 (the model comparison still runs).
 - The coherent sums' zero-mean check runs on the reference model only.

@@ -130,12 +130,12 @@ The main commands are listed below.
 
 `make signoff SIGNOFF_ARGS=--release` builds both levels from RTL and signs
 them off, in 69 min 57 s at 8 jobs (clean checkout of `a73d0b8`; 49 min 53 s
-for `75ef3e5`), and `make handoff` then takes 64 s. `make test` took 18 min 6 s in CI on 4 threads
-(fresh clone of `75ef3e5`, empty HOME) and used at most 1.8 GB of disk in the
-clone, and `make slice top` 1 min 51 s on 8
-from an empty build. Older releases are built from their
-tags (release history, section 2). `build/` may be a link to a scratch
-folder.
+for `75ef3e5`), and `make handoff` then takes 64 s. `make test` took 20 min
+30 s in CI on 4 threads (fresh clone of `8dac2e6`, empty HOME) and left
+1.7 GB in the clone (18 min 6 s and at most 1.8 GB for `75ef3e5`), and
+`make slice top` 1 min 51 s on 8 from an empty build. Older releases are
+built from their tags (release history, section 2). `build/` may be a link
+to a scratch folder.
 
 Stuck-at fault coverage is not computed by any tool here, and the scan
 simulations give no measure of it.
